@@ -1,0 +1,405 @@
+KOALA-SR interface
+==================
+
+KOALA-SR (top module ``koala_sr``) upscales a luma picture by two in each
+direction. Input pixels arrive in raster order as 4-pixel beats on a
+valid/ready stream, and configuration packets share that stream, marked by a
+sideband bit. Output pixels leave as 8-pixel beats on a second valid/ready
+stream. The block has one clock (``clk``, 889 ps) and one synchronous reset.
+All rules below refer to rising edges of ``clk``.
+
+The arithmetic that turns input pixels into output pixels is given in the
+KOALA-SR specification, section "Function". This document covers what is
+seen at the ports.
+
+Ports
+-----
+
+==============  =====  =====  ==================================================
+Port            Dir    Width  Function
+==============  =====  =====  ==================================================
+``clk``         in     1      Clock, 889 ps in ``func``, 10 ns in ``shift``
+``rst_n``       in     1      Reset, synchronous, active low
+``in_valid``    in     1      Input beat offered
+``in_ready``    out    1      Input beat can be taken, driven from a flop
+``in_cfg``      in     1      Input beat is a configuration beat
+``in_data``     in     40     Four pixels, or one configuration beat
+``out_valid``   out    1      Output beat offered, driven from a flop
+``out_ready``   in     1      Output beat can be taken
+``out_data``    out    80     Four pixels of each of two output rows
+``scan_en``     in     1      Scan shift enable, 0 in ``func``
+``scan_in``     in     12     Scan chain inputs
+``scan_out``    out    12     Scan chain outputs
+==============  =====  =====  ==================================================
+
+The block has two modes. In ``func`` the clock period is 0.889 ns and
+``scan_en`` is 0. In ``shift`` the clock period is 10 ns and ``scan_en`` is 1.
+``scan_in`` is ignored in ``func``. Until the scan chains are stitched,
+``scan_out`` is tied low. After stitching it carries the last flop of each
+chain and has no function in ``func``.
+
+Pin order
+---------
+
+All 152 signal pins sit on the north edge. They are placed in the order of
+the table from west to east, and the bits of a bus ascend from west to east.
+
+============  ======================================
+Position      Pins
+============  ======================================
+0             ``in_valid``
+1             ``in_ready``
+2             ``in_cfg``
+3 to 42       ``in_data[0]`` to ``in_data[39]``
+43 to 122     ``out_data[0]`` to ``out_data[79]``
+123           ``out_valid``
+124           ``out_ready``
+125           ``clk``
+126           ``rst_n``
+127           ``scan_en``
+128 to 139    ``scan_in[0]`` to ``scan_in[11]``
+140 to 151    ``scan_out[0]`` to ``scan_out[11]``
+============  ======================================
+
+Handshake
+---------
+
+Both streams use the same rule. A beat is transferred at a rising edge at
+which valid and ready are both high.
+
+On the input stream ``in_ready`` comes from a flop and does not depend on
+``in_valid`` in the same cycle. ``in_data`` and ``in_cfg`` are sampled only
+at a transfer and may be unknown at other times. The block places no further
+rule on the sender, which may withdraw a beat that has not been transferred.
+
+On the output stream ``out_valid`` comes from a flop and does not depend on
+``out_ready`` in the same cycle. Once ``out_valid`` is high, it and
+``out_data`` hold their values until the beat is transferred. ``out_data`` is
+undefined while ``out_valid`` is low. ``out_ready`` may change in any cycle.
+
+Input beats act in the order in which they are transferred. A register
+write affects every pixel beat behind it in the stream as soon as the
+register rules below allow, and none before it. The exceptions are given
+under "Where requests meet".
+
+Pixel beats
+-----------
+
+A beat transferred with ``in_cfg`` low is a pixel beat. It carries four
+10-bit unsigned pixels of one input row, with pixel ``x0 + k`` in
+``in_data[10k+9:10k]`` for k = 0 to 3. ``x0`` is a multiple of 4, so a row of
+W pixels takes W/4 beats.
+
+Output beats
+------------
+
+An output beat carries the 2x2 output blocks of two neighbouring input pixels
+``x0`` and ``x0 + 1`` of input row y, with ``x0`` even.
+
+=======================  ==========================================
+``out_data`` bits        Output pixel
+=======================  ==========================================
+``[10k+9:10k]``          row 2y, column 2x0 + k, for k = 0 to 3
+``[40+10k+9:40+10k]``    row 2y + 1, column 2x0 + k, for k = 0 to 3
+=======================  ==========================================
+
+Beats leave in raster order of the input pixels, row y = 0 to H-1 in turn
+and ``x0`` = 0, 2, 4, ..., W-2 within a row. A frame gives W/2 beats per input row and
+W*H/2 beats in all. The beats of one frame precede those of the next. The
+latency from a pixel beat to the output beats that use it is not specified.
+The output of input row y needs input rows up to y + 2, or the end of the
+frame for the last two rows.
+
+Frames
+------
+
+A frame is W*H pixels in raster order, W/4 pixel beats per row, where W and
+H are the active values of WIDTH and HEIGHT. The stream has no frame marker.
+
+A frame starts with the first pixel beat that is transferred while no frame
+is in progress and the active ENABLE is 1. That beat holds pixels 0 to 3 of
+row 0. Pixel beats are counted from it, and configuration beats between them
+are not counted. The frame's last pixel beat is the one that brings the
+count to W*H pixels. After it, the block finishes the frame as described
+under "End of frame" and then leaves the frame. From the first pixel beat to
+that point the frame is in progress.
+
+While the active ENABLE is 0, pixel beats are transferred and discarded, and
+configuration beats are decoded as usual. Such beats start no frame and are
+not counted.
+
+End of frame
+------------
+
+After the transfer of a frame's last pixel beat the block completes the frame
+from its own data. It issues two replicated input rows (centre rows H-2 and
+H-1, W slots each) and then two tail slots, which produce the output beats of
+the last two input rows. ``in_ready`` stays low while it does so and until
+the frame's last class fetch from the weight banks has been issued. The frame
+is then over, the control registers take their shadow values, and
+``in_ready`` rises again.
+
+``in_ready`` may stay high for one cycle after the last pixel beat is
+transferred. A beat transferred in that cycle is held in the input buffer
+and acts after the frame is over, like every later beat.
+
+At full rate the hold lasts at least 4W + 4 cycles. It lasts longer while
+the output stream holds beats back, because the replicated rows and tail
+slots pass the same credit rule as pixels (see "Throughput").
+
+Configuration packets
+---------------------
+
+A configuration packet is a header beat followed by data beats, all
+transferred with ``in_cfg`` high. The header's target fixes the number of
+data beats.
+
+==============  ==========================================================
+Header bits     Content
+==============  ==========================================================
+``[39:36]``     Target
+``[35:8]``      Ignored
+``[7:0]``       Address
+==============  ==========================================================
+
+======  =======================  ==========
+Target  Packet                   Data beats
+======  =======================  ==========
+0x1     Control register write   1
+0x2     Weight word write        5
+other   Unknown                  0
+======  =======================  ==========
+
+A header with an unknown target is consumed alone and has no effect. The
+next beat with ``in_cfg`` high is a header again.
+
+Packets may follow each other back to back. Pixel beats may also stand
+between packets. A beat with ``in_cfg`` high that arrives while no data beats
+are owed is a header.
+
+A packet is malformed when a beat with ``in_cfg`` low is transferred while
+the packet still owes data beats. A malformed packet writes nothing. The beat
+with ``in_cfg`` low is then taken as a pixel beat.
+
+After every reset, beats with ``in_cfg`` high are discarded until one beat
+with ``in_cfg`` low has been transferred. That beat is handled as usual. It is
+discarded, because ENABLE is 0 after reset. The sender must therefore send
+one pixel beat before the first packet after each reset. This rule keeps the
+remaining data beats of a packet cut by the reset from being decoded as
+headers.
+
+Control registers
+-----------------
+
+A control register write carries the value in ``[31:0]`` of its data beat.
+Bits ``[39:32]`` and the bits above the register's field are ignored.
+
+=======  ===========  ========  =======  ===================================
+Address  Name         Field     Default  Legal values
+=======  ===========  ========  =======  ===================================
+0x00     ENABLE       [0]       0        0, 1
+0x01     WIDTH        [11:0]    3840     multiple of 4, 8 to 3840
+0x02     HEIGHT       [11:0]    2160     even, 4 to 4094
+0x03     STRENGTH     [25:0]    0        any
+0x04     COHERENCE    [7:0]     0        any
+0x05     WSET         [1:0]     0        any
+=======  ===========  ========  =======  ===================================
+
+WIDTH and HEIGHT are in input pixels. STRENGTH is the threshold on
+Sxx + Syy, COHERENCE the 8-bit coherence factor and WSET the weight set used
+by a frame (see the specification, section "Classifier").
+
+Each register has a shadow and an active copy. A write goes to the shadow.
+The shadow is copied to the active register at once when no frame is in
+progress, so a pixel beat that follows the write in the stream sees the new
+value. During a frame the copy waits until the frame is over. A frame uses
+the active values that it found at its first pixel beat from start to end.
+
+A write of an illegal WIDTH or HEIGHT value is ignored, and the shadow keeps
+its old value. A write to an address above 0x05 is ignored. Its data beat is
+consumed.
+
+Writing ENABLE never stops, restarts or recounts a frame. A cleared ENABLE
+takes effect when the current frame is over, and a set ENABLE lets the next
+pixel beat start a frame.
+
+Weight words
+------------
+
+A weight word write sets the taps of one phase of one class in one weight
+set. Its header address is ``{set[1:0], class[3:0], phase[1:0]}``. The word
+is 200 bits, and data beat k (k = 0 to 4) carries word bits
+``[40k+39:40k]``. Tap t is the signed 8-bit weight in word bits
+``[8t+7:8t]``, so each data beat holds five taps. Word bits
+``[199:8*TAPS]`` are ignored. The word is written to the weight bank of
+``phase`` at address ``{set, class}``, with the bank bits above 8*TAPS
+written 0.
+
+The phase is p = 2j + i, where i is the column offset and j the row offset of
+the output pixel within the 2x2 output block of its input pixel.
+
+A filter position k = 5(dy + 2) + (dx + 2), with dx and dy from -2 to 2,
+numbers the 5x5 window in raster order. With TAPS = 25 - n, the first n
+positions of the list 0, 4, 20, 24 are dropped. Tap t is the t-th remaining
+position in raster order. TAPS is a synthesis parameter from 21 to 25,
+planned at 25. The table gives the tap number of each position (a dash marks
+a dropped position).
+
+====  ===  ===  =======  =======  =======  =======  =======
+k     dx   dy   TAPS 25  TAPS 24  TAPS 23  TAPS 22  TAPS 21
+====  ===  ===  =======  =======  =======  =======  =======
+0     -2   -2   0        --       --       --       --
+1     -1   -2   1        0        0        0        0
+2     0    -2   2        1        1        1        1
+3     1    -2   3        2        2        2        2
+4     2    -2   4        3        --       --       --
+5     -2   -1   5        4        3        3        3
+6     -1   -1   6        5        4        4        4
+7     0    -1   7        6        5        5        5
+8     1    -1   8        7        6        6        6
+9     2    -1   9        8        7        7        7
+10    -2   0    10       9        8        8        8
+11    -1   0    11       10       9        9        9
+12    0    0    12       11       10       10       10
+13    1    0    13       12       11       11       11
+14    2    0    14       13       12       12       12
+15    -2   1    15       14       13       13       13
+16    -1   1    16       15       14       14       14
+17    0    1    17       16       15       15       15
+18    1    1    18       17       16       16       16
+19    2    1    19       18       17       17       17
+20    -2   2    20       19       18       --       --
+21    -1   2    21       20       19       18       18
+22    0    2    22       21       20       19       19
+23    1    2    23       22       21       20       20
+24    2    2    24       23       22       21       --
+====  ===  ===  =======  =======  =======  =======  =======
+
+The word is written once its fifth data beat has been transferred, in the
+first cycle in which no class fetch reads the banks. ``in_ready`` may fall
+while a write waits. Weight words are kept through reset and are undefined
+after power-up and after a scan test until they are written.
+
+Reset
+-----
+
+``rst_n`` is the only reset, and it resets the whole block. It is sampled at
+rising edges of ``clk`` and must be low for at least 2 consecutive edges. A
+shorter pulse leaves the block in an undefined state.
+
+``rst_n`` drives the D inputs of the ``in_ready`` and ``out_valid`` flops
+directly. Both are low from the first edge that samples ``rst_n`` low until
+reset ends. A handshake at that first edge is discarded on both ports. An
+input beat transferred at that edge is dropped, and an output beat
+transferred then belongs to the abandoned frame.
+
+==================================  ==========================================
+State                               After reset
+==================================  ==========================================
+Control registers, shadow, active   Defaults of the register table
+Frame in progress                   Abandoned, no frame in progress
+Packet in progress                  Abandoned, beats discarded until one beat
+                                    with ``in_cfg`` low
+Beats in flight and output queue    Dropped, ``out_valid`` low
+Weight banks                        Kept
+Line-buffer contents                Kept, and not used by a later frame
+==================================  ==========================================
+
+A weight word whose write is still waiting at the first reset edge is
+written whole or not at all. The sender rewrites every word whose packet was
+in flight at reset.
+
+Reset ends at the first edge that samples ``rst_n`` high. In the cycle after
+that edge, ``in_ready`` is high and a beat offered then is transferred
+normally, under the discard rule above. ``out_valid`` stays low until a new
+frame produces output.
+
+Throughput
+----------
+
+With ``out_ready`` high the block takes one input pixel every two cycles,
+that is one pixel beat per 8 cycles on average, and gives one output beat per
+4 cycles on average. Rows follow each other without a bubble. Over input rows
+2 to H-3 of a frame the measured cycles per input pixel are at most 2.0.
+This figure does not depend on TAPS.
+
+The output queue never overflows and never loses or repeats a beat, whatever
+``out_ready`` does. Every slot, whether it carries a pixel or a replicated
+pixel of the frame end, passes one credit check at the input. A slot that
+completes a beat of centre rows 0 to H-1 is charged one beat, and a slot is
+released only while the queue's free entries exceed the beats charged and not
+yet delivered. The pixels of input rows 0 and 1 are charged nothing, so they
+are taken even while ``out_ready`` is low, and the input stalls in row 2 once
+the queue is full.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Requests
+     - Outcome
+   * - Weight write and class fetch in one cycle
+     - The fetch goes ahead and the write waits for the first cycle without a
+       fetch. A fetch is never delayed. Each fetch reads each bank word whole,
+       either before or after a write.
+   * - Weight write to a set used by the frame in progress
+     - Which patches of the frame see the new word is not specified. Weights
+       must be written to a set that no frame in progress uses, and WSET is
+       changed afterwards. A set is idle from the frame's last pixel beat
+       onward in the stream.
+   * - Weight writes to one address
+     - They take effect in stream order, the later one wins.
+   * - Weight write behind a frame's last pixel beat, while the frame is
+       still being completed
+     - The write acts after the frame's last class fetch, because ``in_ready``
+       stays low until then and later beats are held. The frame's last rows
+       keep their weights.
+   * - Control register write during a frame
+     - It goes to the shadow. The frame keeps its active values to its last
+       output beat. Of several writes to one register the last wins.
+   * - Shadow and active register
+     - The copy is made at once when no frame is in progress, and when the
+       frame is over otherwise. Beats behind the last pixel beat cannot write
+       a shadow before that copy.
+   * - ENABLE cleared during a frame
+     - The frame completes with all its output beats. Afterwards pixel beats
+       are discarded.
+   * - Pixel beats while ENABLE is 0
+     - They are transferred and discarded, and configuration beats between
+       them are decoded. A write of ENABLE = 1 takes effect at once, and the
+       next pixel beat in the stream starts a frame.
+   * - Pixel beat that ends a malformed packet
+     - The packet writes nothing, and the beat is a pixel beat.
+   * - Reset and a transfer at the first edge that samples reset
+     - The handshake is discarded on both ports. The input beat is dropped,
+       and the output beat belongs to the abandoned frame.
+   * - Reset and a transfer in the first cycle after reset
+     - ``in_ready`` is high, and the beat is transferred and handled under the
+       discard rule. ``out_valid`` is low.
+   * - Reset inside a configuration packet
+     - The packet writes nothing. Beats with ``in_cfg`` high are discarded until
+       one beat with ``in_cfg`` low has been transferred, so the rest of the
+       packet is never taken as headers.
+   * - Output backpressure and the end of a frame
+     - The replicated rows and tail slots wait for credit like pixels. No beat
+       is lost, and ``in_ready`` stays low until the frame is over.
+   * - Output backpressure in rows 0 to 2
+     - Rows 0 and 1 are taken without credit. The input stalls in row 2 until
+       the queue drains.
+   * - Back-to-back frames
+     - The next frame's first pixel beat is taken only after the previous
+       frame is over. The last output beats of a frame do not depend on the
+       next frame, and each frame keeps its own settings and weight set.
+   * - Scan shift and the SRAMs
+     - While ``scan_en`` is high the SRAMs are neither read nor written. The
+       capture cycles of a scan test can write them, so all weight words must
+       be reloaded after a scan test, following a reset.
+   * - Configuration beats between the pixel beats of a frame
+     - The order is free. They are not counted as pixels, and the frame's
+       output does not depend on where they stand.
