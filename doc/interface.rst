@@ -104,11 +104,11 @@ An output beat carries the 2x2 output blocks of two neighbouring input pixels
 =======================  ==========================================
 
 Beats leave in raster order of the input pixels, row y = 0 to H-1 in turn
-and ``x0`` = 0, 2, 4, ..., W-2 within a row. A frame gives W/2 beats per input row and
-W*H/2 beats in all. The beats of one frame precede those of the next. The
-latency from a pixel beat to the output beats that use it is not specified.
-The output of input row y needs input rows up to y + 2, or the end of the
-frame for the last two rows.
+and ``x0`` = 0, 2, 4, ..., W-2 within a row. A frame gives W/2 beats per
+input row and W*H/2 beats in all. The beats of one frame precede those of
+the next. The latency from a pixel beat to the output beats that use it is
+not specified. The output of input row y needs input rows up to y + 2, or
+the end of the frame for the last two rows.
 
 Frames
 ------
@@ -207,7 +207,8 @@ Address  Name         Field     Default  Legal values
 
 WIDTH and HEIGHT are in input pixels. STRENGTH is the threshold on
 Sxx + Syy, COHERENCE the 8-bit coherence factor and WSET the weight set used
-by a frame (see the specification, section "Classifier").
+by a frame (see the KOALA-SR
+specification, section "Classifier").
 
 Each register has a shadow and an active copy. A write goes to the shadow.
 The shadow is copied to the active register at once when no frame is in
@@ -323,14 +324,11 @@ that is one pixel beat per 8 cycles on average, and gives one output beat per
 2 to H-3 of a frame the measured cycles per input pixel are at most 2.0.
 This figure does not depend on TAPS.
 
-The output queue never overflows and never loses or repeats a beat, whatever
-``out_ready`` does. Every slot, whether it carries a pixel or a replicated
-pixel of the frame end, passes one credit check at the input. A slot that
-completes a beat of centre rows 0 to H-1 is charged one beat, and a slot is
-released only while the queue's free entries exceed the beats charged and not
-yet delivered. The pixels of input rows 0 and 1 are charged nothing, so they
-are taken even while ``out_ready`` is low, and the input stalls in row 2 once
-the queue is full.
+The block never loses or repeats an output beat, whatever ``out_ready``
+does, because every slot passes a credit check at the input (KOALA-SR
+specification, section "Flow control"). The pixels of input rows 0 and 1
+complete no beat and are taken even while ``out_ready`` is low. The input
+then stalls in row 2 once the output queue is full.
 
 Where requests meet
 -------------------

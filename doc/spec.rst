@@ -97,10 +97,10 @@ Residual
 Every input pixel (x, y) gives four output pixels, at output column 2x + i
 of output row 2y + j for i, j in 0 and 1. Their phase is p = 2j + i. The
 filter position k = 5 (dy + 2) + (dx + 2) numbers the 5x5 window in raster
-order. Of the 25 positions, TAPS are kept. With TAPS = 25 - n, the first n positions of
-the list 0, 4, 20, 24 are dropped, so corners go first. Tap t is the t-th
-kept position. The table of positions and taps for each TAPS stands in the
-KOALA-SR interface, section "Weight words".
+order. Of the 25 positions, TAPS are kept. With TAPS = 25 - n, the first n
+positions of the list 0, 4, 20, 24 are dropped, so corners go first. Tap t
+is the t-th kept position. The table of positions and taps for each TAPS
+stands in the KOALA-SR interface, section "Weight words".
 
 The weights w(p, t) are signed 8-bit values from the frame's weight set
 WSET, for the class of patch (x >> 1, y >> 1), in bank p. The exact sum and
@@ -221,7 +221,11 @@ Cycle  Stage
 =====  =================================================================
 
 At full rate column 2pc+3 enters two cycles after column 2pc+2, so the path
-takes 8 of the 13 cycles. The coherence product has a stage of its own because a compare stage that also formed it was estimated at about 810 of 889 ps. A gradient column is computed once, and its three position sums serve the two patches that share it. The window delays the pixel operands by the same count so that each pixel meets its weights in the array.
+takes 8 of the 13 cycles. The coherence product has a stage of its own
+because a compare stage that also formed it was estimated at about 810 of
+889 ps. A gradient column is computed once, and its three position sums
+serve the two patches that share it. The window delays the pixel operands by
+the same count so that each pixel meets its weights in the array.
 
 Filter array
 ~~~~~~~~~~~~
@@ -291,7 +295,8 @@ Instances       Macro                Word                                    Add
 
 The line buffer holds 5 x 256 words of 3 columns, 3,840 columns in all,
 which sets the largest WIDTH. Each word is read once and written once per
-three slots, and only the SRAM that holds the word is enabled. Four of every six cycles are left free.
+three slots, and only the SRAM that holds the word is enabled. Four of every
+six cycles are left free.
 
 The weight banks are read together once per patch, 4 x 8 x TAPS bits
 (800 bits at TAPS = 25), which leaves three of every four cycles free at full
@@ -378,7 +383,9 @@ Clocking and clock gating
 
 ``clk`` is the only clock. It enters at the east end of the north edge.
 Register groups sit behind ``ksr_cg`` instances (ICGx1 to ICGx4 cells) whose
-test enable is ``scan_en``. At least 90% of flops are gated, and the design aims at 92%. At 6,800 flops the limit allows 680 ungated flops, and the aim leaves 544.
+test enable is ``scan_en``. At least 90% of flops are gated, and the design
+aims at 92%. At 6,800 flops the limit allows 680 ungated flops, and the aim
+leaves 544.
 
 The gating groups are:
 
@@ -526,7 +533,8 @@ SLVT share                      at most 28% of cells
 ==============================  ===================================
 
 Setup is met at SS (0.63 V, 100 C), and hold at SS and FF. The same
-uncertainty applies in ``shift``. The SRAMs get a 10% derate because their views are typical only, and figures on SRAM paths are estimates.
+uncertainty applies in ``shift``. The SRAMs get a 10% derate because their
+views are typical only, and figures on SRAM paths are estimates.
 
 The port delays are 40% of the period, because the switch abuts the block,
 and are measured from the mean clock arrival. A port path keeps
