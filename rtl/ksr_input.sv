@@ -123,9 +123,8 @@ module ksr_input (
     assign skid[i] = held;
   end
 
-  // in_ready falls with the frame's last pixel beat: rows_left and beats_left
-  // count the beats not yet popped, so the beat taken now is the last one
-  // when the skid buffer holds all but one of them
+  // in_ready falls with the frame's last pixel beat, which is the beat taken
+  // now when the skid buffer holds all but one of the beats not yet popped
   assign frame_last[0] = rows_left == 12'd1 && beats_left == 10'd1;
   assign frame_last[1] = rows_left == 12'd1 && beats_left == 10'd2;
   assign frame_last[2] = (rows_left == 12'd1 && beats_left == 10'd3)

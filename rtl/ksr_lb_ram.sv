@@ -18,7 +18,7 @@ module ksr_lb_ram (
   );
 
   // scan shift opens the gate, so the enable is held low instead
-  fakeram_256x128 u_sram (
+  fakeram_256x128 u_ram (
     .rd_out  (rd),
     .addr_in (addr),
     .we_in   (we),

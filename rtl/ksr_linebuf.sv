@@ -67,7 +67,7 @@ module ksr_linebuf (
   logic [2:0]   pick [5];
   logic [49:0]  column_pix;
 
-  // rows above the picture repeat row 0: top counts the rows to replace
+  // top is the number of rows above the picture, which repeat row 0
   always_comb begin
     slot.value = slot_value;
     slot.x = slot_x;
@@ -238,7 +238,7 @@ module ksr_linebuf (
   always_ff @(posedge read_clk)
     read_word <= read_mux;
 
-  // column of the word, oldest row first; flush rows repeat the newest row
+  // column of the word, oldest row first
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       stored[s] = '0;
@@ -247,6 +247,7 @@ module ksr_linebuf (
           stored[s] = stored[s] | read_word[40 * j + 10 * s +: 10];
       end
     end
+    // flush rows repeat the newest row
     current = stage3.flush ? stored[3] : stage3.value;
   end
 

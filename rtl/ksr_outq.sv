@@ -1,5 +1,8 @@
 module ksr_outq #(
-  parameter int DEPTH = 11
+  // a charged slot holds its credit for its latency to beat_valid plus about
+  // 7 cycles, and one comes every 4 cycles, so 8 entries and the output
+  // register keep the full rate up to 29 cycles of latency (19 at present)
+  parameter int DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
