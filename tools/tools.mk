@@ -15,7 +15,7 @@ PNR_RUN = $(PLACE_ROUTE) -exit -no_splash -threads $(THREADS)
 
 # a stage fails on a constraint that matches nothing or does nothing, which the router's timer only warns of
 PNR_LOG_FAULTS := STA-0101|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-047[0-9]
-pnr_log_gate = ! grep -E '$(PNR_LOG_FAULTS)' $(1)
+pnr_log_gate = if grep -E '$(PNR_LOG_FAULTS)' $(1); then echo '$(1): a constraint matches nothing or does nothing'; exit 1; fi
 
 # equivalence of the placed netlist with the rtl; the checker wants real paths, its inputs one folder below its own
 # and the scan outputs off both sides, since scan_en is held low
