@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+read_db $::env(RESULTS_DIR)/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+
+# macros by master, in the order of their instance names
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+set line_buffers [macros_of fakeram_256x128]
+set weight_banks [macros_of fakeram7_64x256]
+if {[llength $line_buffers] != 5 || [llength $weight_banks] != 4} {
+  error "expected 5 line-buffer and 4 weight-bank srams, found [llength $line_buffers] and [llength $weight_banks]"
+}
+
+# the macros' m4 pins land on tracks when their origin is on the m4 pitch
+set m4_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
+set south [expr {ceil($core_ly / $m4_pitch - 1e-6) * $m4_pitch}]
+
+# line buffers from the west edge: the even ones are mirrored so that each pair faces one pin channel
+set x $core_lx
+set index 0
+foreach inst $line_buffers {
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  place_macro -macro_name [$inst getName] -location [list $x $south] -orientation $orient
+  set x [expr {$x + $width + ($orient eq "MY" ? $line_buffer_channel : 0)}]
+  incr index
+}
+
+# weight banks in two columns at the east edge, each column west of its own pin channel
+set bank_w [ord::dbu_to_microns [[[lindex $weight_banks 0] getMaster] getWidth]]
+set bank_h [ord::dbu_to_microns [[[lindex $weight_banks 0] getMaster] getHeight]]
+set east_column [expr {$core_ux - $bank_w}]
+set west_column [expr {$east_column - $weight_bank_channel - $bank_w}]
+set index 0
+foreach inst $weight_banks {
+  set column [expr {$index < 2 ? $west_column : $east_column}]
+  set y [expr {$south + ($index % 2) * $bank_h}]
+  place_macro -macro_name [$inst getName] -location [list $column $y] -orientation R0
+  incr index
+}
+
+foreach inst [concat $line_buffers $weight_banks] {
+  $inst setPlacementStatus FIRM
+}
+write_db $::env(RESULTS_DIR)/2_2_macros.odb

@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+read_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# scan_en is held by case analysis in this mode but still needs its tree to every scan flop
+buffer_ports
+repair_design -case_ports
+repair_timing -setup
+
+global_connect
+report_design_area
+check_supplies -floorplanning
+write_db $::env(RESULTS_DIR)/3_3_repair.odb

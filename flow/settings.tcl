@@ -1,0 +1,45 @@
+# floorplan
+set core_rows 570
+set core_sites 4278
+set margin_rows 3
+set margin_sites 21
+set die_aspect 1.5
+
+# macro placement
+set macro_halo 2.0
+set line_buffer_channel 10.0
+set weight_bank_channel 15.0
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.5
+set mesh_strap_width 1.6
+set m8_strap_pitch 21.6
+set m9_strap_pitch 25.0
+set mesh_strap_offset 2.0
+
+# taps
+set tap_distance 25
+
+# pins
+set pin_layer M7
+set pin_pitch 1.28
+set pin_group_gap 5.12
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.62
+
+# scan
+set scan_band 10.0
+
