@@ -1,0 +1,113 @@
+DESIGN := koala_sr
+THREADS ?= 8
+B := build/$(DESIGN)
+LOGS := $(B)/logs
+SUMS := $(B)/sums
+
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SDC := $(FUNC_SDC) constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).ports.sdc
+
+# platform views at the slow corner, low and regular threshold first
+export ASAP7_USE_VT ?= LVT RVT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_TAG = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
+MACROS := fakeram_256x128 fakeram7_64x256
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
+export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export DESIGN_NAME := $(DESIGN)
+export RESULTS_DIR := $(B)
+export NUM_CORES := $(THREADS)
+export SDC_FILE := $(FUNC_SDC)
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture check check-selftest run-script equiv early ci signoff clean FORCE
+all: place
+
+# a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
+define sum
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+synth: $(B)/1_synth.v
+$(SUMS)/synth: tools/synth.tcl $(RTL) $(SDC) FORCE
+	$(call sum,$(SYNTHESIS_VERSION) $(ASAP7_USE_VT) $(LIB_FILES))
+$(B)/1_synth.v: $(SUMS)/synth
+	@mkdir -p $(LOGS)
+	$(SYNTH_RUN) $(DESIGN) $(B) $(FUNC_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LOGS)/synth.log
+
+# layout stages: name, input checkpoint, further inputs, output checkpoint
+define stage
+$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl flow/load.tcl flow/checks.tcl $(B)/$(2) $(3) FORCE
+	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES))
+$(B)/$(4): $(SUMS)/$(1)
+	@mkdir -p $(LOGS)
+	$$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@$$(call pnr_log_gate,$(LOGS)/$(1).log)
+endef
+$(eval $(call stage,floorplan,1_synth.v,,2_1_floorplan.odb))
+$(eval $(call stage,macros,2_1_floorplan.odb,,2_2_macros.odb))
+$(eval $(call stage,scan_swap,2_2_macros.odb,,2_3_scan_swap.odb))
+$(eval $(call stage,tapcell,2_3_scan_swap.odb,,2_4_tapcell.odb))
+$(eval $(call stage,pdn,2_4_tapcell.odb,,2_5_pdn.odb))
+$(eval $(call stage,pins,2_5_pdn.odb,,2_6_pins.odb))
+$(eval $(call stage,global_place,2_6_pins.odb,$(SDC),3_1_global_place.odb))
+$(eval $(call stage,scan_stitch,3_1_global_place.odb,,3_2_scan_stitch.odb))
+$(eval $(call stage,repair,3_2_scan_stitch.odb,$(SDC),3_3_repair.odb))
+$(eval $(call stage,detail_place,3_3_repair.odb,$(SDC),3_4_detail_place.odb))
+$(B)/3_place.def $(B)/3_place.v $(B)/3_2_scan_chains.tsv: $(B)/3_4_detail_place.odb ;
+
+floorplan: $(B)/2_6_pins.odb
+place: $(B)/3_place.def
+
+# placement picture, drawn by the open tools
+picture: $(B)/3_place.png
+$(B)/3_place.png: $(B)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# own checks: gated flops and SLVT share of both netlists, then the placed floorplan and scan chains
+check: $(B)/3_place.def
+	python3 scripts/netlist_check.py $(B)/1_synth.v
+	python3 scripts/netlist_check.py $(B)/3_place.v
+	CHECK_DEF=$(B)/3_place.def CHECK_CHAINS=$(B)/3_2_scan_chains.tsv openroad -exit scripts/floorplan_check.tcl > $(LOGS)/check.log 2>&1 || { grep -E '^FAIL|check' $(LOGS)/check.log; exit 1; }
+	@grep -E '^(die|utilization|scan chains|floorplan check)' $(LOGS)/check.log
+check-selftest: $(B)/3_place.def
+	python3 scripts/selftest.py
+
+# one flow script on its own, for the selftest
+run-script:
+	$(PNR_RUN) $(SCRIPT) > $(LOG) 2>&1 || { tail -5 $(LOG); exit 1; }
+	@$(call pnr_log_gate,$(LOG))
+
+# the netlist of the placed design against the rtl
+equiv: $(B)/equiv/pass
+
+# constraints and taps of the placed design before routing
+early: $(B)/3_place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(B)/3_place.def --out build/signoff-early
+
+ci:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check
+	$(MAKE) check-selftest
+
+signoff: place
+	$(MAKE) check
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+clean:
+	rm -rf $(B) build/signoff-ci build/signoff-early
+
+FORCE:

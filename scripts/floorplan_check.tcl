@@ -1,0 +1,307 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set max_utilization 0.60
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+proc fail {text} {
+  global failures
+  incr failures
+  puts "FAIL $text"
+}
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+proc layer_number {name} {
+  expr {[string match M* $name] ? [string range $name 1 end] : 0}
+}
+
+# outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+puts "die [um [$die dx]] x [um [$die dy]] um, core [um [$core dx]] x [um [$core dy]] um"
+if {abs($aspect - $die_aspect) > 1e-3} {
+  fail "die aspect [format %.4f $aspect], not $die_aspect"
+}
+
+# utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
+puts "utilization [format %.1f [expr {100 * $utilization}]]%"
+if {$utilization > $max_utilization} {
+  fail "utilization [format %.3f $utilization] over $max_utilization"
+}
+
+# macros: count, orientation, grid, south edge and halves
+set channel_of [dict create fakeram_256x128 $line_buffer_channel fakeram7_64x256 $weight_bank_channel]
+set half [expr {([$core xMin] + [$core xMax]) / 2}]
+set grid [expr {round([$tech getManufacturingGrid])}]
+lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_lines m4_step
+foreach master [dict keys $channel_of] count {5 4} {
+  set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
+  if {$found != $count} {
+    fail "$found $master macros, not $count"
+  }
+}
+set tops [lmap inst $macros { [$inst getBBox] yMax }]
+foreach inst $macros {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY MX R180}} {
+    fail "$name is turned to $orient"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    fail "$name off the manufacturing grid"
+  }
+  set pin [[$inst findITerm clk] getBBox]
+  if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_step} {
+    fail "$name has its m4 pins off the tracks"
+  }
+  if {[$box yMin] - [$core yMin] > $m4_step && [$box yMin] ni $tops} {
+    fail "$name neither on the south edge nor on another macro"
+  }
+  if {$master eq "fakeram_256x128" && [$box xMax] > $half} {
+    fail "$name line buffer beyond the west half"
+  }
+  if {$master eq "fakeram7_64x256" && [$box xMin] < $half} {
+    fail "$name weight bank beyond the east half"
+  }
+
+  # the pin edge faces a free channel of the macro's width
+  set channel [ord::microns_to_dbu [dict get $channel_of $master]]
+  if {$orient in {R0 MX}} {
+    set lane [list [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+  } else {
+    set lane [list [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+  }
+  lassign $lane lx ly ux uy
+  if {$lx < [$core xMin] || $ux > [$core xMax]} {
+    fail "$name pin channel leaves the core"
+  }
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {$other ne $inst && [$obox xMin] < $ux && [$obox xMax] > $lx && [$obox yMin] < $uy && [$obox yMax] > $ly} {
+      fail "$name pin channel narrower than [dict get $channel_of $master] um at [$other getName]"
+    }
+  }
+}
+
+# halos: no cell within the halo of a macro
+set halo [ord::microns_to_dbu $macro_halo]
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
+        [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "[$inst getName] inside the halo of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more cells inside macro halos"
+}
+
+# supplies: every supply pin on a net of its kind
+set loose 0
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr loose
+      if {$loose <= 5} {
+        fail "[$inst getName]/[[$term getMTerm] getName] on no $type net"
+      }
+    }
+  }
+}
+if {$loose > 5} {
+  fail "[expr {$loose - 5}] more supply pins unconnected"
+}
+
+# routing layers: signals up to m7, supply pins on the mesh, m7 supply metal only as via landings
+foreach range [list $signal_layers $clock_layers] {
+  lassign [split $range -] bottom top
+  if {[layer_number $top] > 7} {
+    fail "routing layers $range reach above M7"
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ni {M8 M9}} {
+          fail "supply pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
+      if {max([$wire getDX], [$wire getDY]) > [ord::microns_to_dbu $mesh_strap_width]} {
+        fail "[$net getName] strap on M7"
+        break
+      }
+    }
+  }
+}
+
+# pins: all on the north edge in the switch's order, bits ascending, on a signal layer
+set order {in_valid in_ready in_cfg}
+foreach {bus width} {in_data 40 out_data 80} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend order $bus\[$bit\]
+  }
+}
+lappend order out_valid out_ready clk rst_n scan_en
+foreach bus {scan_in scan_out} {
+  for {set bit 0} {$bit < 12} {incr bit} {
+    lappend order $bus\[$bit\]
+  }
+}
+set last -1
+foreach name $order {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name"
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1 || [[lindex $bpins 0] getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    fail "$name not placed as one pin"
+    continue
+  }
+  set box [lindex [[lindex $bpins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {[layer_number $layer] < 1 || [layer_number $layer] > 7} {
+    fail "$name on $layer"
+  }
+  if {[$box yMax] != [$die yMax]} {
+    fail "$name not on the north edge"
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x <= $last} {
+    fail "$name out of order"
+  }
+  set last $x
+}
+set signals 0
+foreach bterm [$block getBTerms] {
+  if {![[$bterm getNet] isSpecial]} {
+    incr signals
+  }
+}
+if {$signals != [llength $order]} {
+  fail "$signals signal ports, not [llength $order]"
+}
+
+# scan: every flop a scan flop, in balanced chains from scan_in to scan_out
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[string match DFF* $master]} {
+    fail "[$inst getName] is a $master, not a scan flop"
+  }
+}
+
+# repair may put buffers and inverter pairs into a chain: the inversions from a net to a pin or port, or -1 where it is not reached
+proc path_parity {net target {depth 0}} {
+  if {$net eq "NULL" || $depth > 12} {
+    return -1
+  }
+  if {$target in [concat [$net getITerms] [$net getBTerms]]} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {![$term isInputSignal] || ![regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    foreach out [[$term getInst] getITerms] {
+      if {![$out isOutputSignal]} continue
+      set parity [path_parity [$out getNet] $target [expr {$depth + 1}]]
+      if {$parity >= 0} {
+        return [expr {($parity + [string match INV* [$master getName]]) % 2}]
+      }
+    }
+  }
+  return -1
+}
+
+if {[info exists ::env(CHECK_CHAINS)]} {
+  set file [open $::env(CHECK_CHAINS)]
+  gets $file
+  set chains [dict create]
+  while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain position name
+    dict lappend chains $chain $name
+  }
+  close $file
+  set ports [llength [lsearch -all $order scan_in*]]
+  if {[dict size $chains] != $ports} {
+    fail "[dict size $chains] chains, not $ports"
+  }
+  set lengths [lmap {chain names} $chains { llength $names }]
+  puts "scan chains [dict size $chains] of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fail "chains unbalanced: $lengths"
+  }
+  dict for {chain names} $chains {
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $scan_flops $name]} {
+        fail "chain $chain holds $name, which is no scan flop"
+        break
+      }
+      if {[dict get $scan_flops $name]} {
+        fail "$name in two chains"
+      }
+      dict set scan_flops $name 1
+      if {[path_parity $net [$inst findITerm SI]] != 0} {
+        fail "chain $chain broken or inverted before $name"
+        break
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    if {[path_parity $net [lindex [[[$block findBTerm scan_out\[$chain\]] getNet] getBTerms] 0]] != 0} {
+      fail "chain $chain does not end on scan_out\[$chain\]"
+    }
+  }
+  set outside [llength [lsearch -all [dict values $scan_flops] 0]]
+  if {$outside} {
+    fail "$outside scan flops in no chain"
+  }
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: pass"

@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+MIN_GATED = 0.90
+MAX_SLVT = 0.28
+
+IDENT = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+INSTANCE = re.compile(r"^\s*(\w+)\s+(" + IDENT + r")\s*\((.*)\)\s*$", re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(" + IDENT + r"|\d+'[bh][01xz]+)?\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(" + IDENT + r")\s*=\s*(" + IDENT + r"|\d+'[bh][01xz]+)\s*$")
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CLOCK_PATH = re.compile(r"^(BUF|INV|HB)")
+
+
+def read_netlist(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", open(path).read(), flags=re.S)
+    cells = []
+    alias = {}
+    for statement in text.split(";"):
+        statement = re.sub(r"^\s*endmodule\b", "", statement)
+        match = ASSIGN.match(statement)
+        if match:
+            alias[match.group(1).strip()] = match.group(2).strip()
+            continue
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in KEYWORDS:
+            continue
+        pins = {pin: (net or "").strip() for pin, net in PIN.findall(match.group(3))}
+        cells.append((match.group(1), match.group(2).strip(), pins))
+    return cells, alias
+
+
+def gated_share(cells, alias):
+    drivers = {}
+    for cell, name, pins in cells:
+        for pin in ("Y", "GCLK"):
+            if pin in pins and pins[pin]:
+                drivers[pins[pin]] = (cell, pins)
+    tied_high = {pins["H"] for cell, name, pins in cells if cell.startswith("TIEHI") and pins.get("H")}
+
+    def behind_gate(net):
+        for _ in range(64):
+            net = alias.get(net, net)
+            if net not in drivers:
+                return False
+            cell, pins = drivers[net]
+            if cell.startswith("ICG"):
+                return pins.get("ENA") not in tied_high and not pins.get("ENA", "").startswith("1'b1")
+            if not CLOCK_PATH.match(cell):
+                return False
+            net = pins.get("A", "")
+        return False
+
+    flops = [pins.get("CLK", "") for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell)]
+    gated = sum(1 for clock in flops if behind_gate(clock))
+    return gated, len(flops)
+
+
+def slvt_share(cells):
+    standard = [cell for cell, name, pins in cells if re.search(r"_ASAP7_75t_\w+$", cell) and not PHYSICAL.match(cell)]
+    slvt = sum(1 for cell in standard if cell.endswith("_ASAP7_75t_SL"))
+    return slvt, len(standard)
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: netlist_check.py NETLIST")
+    cells, alias = read_netlist(sys.argv[1])
+    gated, flops = gated_share(cells, alias)
+    slvt, standard = slvt_share(cells)
+    if not flops or not standard:
+        sys.exit(f"{sys.argv[1]}: no flops or no cells found")
+    failed = False
+    print(f"gated flops {gated} of {flops} ({100.0 * gated / flops:.1f}%)")
+    if gated < MIN_GATED * flops:
+        print(f"FAIL gated flops under {100 * MIN_GATED:.0f}%")
+        failed = True
+    print(f"SLVT cells {slvt} of {standard} ({100.0 * slvt / standard:.1f}%)")
+    if slvt > MAX_SLVT * standard:
+        print(f"FAIL SLVT cells over {100 * MAX_SLVT:.0f}%")
+        failed = True
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
