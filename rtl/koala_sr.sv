@@ -83,7 +83,7 @@ module koala_sr #(
   logic [79:0]         beat;
 
   logic [4:0]          queue_free;
-  logic                beats_owed;
+  logic                beats_owed_next;
 
   // stream side
   ksr_ctrl u_ctrl (
@@ -112,34 +112,34 @@ module koala_sr #(
   );
 
   ksr_input u_input (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .rst_n_q      (rst_n_q),
-    .scan_en      (scan_en),
-    .in_valid     (in_valid),
-    .in_ready     (in_ready),
-    .in_cfg       (in_cfg),
-    .in_data      (in_data),
-    .cfg_valid    (cfg_valid),
-    .cfg_data     (cfg_data),
-    .pixel_taken  (pixel_taken),
-    .cfg_stall    (cfg_stall),
-    .enable       (enable),
-    .row_beats    (width[11:2]),
-    .height       (height),
-    .frame_active (frame_active),
-    .frame_end    (frame_end),
-    .frame_start  (frame_start),
-    .slot_pixel   (slot_pixel),
-    .slot_flush   (slot_flush),
-    .slot_tail    (slot_tail),
-    .slot_charged (slot_charged),
-    .slot_go      (slot_go),
-    .slot_go_next (slot_go_next),
-    .slot_value   (slot_value),
-    .queue_free   (queue_free),
-    .beat_valid   (beat_valid),
-    .beats_owed   (beats_owed)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_n_q         (rst_n_q),
+    .scan_en         (scan_en),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_cfg          (in_cfg),
+    .in_data         (in_data),
+    .cfg_valid       (cfg_valid),
+    .cfg_data        (cfg_data),
+    .pixel_taken     (pixel_taken),
+    .cfg_stall       (cfg_stall),
+    .enable          (enable),
+    .row_beats       (width[11:2]),
+    .height          (height),
+    .frame_active    (frame_active),
+    .frame_end       (frame_end),
+    .frame_start     (frame_start),
+    .slot_pixel      (slot_pixel),
+    .slot_flush      (slot_flush),
+    .slot_tail       (slot_tail),
+    .slot_charged    (slot_charged),
+    .slot_go         (slot_go),
+    .slot_go_next    (slot_go_next),
+    .slot_value      (slot_value),
+    .queue_free      (queue_free),
+    .beat_valid      (beat_valid),
+    .beats_owed_next (beats_owed_next)
   );
 
   ksr_config u_config (
@@ -286,17 +286,17 @@ module koala_sr #(
   );
 
   ksr_outq u_outq (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .rst_n_q    (rst_n_q),
-    .scan_en    (scan_en),
-    .beat_valid (beat_valid),
-    .beat       (beat),
-    .beats_owed (beats_owed),
-    .out_valid  (out_valid),
-    .out_ready  (out_ready),
-    .out_data   (out_data),
-    .queue_free (queue_free)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .rst_n_q         (rst_n_q),
+    .scan_en         (scan_en),
+    .beat_valid      (beat_valid),
+    .beat            (beat),
+    .beats_owed_next (beats_owed_next),
+    .out_valid       (out_valid),
+    .out_ready       (out_ready),
+    .out_data        (out_data),
+    .queue_free      (queue_free)
   );
 
   // chains are stitched after placement

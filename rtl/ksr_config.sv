@@ -106,7 +106,7 @@ module ksr_config (
 
   assign wgt_wr_addr = address;
 
-  // weight word, one group per data beat
+  // weight word, one group per data beat, open while that beat is due
   for (genvar k = 0; k < 5; k++) begin : g_word
     ksr_cg u_cg (
       .clk     (clk),
@@ -117,10 +117,8 @@ module ksr_config (
 
     logic [39:0] part;
 
-    always_ff @(posedge word_clk[k]) begin
-      if (beat)
-        part <= cfg_data;
-    end
+    always_ff @(posedge word_clk[k])
+      part <= cfg_data;
 
     assign wgt_wr_data[40 * k +: 40] = part;
   end

@@ -33,7 +33,7 @@ module ksr_input (
 
   input  logic [4:0]  queue_free,
   input  logic        beat_valid,
-  output logic        beats_owed
+  output logic        beats_owed_next
 );
 
   logic        accept;
@@ -74,6 +74,7 @@ module ksr_input (
   logic [2:0]  frame_last;
 
   logic [4:0]  owed;
+  logic [4:0]  owed_next;
 
   // skid buffer
   assign accept = in_valid && in_ready;
@@ -99,7 +100,8 @@ module ksr_input (
     end
   end
 
-  // the entry under the write pointer is open while in_ready is high
+  // the entry under the write pointer is open while in_ready is high, and
+  // it is empty then, so it takes in_data in every open cycle
   always_ff @(posedge clk) begin
     skid_en[0] <= ready_next && !write_ptr_next;
     skid_en[1] <= ready_next && write_ptr_next;
@@ -115,10 +117,8 @@ module ksr_input (
 
     logic [40:0] held;
 
-    always_ff @(posedge skid_clk[i]) begin
-      if (accept && write_ptr == i[0])
-        held <= {in_cfg, in_data};
-    end
+    always_ff @(posedge skid_clk[i])
+      held <= {in_cfg, in_data};
 
     assign skid[i] = held;
   end
@@ -224,13 +224,15 @@ module ksr_input (
       slot_go <= slot_go_next;
   end
 
+  assign owed_next = owed + {4'd0, slot_go && slot_charged} - {4'd0, beat_valid};
+
   always_ff @(posedge clk) begin
     if (!rst_n_q)
       owed <= '0;
     else
-      owed <= owed + {4'd0, slot_go && slot_charged} - {4'd0, beat_valid};
+      owed <= owed_next;
   end
 
-  assign beats_owed = owed != 5'd0;
+  assign beats_owed_next = rst_n_q && owed_next != 5'd0;
 
 endmodule

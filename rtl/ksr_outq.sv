@@ -11,7 +11,7 @@ module ksr_outq #(
 
   input  logic        beat_valid,
   input  logic [79:0] beat,
-  input  logic        beats_owed,
+  input  logic        beats_owed_next,
 
   output logic        out_valid,
   input  logic        out_ready,
@@ -49,10 +49,12 @@ module ksr_outq #(
       write_ptr <= write_ptr_next;
   end
 
-  // only the entry under the write pointer opens, and only while beats are owed
+  // the entry under the write pointer opens only while a beat is owed and
+  // takes the beat input in every open cycle, because it is empty then or is
+  // the head of a full queue that moves to out_data in that cycle
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     always_ff @(posedge clk)
-      entry_en[i] <= beats_owed && write_ptr_next == POINTER'(i);
+      entry_en[i] <= beats_owed_next && write_ptr_next == POINTER'(i);
 
     ksr_cg u_cg (
       .clk     (clk),
@@ -63,10 +65,8 @@ module ksr_outq #(
 
     logic [79:0] held;
 
-    always_ff @(posedge entry_clk[i]) begin
-      if (beat_valid)
-        held <= beat;
-    end
+    always_ff @(posedge entry_clk[i])
+      held <= beat;
 
     assign entry[i] = held;
   end
