@@ -5,8 +5,8 @@ LOGS := $(B)/logs
 SUMS := $(B)/sums
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FUNC_SDC := constraints/$(DESIGN).func.sdc
-SDC := $(FUNC_SDC) constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).ports.sdc
+FLOW_SDC := constraints/$(DESIGN).flow.sdc
+SDC := $(FLOW_SDC) constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).ports.sdc
 
 # platform views at the slow corner, low and regular threshold first
 export ASAP7_USE_VT ?= LVT RVT
@@ -22,7 +22,7 @@ export LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DI
 export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(B)
 export NUM_CORES := $(THREADS)
-export SDC_FILE := $(FUNC_SDC)
+export SDC_FILE := $(FLOW_SDC)
 
 include tools/tools.mk
 
@@ -42,7 +42,7 @@ $(SUMS)/synth: tools/synth.tcl $(RTL) $(SDC) FORCE
 	$(call sum,$(SYNTHESIS_VERSION) $(ASAP7_USE_VT) $(LIB_FILES))
 $(B)/1_synth.v: $(SUMS)/synth
 	@mkdir -p $(LOGS)
-	$(SYNTH_RUN) $(DESIGN) $(B) $(FUNC_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	$(SYNTH_RUN) $(DESIGN) $(B) $(FLOW_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LOGS)/synth.log
 
 # layout stages: name, input checkpoint, further inputs, output checkpoint
@@ -95,13 +95,12 @@ equiv: $(B)/equiv/pass
 early: $(B)/3_place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(B)/3_place.def --out build/signoff-early
 
+# every step runs, and ci fails at the end if any of them failed
 ci:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check
-	$(MAKE) check-selftest
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci || status=1; \
+	$(MAKE) place equiv early check check-selftest || status=1; \
+	exit $$status
 
 signoff: place
 	$(MAKE) check

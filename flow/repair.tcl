@@ -7,9 +7,8 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in this mode but still needs its tree to every scan flop
 buffer_ports
-repair_design -case_ports
+repair_design
 repair_timing -setup
 
 global_connect

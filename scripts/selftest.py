@@ -71,9 +71,9 @@ def flow_gate(name, says, script, sdc_change=None):
     folder = os.path.join(OUT, name)
     os.makedirs(folder)
     shutil.copy("build/koala_sr/3_1_global_place.odb", folder)
-    sdc = "constraints/koala_sr.func.sdc"
+    sdc = "constraints/koala_sr.flow.sdc"
     if sdc_change:
-        for file in ("koala_sr.func.sdc", "koala_sr.ports.sdc"):
+        for file in ("koala_sr.flow.sdc", "koala_sr.ports.sdc"):
             shutil.copy(os.path.join("constraints", file), folder)
         ports = os.path.join(folder, "koala_sr.ports.sdc")
         text = open(ports).read()
@@ -81,7 +81,7 @@ def flow_gate(name, says, script, sdc_change=None):
         if changed == text:
             sys.exit(f"selftest {name}: the bad constraints could not be made")
         open(ports, "w").write(changed)
-        sdc = os.path.join(folder, "koala_sr.func.sdc")
+        sdc = os.path.join(folder, "koala_sr.flow.sdc")
     command = ["make", "-s", "run-script", f"SCRIPT={script}", f"LOG={folder}/run.log",
                f"RESULTS_DIR={folder}", f"SDC_FILE={sdc}"]
     expect_failure(name, says, command)
