@@ -28,14 +28,19 @@ if {[llength $line_buffers] != 5 || [llength $weight_banks] != 4} {
 set m4_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M4] getPitch]]
 set south [expr {ceil($core_ly / $m4_pitch - 1e-6) * $m4_pitch}]
 
-# line buffers from the west edge: the even ones are mirrored so that each pair faces one pin channel
+# line buffers from the west edge: the even ones are mirrored so that each pair faces one pin channel, which is kept for routes
 set x $core_lx
 set index 0
 foreach inst $line_buffers {
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $south] -orientation $orient
-  set x [expr {$x + $width + ($orient eq "MY" ? $line_buffer_channel : 0)}]
+  set x [expr {$x + $width}]
+  if {$orient eq "MY"} {
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    create_blockage -region [list $x $south [expr {$x + $line_buffer_channel}] [expr {$south + $height}]] -soft
+    set x [expr {$x + $line_buffer_channel}]
+  }
   incr index
 }
 
