@@ -10,6 +10,7 @@ SDC := $(FLOW_SDC) constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sd
 
 # platform views at the slow corner, low and regular threshold first
 export ASAP7_USE_VT ?= LVT RVT
+FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAG = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
 MACROS := fakeram_256x128 fakeram7_64x256
