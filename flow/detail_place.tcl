@@ -18,6 +18,13 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
+
+# sram reads and writes, classifier stages and stream ports
+report_checks -path_delay max -from [get_pins *u_ram/rd_out*] -group_path_count 3 -format end
+report_checks -path_delay max -to [get_pins {*u_ram/addr_in* *u_ram/wd_in* *u_ram/we_in *u_ram/ce_in}] -group_path_count 3 -format end
+report_checks -path_delay max -to [get_pins u_classify.*/D] -group_path_count 3 -format end
+report_checks -path_delay max -from [get_ports {in_* out_ready}] -group_path_count 3 -format end
+report_checks -path_delay max -to [get_ports {out_* in_ready}] -group_path_count 3 -format end
 report_design_area
 report_cell_usage
 
