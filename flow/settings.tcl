@@ -15,7 +15,8 @@ set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
-set m5_strap_offset 0.3
+# this offset keeps every m5 strap at least 0.3 um off the srams' pin edges, where the m4 to m5 vias would fail
+set m5_strap_offset 2.0
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
