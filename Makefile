@@ -26,6 +26,7 @@ export NUM_CORES := $(THREADS)
 export SDC_FILE := $(FLOW_SDC)
 
 include tools/tools.mk
+-include scripts/own.mk
 
 .PHONY: all synth floorplan place picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
