@@ -72,6 +72,7 @@ module ksr_input (
   logic [11:0] rows_left;
   logic [9:0]  beats_left;
   logic [2:0]  frame_last;
+  logic        last_beat;
 
   logic [4:0]  owed;
   logic [4:0]  owed_next;
@@ -129,14 +130,16 @@ module ksr_input (
   assign frame_last[1] = rows_left == 12'd1 && beats_left == 10'd2;
   assign frame_last[2] = (rows_left == 12'd1 && beats_left == 10'd3)
                       || (rows_left == 12'd2 && beats_left == 10'd1 && row_beats == 10'd2);
+
   always_comb begin
     case (skid_pixels)
-      2'd0: accept_last = frame_last[0];
-      2'd1: accept_last = frame_last[1];
-      default: accept_last = frame_last[2];
+      2'd0: last_beat = frame_last[0];
+      2'd1: last_beat = frame_last[1];
+      default: last_beat = frame_last[2];
     endcase
-    accept_last = accept_last && accept && !in_cfg && frame_active;
   end
+
+  assign accept_last = accept && !in_cfg && frame_active && last_beat;
   assign hold_next = accept_last || (hold && !frame_end);
 
   assign ready_next = rst_n && skid_count_next != 2'd2 && !hold_next;
