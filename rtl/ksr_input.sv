@@ -50,8 +50,6 @@ module ksr_input (
   logic        write_ptr;
   logic        write_ptr_next;
   logic        read_ptr;
-  logic [1:0]  skid_pixels;
-  logic [1:0]  entry_full;
   logic        head_valid;
   logic        head_cfg;
   logic [39:0] head_data;
@@ -71,17 +69,13 @@ module ksr_input (
 
   logic [11:0] rows_left;
   logic [9:0]  beats_left;
-  logic [2:0]  frame_last;
-  logic        last_beat;
+  logic        head_pixel;
 
   logic [4:0]  owed;
   logic [4:0]  owed_next;
 
   // skid buffer
   assign accept = in_valid && in_ready;
-  assign entry_full[0] = skid_count == 2'd2 || (skid_count == 2'd1 && !read_ptr);
-  assign entry_full[1] = skid_count == 2'd2 || (skid_count == 2'd1 && read_ptr);
-  assign skid_pixels = {1'b0, entry_full[0] && !skid[0][40]} + {1'b0, entry_full[1] && !skid[1][40]};
   assign head_valid = skid_count != 2'd0;
   assign head_cfg = skid[read_ptr][40];
   assign head_data = skid[read_ptr][39:0];
@@ -125,21 +119,11 @@ module ksr_input (
   end
 
   // in_ready falls with the frame's last pixel beat, which is the beat taken
-  // now when the skid buffer holds all but one of the beats not yet popped
-  assign frame_last[0] = rows_left == 12'd1 && beats_left == 10'd1;
-  assign frame_last[1] = rows_left == 12'd1 && beats_left == 10'd2;
-  assign frame_last[2] = (rows_left == 12'd1 && beats_left == 10'd3)
-                      || (rows_left == 12'd2 && beats_left == 10'd1 && row_beats == 10'd2);
-
-  always_comb begin
-    case (skid_pixels)
-      2'd0: last_beat = frame_last[0];
-      2'd1: last_beat = frame_last[1];
-      default: last_beat = frame_last[2];
-    endcase
-  end
-
-  assign accept_last = accept && !in_cfg && frame_active && last_beat;
+  // now when the skid buffer holds all but one of the beats not yet popped.
+  // in_ready is high only while the buffer holds one beat at most.
+  assign head_pixel = head_valid && !head_cfg;
+  assign accept_last = accept && !in_cfg && frame_active && rows_left == 12'd1
+                    && beats_left == (head_pixel ? 10'd2 : 10'd1);
   assign hold_next = accept_last || (hold && !frame_end);
 
   assign ready_next = rst_n && skid_count_next != 2'd2 && !hold_next;
@@ -158,7 +142,7 @@ module ksr_input (
   // head of the skid buffer
   assign slot_last_pixel = slot_go && slot_pixel && unpack_index == 2'd3;
   assign unpack_free = !unpack_valid || slot_last_pixel;
-  assign pop_pixel = head_valid && !head_cfg && (!frame_active || unpack_free);
+  assign pop_pixel = head_pixel && (!frame_active || unpack_free);
   assign frame_start = pop_pixel && !frame_active && enable;
   assign pop_unpack = pop_pixel && (frame_active || enable);
   assign cfg_valid = head_valid && head_cfg && !cfg_stall;
