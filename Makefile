@@ -28,7 +28,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth floorplan place picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -70,6 +70,11 @@ $(B)/3_place.def $(B)/3_place.v $(B)/3_2_scan_chains.tsv: $(B)/3_4_detail_place.
 
 floorplan: $(B)/2_6_pins.odb
 place: $(B)/3_place.def
+
+# the outline from the netlist as it enters placement, at the starting utilization
+outline: $(B)/2_6_pins.odb
+	$(PNR_RUN) flow/outline.tcl > $(LOGS)/outline.log 2>&1 || { tail -5 $(LOGS)/outline.log; exit 1; }
+	@sed -n '/^standard cells/,$$p' $(LOGS)/outline.log
 
 # placement picture, drawn by the open tools
 picture: $(B)/3_place.png

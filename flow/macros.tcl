@@ -52,7 +52,7 @@ set west_column [expr {$east_column - $weight_bank_channel - $bank_w}]
 set index 0
 foreach inst $weight_banks {
   set column [expr {$index < 2 ? $west_column : $east_column}]
-  set y [expr {$south + ($index % 2) * $bank_h}]
+  set y [expr {$south + ($index % 2) * ($bank_h + $weight_bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list $column $y] -orientation R0
   incr index
 }

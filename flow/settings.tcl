@@ -1,6 +1,7 @@
-# floorplan
-set core_rows 570
-set core_sites 4278
+# floorplan, derived by outline.tcl from the netlist as it enters placement
+set start_utilization 0.54
+set core_rows 556
+set core_sites 4173
 set margin_rows 3
 set margin_sites 21
 set die_aspect 1.5
@@ -9,6 +10,8 @@ set die_aspect 1.5
 set macro_halo 2.0
 set line_buffer_channel 10.0
 set weight_bank_channel 15.0
+# wires into the lowest pins of an upper weight bank keep their m4 spacing from the bank below
+set weight_bank_gap 0.48
 
 # power grid
 set rail_width 0.018
@@ -43,4 +46,3 @@ set place_density 0.62
 
 # scan
 set scan_band 10.0
-

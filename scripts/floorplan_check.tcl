@@ -74,7 +74,14 @@ foreach inst $macros {
   if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_step} {
     fail "$name has its m4 pins off the tracks"
   }
-  if {[$box yMin] - [$core yMin] > $m4_step && [$box yMin] ni $tops} {
+  set stacked 0
+  foreach top $tops {
+    set gap [expr {[$box yMin] - $top}]
+    if {$gap >= 0 && $gap <= [ord::microns_to_dbu $weight_bank_gap]} {
+      set stacked 1
+    }
+  }
+  if {[$box yMin] - [$core yMin] > $m4_step && !$stacked} {
     fail "$name neither on the south edge nor on another macro"
   }
   if {$master eq "fakeram_256x128" && [$box xMax] > $half} {
