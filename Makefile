@@ -20,6 +20,11 @@ export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro)
 export LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# the fast corner for hold from the clock tree on, in the views of 2021 and 2022 that sign-off reads
+# the srams have one typical view, read at both corners
+export FAST_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
 export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(B)
 export NUM_CORES := $(THREADS)
@@ -28,7 +33,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -50,7 +55,7 @@ $(B)/1_synth.v: $(SUMS)/synth
 # layout stages: name, input checkpoint, further inputs, output checkpoint
 define stage
 $(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl flow/load.tcl flow/checks.tcl $(B)/$(2) $(3) FORCE
-	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES))
+	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES) $$(FAST_LIB_FILES))
 $(B)/$(4): $(SUMS)/$(1)
 	@mkdir -p $(LOGS)
 	$$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
@@ -67,9 +72,11 @@ $(eval $(call stage,scan_stitch,3_1_global_place.odb,,3_2_scan_stitch.odb))
 $(eval $(call stage,repair,3_2_scan_stitch.odb,$(SDC),3_3_repair.odb))
 $(eval $(call stage,detail_place,3_3_repair.odb,$(SDC),3_4_detail_place.odb))
 $(B)/3_place.def $(B)/3_place.v $(B)/3_2_scan_chains.tsv: $(B)/3_4_detail_place.odb ;
+$(eval $(call stage,cts,3_4_detail_place.odb,$(SDC),4_1_cts.odb))
 
 floorplan: $(B)/2_6_pins.odb
 place: $(B)/3_place.def
+cts: $(B)/4_1_cts.odb
 
 # the outline from the netlist as it enters placement, at the starting utilization
 outline: $(B)/2_6_pins.odb

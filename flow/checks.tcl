@@ -24,3 +24,15 @@ proc check_constraints {} {
     error "the constraints leave endpoints, ports or clocks untimed"
   }
 }
+
+# worst and total slack of setup and hold at each corner, in ps
+proc report_corners {} {
+  foreach scene [sta::scenes] {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    puts [format "corner %s: setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f ps" [$scene name] {*}$figures]
+  }
+}

@@ -1,12 +1,23 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_CORES)
 
-# views at the slow corner
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+
+# views at the slow corner, and from the clock tree on at the fast corner too
+if {[info exists both_corners]} {
+  define_corners ss ff
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner ff $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # DFFHQx4 has no scan twin

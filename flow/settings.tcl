@@ -46,3 +46,14 @@ set place_density 0.62
 
 # scan
 set scan_band 10.0
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+
+# repair from the clock tree on
+set setup_margin 10
+set hold_margin 10
