@@ -33,7 +33,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts global_route route final gds picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -73,10 +73,29 @@ $(eval $(call stage,repair,3_2_scan_stitch.odb,$(SDC),3_3_repair.odb))
 $(eval $(call stage,detail_place,3_3_repair.odb,$(SDC),3_4_detail_place.odb))
 $(B)/3_place.def $(B)/3_place.v $(B)/3_2_scan_chains.tsv: $(B)/3_4_detail_place.odb ;
 $(eval $(call stage,cts,3_4_detail_place.odb,$(SDC),4_1_cts.odb))
+$(eval $(call stage,global_route,4_1_cts.odb,$(SDC),5_1_global_route.odb))
+$(eval $(call stage,detail_route,5_1_global_route.odb,$(SDC),5_2_detail_route.odb))
+$(eval $(call stage,extract,5_2_detail_route.odb,,5_2_detail_route.spef))
+$(eval $(call stage,eco,5_2_detail_route.spef,$(B)/5_2_detail_route.odb $(SDC),5_3_eco.odb))
+$(eval $(call stage,fill,5_3_eco.odb,,6_1_fill.odb))
+$(eval $(call stage,final,6_1_fill.odb,$(SDC),6_final.odb))
+$(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef: $(B)/6_final.odb ;
+
+# the merge of the routed DEF with the cells' drawn views, in the platform's layer map; the srams stay black boxes
+GDS_FILES := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
+$(B)/6_final.gds: $(B)/6_final.def flow/gds.py
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  GDS_DEF=$< GDS_CELLS="$(GDS_FILES)" GDS_ALLOW_EMPTY='fakeram.*' GDS_OUT=$@ \
+	  klayout -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
 
 floorplan: $(B)/2_6_pins.odb
 place: $(B)/3_place.def
 cts: $(B)/4_1_cts.odb
+global_route: $(B)/5_1_global_route.odb
+route: $(B)/5_2_detail_route.odb
+final: $(B)/6_final.def
+gds: $(B)/6_final.gds
 
 # the outline from the netlist as it enters placement, at the starting utilization
 outline: $(B)/2_6_pins.odb
@@ -116,7 +135,7 @@ ci:
 	$(MAKE) place equiv early check check-selftest || status=1; \
 	exit $$status
 
-signoff: place
+signoff: gds
 	$(MAKE) check
 	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 

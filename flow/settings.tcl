@@ -54,6 +54,18 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
 
+# global routing, capacity kept back for the router
+set routing_adjustment 0.25
+# the routes that leave the weight banks' pin edges fill m6 between its straps, so less of it is kept back
+set m6_routing_adjustment 0.10
+
 # repair from the clock tree on
 set setup_margin 10
 set hold_margin 10
+
+# repair on the routed design
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# fill, without decap cells, whose metal can break spacing to the routes
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
