@@ -8,19 +8,20 @@ was written. Findings R1 to R11 come from the review of the first plan, and
 S1 to S4 from a second review of the corrected plan. A later change of the
 architecture is reviewed in the same way and added here.
 
-Tests are named by their testbench run (``test=NAME``) or by the project's
-own script. The result of each stands in runs/.
+A covering test is a testbench run (``test=NAME``), an assertion in the RTL
+or one of the project's own scripts. The results of the runs and scripts
+stand in runs/. Scripts marked as not yet in the repository have not been
+run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 19 8
+   :widths: 5 30 8 30 27
 
    * - Case
      - Failing case
      - Severity
      - Fix
      - Covered by
-     - Status
    * - R1
      - The end-of-frame flush bypassed the credit check. With ``out_ready``
        low at a frame's last pixel and W = 128, 128 flush beats met a queue of
@@ -31,10 +32,9 @@ own script. The result of each stands in runs/.
      - The flush is two input rows (centre rows H-2 and H-1). Every slot,
        pixel or flush, passes one credit gate in the input unit and is
        charged only for a beat whose centre row lies in 0 to H-1.
-     - ``test=backpressure`` (W = 64), ``test=wide`` (W = 3840), with
-       ``out_ready`` low across a frame end and across rows 0 to 2 and an
-       assertion that the queue never overflows
-     - see runs/
+     - ``test=backpressure`` (W = 64) and ``test=wide`` (W = 3,840), with
+       ``out_ready`` low across rows 0 to 2 and across a frame end, and
+       ``test=stress``. Every beat is compared and counted.
    * - R2
      - After reset a write of ENABLE = 1 went to the shadow, which was
        copied only at a frame start. The first pixel beat was refused, no
@@ -42,19 +42,19 @@ own script. The result of each stands in runs/.
      - serious
      - A shadow is copied at once when no frame is in progress and at the
        frame's end otherwise.
-     - ``test=config``: reset, configure, stream, clear ENABLE, set it
-       again, stream again
-     - see runs/
+     - ``test=config``: configure after reset, set ENABLE, stream, clear
+       ENABLE during a frame, set it again, stream again
    * - R3
      - Frame N+1's weight set and thresholds were loaded at its start while
        frame N's last patch was still in the classifier, so the last four
        columns of output rows 2H-2 and 2H-1 used the wrong set.
      - serious
-     - Frame settings travel with the data. Each stage loads its own copy
-       when the frame's first slot reaches it.
-     - ``test=config``: back-to-back frames with a different weight set and
+     - Frame settings travel with the data. As built, the classifier copies
+       STRENGTH, COHERENCE and WSET when the frame's first slot reaches it,
+       and WIDTH and HEIGHT are read from active registers that do not
+       change while a frame is in progress.
+     - ``test=frames``: back-to-back frames with a new weight set and
        thresholds each, last beats compared
-     - see runs/
    * - R4
      - Gated configuration registers saw no clock edge during reset, because
        their gate opened only on a pending write. They kept X after power-up
@@ -62,8 +62,8 @@ own script. The result of each stands in runs/.
      - serious
      - Each gated group with reset values opens its gate while reset is
        asserted. The minimum reset is 2 edges.
-     - Four-state simulation, ``test=reset``
-     - see runs/
+     - Four-state simulation (not yet in the repository). ``test=reset``:
+       defaults after a reset in mid-traffic.
    * - R5
      - With ``rst_n`` registered at the pin, ``in_ready`` stayed high for
        the cycle after the edge that sampled reset, and a beat offered then
@@ -71,9 +71,9 @@ own script. The result of each stands in runs/.
      - serious
      - The pin's ``rst_n`` drives the D inputs of ``in_ready`` and
        ``out_valid``. A handshake at the first reset edge is discarded.
-     - ``test=reset``: a beat offered in every cycle of reset, no transfer
-       during reset, an access in the first cycle after it
-     - see runs/
+     - ``test=reset`` and ``test=stress``: a beat offered in every cycle of
+       reset, no transfer during reset, an access in the first cycle after
+       it
    * - R6
      - A registered ``out_ready`` told the block of a transfer one cycle
        late. With ``out_ready`` high a beat was taken twice, shifting the
@@ -81,9 +81,9 @@ own script. The result of each stands in runs/.
      - serious
      - ``out_ready`` drives the output register's load enable and the
        queue's read side directly, about 90 flops with a 507 ps budget.
-     - ``test=backpressure``: random ``out_ready``, protocol assertion and
-       beat count
-     - see runs/
+     - ``test=backpressure`` and ``test=stress``: random and bursty
+       ``out_ready``, output held until taken, every beat compared and
+       counted
    * - R7
      - The window shifts every slot, but the array read a patch over four
        cycles in the order 2c, 2c+1, 2c, 2c+1. In the third cycle pixel 64
@@ -93,7 +93,6 @@ own script. The result of each stands in runs/.
      - The schedule is pixel-major. A pixel's four phases are computed in
        its own slot, row 2y first.
      - ``test=workload``, every beat compared with the reference model
-     - see runs/
    * - R8
      - Clock gating covered about 84% of flops. About 1,040 flops of the
        input, line buffer, base, reconstruction, control and queue pointers
@@ -102,26 +101,27 @@ own script. The result of each stands in runs/.
      - Gating groups for the line-buffer read and write words, the base and
        reconstruction stages and the input unpack register. Enable flops
        are shared by groups with the same timing. Plan 92% gated.
-     - Gated-flop count on the synthesized and final netlists
-     - see runs/
+     - Gated-flop count (``scripts/netlist_check.py``) on the synthesized
+       and placed netlists. 6,566 of 6,705 flops gated (97.9%) in the run
+       record "Placement of the complete RTL".
    * - R9
      - The coherence test needs an 8 x 26-bit product, and the compare stage
        as planned took about 810 of 889 ps.
      - minor
      - ``|A| + |B|``, Sxx + Syy and the coherence product get a stage of their
-       own. The class-to-weights path takes 10 cycles, within 13.
-     - Placed timing report of the classifier stages, latency assertion in
-       ``test=classes``
-     - see runs/
+       own. As built, the class-to-weights path takes 9 cycles from column
+       2pc+2 and 7 from column 2pc+3, within 13.
+     - Assertion ``weight_latency`` in ``ksr_window``. Placed timing report
+       of the classifier stages (run record "Placement of the complete
+       RTL").
    * - R10
      - A run of ``in_cfg`` beats defined a packet, so back-to-back packets
        merged into one malformed packet.
      - minor
      - The header's target fixes the length. Packets may follow back to back,
        and ``in_cfg`` falling inside a packet makes it malformed.
-     - ``test=config``: back-to-back packets, a truncated packet, an unknown
-       target
-     - see runs/
+     - ``test=config``: back-to-back packets, truncated packets, unknown
+       targets
    * - R11
      - ``scan_en`` opened the SRAM clock gates while ``ce_in`` and
        ``we_in`` shifted pattern data, so scan shift wrote random words into
@@ -129,9 +129,9 @@ own script. The result of each stands in runs/.
      - minor
      - The SRAM wrappers hold ``ce_in`` low while ``scan_en`` is high.
        Weights are reloaded after a scan test.
-     - Scan shift simulation, with a check that no SRAM is enabled during
-       shift, ``test=scan``
-     - see runs/
+     - ``test=scan``: weights intact after ``scan_en``, then reloaded. Scan
+       shift simulation with a check that no SRAM is enabled during shift
+       (not yet in the repository).
    * - S1
      - A pixel beat that arrived while ENABLE was 0 was refused, and it
        blocked the packet behind it that would have set ENABLE.
@@ -140,16 +140,14 @@ own script. The result of each stands in runs/.
        configuration beats are still decoded. The first pixel beat after
        ENABLE becomes active starts a frame.
      - ``test=config``, ``test=reset``
-     - see runs/
    * - S2
      - The end-of-frame flush was two slots short. The last output beat of a
        frame was completed only by the next frame's first columns.
      - serious
      - Two tail slots follow the second flush row. They pass the credit gate
        with the old frame's settings, and the second is charged one beat.
-     - ``test=workload`` and ``test=config`` (back-to-back frames), last beat
-       compared, ``test=backpressure``
-     - see runs/
+     - ``test=workload``, ``test=frames`` (back-to-back frames, last beats
+       compared), ``test=backpressure``
    * - S3
      - Weight writes behind a frame's last pixel beat could reach the banks
        before the fetches of its last rows and change their weights.
@@ -157,9 +155,8 @@ own script. The result of each stands in runs/.
      - ``in_ready`` is held low from the last pixel beat until the frame's
        last weight fetch is issued. A set is idle from that point in the
        stream.
-     - ``test=config``: a write to the set in use right behind a frame's
+     - ``test=frames``: the set in use rewritten right behind a frame's
        last pixel beat
-     - see runs/
    * - S4
      - After a reset inside a configuration packet, the remaining data beats
        were decoded as headers.
@@ -167,5 +164,5 @@ own script. The result of each stands in runs/.
      - After reset, configuration beats are discarded until one beat with
        ``in_cfg`` low has been accepted. The sender sends one such beat
        before the first packet after each reset.
-     - ``test=reset``: reset inside a weight packet, rest of the packet sent
-     - see runs/
+     - ``test=reset``: reset inside a weight packet, beats before the first
+       pixel beat discarded

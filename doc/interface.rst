@@ -43,6 +43,8 @@ Pin order
 
 All 152 signal pins sit on the north edge. They are placed in the order of
 the table from west to east, and the bits of a bus ascend from west to east.
+Their layer, pitch and positions are given in the KOALA-SR specification,
+section "Pins".
 
 ============  ======================================
 Position      Pins
@@ -139,9 +141,8 @@ the frame's last class fetch from the weight banks has been issued. The frame
 is then over, the control registers take their shadow values, and
 ``in_ready`` rises again.
 
-``in_ready`` may stay high for one cycle after the last pixel beat is
-transferred. A beat transferred in that cycle is held in the input buffer
-and acts after the frame is over, like every later beat.
+``in_ready`` falls at the edge that transfers the frame's last pixel beat,
+so no further beat is transferred until the frame is over.
 
 At full rate the hold lasts at least 4W + 4 cycles. It lasts longer while
 the output stream holds beats back, because the replicated rows and tail
@@ -276,10 +277,13 @@ k     dx   dy   TAPS 25  TAPS 24  TAPS 23  TAPS 22  TAPS 21
 24    2    2    24       23       22       21       --
 ====  ===  ===  =======  =======  =======  =======  =======
 
-The word is written once its fifth data beat has been transferred, in the
-first cycle in which no class fetch reads the banks. ``in_ready`` may fall
-while a write waits. Weight words are kept through reset and are undefined
-after power-up and after a scan test until they are written.
+The word is written after its fifth data beat, in the first cycle in which
+no class fetch reads the banks. A configuration beat right behind a weight
+word is held for three or four cycles, until that word has been written,
+and the beats behind it wait with it. A pixel beat is not held by a pending
+write. ``in_ready`` is low while the block's two-beat input buffer is full.
+Weight words are kept through reset and are undefined after power-up and
+after a scan test until they are written.
 
 Reset
 -----
@@ -356,8 +360,11 @@ resource.
    * - Weight write behind a frame's last pixel beat, while the frame is
        still being completed
      - The write acts after the frame's last class fetch, because ``in_ready``
-       stays low until then and later beats are held. The frame's last rows
-       keep their weights.
+       falls at the edge that transfers the last pixel beat and stays low
+       until then. The frame's last rows keep their weights.
+   * - Weight word followed by another configuration beat
+     - The configuration beat waits until the word has been written, so a
+       second word never displaces the first. Beats keep their stream order.
    * - Control register write during a frame
      - It goes to the shadow. The frame keeps its active values to its last
        output beat. Of several writes to one register the last wins.

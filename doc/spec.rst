@@ -139,104 +139,176 @@ pixels of one output beat.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 10 10
+   :widths: 25 75
 
    * - Module
      - Function
-     - Flops
-     - Cells
    * - ``ksr_input``
-     - Stream register, skid buffer, configuration split, one pixel per slot, credit gate for ``in_ready``
-     - 150
-     - 1,000
+     - Two-entry skid buffer, configuration split, unpack register with the
+       frame's row and beat counts, end-of-frame hold of ``in_ready``,
+       credit gate for slots
    * - ``ksr_config``
-     - Packet decode, control registers with shadows, weight word assembly
-     - 450
-     - 2,000
-   * - ``ksr_linebuf``
-     - Five line-buffer SRAMs, one read and one write per word, top and bottom replication
-     - 400
-     - 2,500
-   * - ``ksr_window``
-     - Five-column window, left and right replication, operand delay
-     - 700
-     - 3,000
-   * - ``ksr_classify``
-     - Gradients, sums, compares, class, fetch address
-     - 500
-     - 5,000
-   * - ``ksr_weights``
-     - Four weight banks, one fetch per patch, next and active registers
-     - 1,700
-     - 3,500
-   * - ``ksr_conv``, ``ksr_lane``
-     - 2 x TAPS lanes in carry-save form, two adder trees, final adders
-     - 1,500
-     - 17,000
-   * - ``ksr_base``, ``ksr_recon``
-     - Bilinear base, rounding and saturation, add and clamp, beat packing
-     - 200
-     - 1,500
-   * - ``ksr_outq``
-     - Output queue, credit count for the input
-     - 1,000
-     - 2,500
+     - Packet decoder, shadow and active control registers, weight word
+       assembly
    * - ``ksr_ctrl``
-     - Reset register, frame, row and column counters, slot phase, end-of-frame flush, gate enables
-     - 150
-     - 1,000
+     - Reset register, frame phase, column and centre-row counters,
+       line-buffer word position, slot kind and charge
+   * - ``ksr_linebuf``
+     - Three-stage slot pipeline, five line-buffer SRAMs, one read and one
+       write-back per word, top and bottom replication
+   * - ``ksr_window``
+     - Newest column, four-entry column ring, first two columns of a row,
+       five window columns with edge replication, array controls
+   * - ``ksr_classify``
+     - Gradients, products, column and patch sums, compares, class, fetch
+       address, copy of the frame's classifier settings
+   * - ``ksr_weights``
+     - Pending weight write, four weight banks, next and active weight
+       registers
+   * - ``ksr_conv``, ``ksr_lane``
+     - Operand registers, 2 x TAPS Booth lanes, two carry-save tree stages,
+       add, round and saturate
+   * - ``ksr_base``
+     - Bilinear base and its delay to the residuals
+   * - ``ksr_recon``
+     - Add and clamp, beat packing
+   * - ``ksr_outq``
+     - Output queue of eight entries and the output register
    * - ``ksr_cg``, ``ksr_lb_ram``, ``ksr_wb_ram``
      - Clock gate, line-buffer SRAM and weight-bank SRAM wrappers
-     -
-     -
 
-The estimates add up to about 6,800 flops and 39,000 cells from synthesis,
-and about 46,000 cells once scan, the clock tree and repair are added. The
-cells are counted at the first synthesis with TAPS = 25. TAPS is then set
-within 21 to 25 to come nearest to 48,000 placed cells. Measured counts
-stand in runs/.
+The plan estimated about 6,800 flops and 39,000 cells from synthesis, and
+about 46,000 cells once scan, the clock tree and repair are added. The first
+synthesis of the complete RTL at TAPS = 25 gave 6,705 flops in 28,065
+cells, and placement 30,377 standard cells and 4,356 taps (run record
+"Placement of the complete RTL"). TAPS stays at 25, the value of its range
+that comes nearest to 48,000 placed cells.
+
+Slot pipeline
+~~~~~~~~~~~~~
+
+A slot is released by the credit gate in the input unit, and the stages
+behind the gate never stall. The table follows a slot released in cycle S.
+A register named in a row is loaded at the end of that cycle.
+
+=====  ================================================================
+Cycle  Stage
+=====  ================================================================
+S      ``slot_go``, SRAM address and select when the slot starts a
+       line-buffer word
+S+1    SRAM read of that word
+S+2    Read word
+S+3    Column with top and bottom replication, as ``col_pix``
+S+4    ``col_valid``, the column enters the window and the classifier
+S+13   The slot's centre pixel in the array, output row 2y
+S+14   The same pixel, output row 2y + 1
+S+19   ``beat_valid`` of the beat that the slot completes
+=====  ================================================================
+
+The slot-to-beat latency of 19 cycles sizes the output queue (section
+"Flow control").
+
+Window
+~~~~~~
+
+The window holds five columns of five pixels. A column that enters in cycle
+T (``col_valid``) is registered as the newest column at the end of T, waits
+in a four-entry column ring, and shifts into the window at the end of T+8.
+The array computes the column's centre pixel for row 0 in T+9 and for row 1
+in T+10. Four ring entries cover the four slots in flight at full rate.
+
+The first two columns of a row arrive while the window still finishes the
+previous row, so they wait in two registers of their own. For centres W-2
+and W-1 the window keeps its newest column, which repeats column W-1 at the
+right. For centre 0 it loads column 0 three times, column 1 and column 2 at
+once, which repeats column 0 at the left, and centre 1 follows by a plain
+shift.
 
 Class to weights
 ~~~~~~~~~~~~~~~~
 
 The last window column of patch pc is column 2pc+3, and the classifier's
-inputs are complete one slot earlier, when column 2pc+2 enters. From column
-2pc+3 entering the window to the patch's weights in the active registers the
-budget is 13 cycles, SRAM read included. The pipeline uses 10 cycles
-counted from column 2pc+2.
+inputs are complete one slot earlier, when column 2pc+2 enters in cycle T.
+From column 2pc+3 entering the window to the patch's weights in the active
+registers the budget is 13 cycles, SRAM read included. A register named in
+a row is loaded at the end of that cycle.
 
 =====  =================================================================
 Cycle  Stage
 =====  =================================================================
-1      Gradients of the new column
-2      Squares and cross products (12 x 12 bits)
-3      Column sums
-4      Patch sums Sxx, Syy, Sxy
-5      A, \|A\| + \|B\|, Sxx + Syy and the coherence product
-6      Compares and class
-7      Fetch address ``{WSET, class}``
-8      SRAM read of the four banks
-9      Next weight registers
-10     Active weight registers
+T      Gradients gx and gy of the new gradient column
+T+1    Squares and cross products (12 x 12 bits)
+T+2    Column sums, the two previous column sums, patch sums Sxx, Syy
+       and Sxy
+T+3    A, Sxy, Sxx + Syy and the strength compare
+T+4    Angle, \|A\| + \|B\| and the coherence product
+T+5    Coherence compare and class, fetch address ``{WSET, class}`` in
+       the SRAM address register
+T+6    SRAM read of the four banks
+T+7    Next weight registers
+T+8    Active weight registers
 =====  =================================================================
 
-At full rate column 2pc+3 enters two cycles after column 2pc+2, so the path
-takes 8 of the 13 cycles. The coherence product has a stage of its own
-because a compare stage that also formed it was estimated at about 810 of
-889 ps. A gradient column is computed once, and its three position sums
-serve the two patches that share it. The window delays the pixel operands by
-the same count so that each pixel meets its weights in the array.
+At full rate column 2pc+3 enters in T+2, so the path takes 7 of the 13
+cycles, and the array uses the weights from T+9. The assertion
+``weight_latency`` in ``ksr_window`` checks that the active registers load
+eight cycles after the patch's ``col_valid``. The coherence product has a
+stage of its own because a compare stage that also formed it was estimated
+at about 810 of 889 ps.
+
+The classifier forms one gradient column per slot, the three 2x2 block
+positions between the previous column and the new one, and keeps the
+column sums of the last two for the next patch. A patch covers two input
+rows, and its class is formed and fetched in the pass of each of them with
+the same result, so the banks are read once per patch period.
+
+At a row's first slot (k = 0) both edge gradient columns pair a column with
+itself. The previous row's column W-1 completes that row's last patch, and
+the new row's column 0 starts its first patch. Both have gx = 0, so the x
+lane carries the new column 0 and the y lane the old column W-1, and the
+sums stage routes them to the new row's stored sums and to the old row's
+patch. The classes at both edges of a row are exact by construction. The
+first tail slot completes the frame's last patch in the same way.
 
 Filter array
 ~~~~~~~~~~~~
 
 The array has 2 x TAPS lanes, one per tap of each of the two phases of a
-cycle. A lane multiplies a 10-bit unsigned pixel by an 8-bit signed weight
-and leaves the product in carry-save form. Each phase's tree reduces its
-2 x TAPS rows to two over two register stages. One more stage adds, rounds
-and saturates, and reconstruction takes one stage. Lane operands hold when a
-cycle carries no pixel, which isolates the multipliers. The group's total
-latency is the ``LATENCY`` parameter of ``ksr_conv``.
+cycle. A lane multiplies a 10-bit unsigned pixel by an 8-bit signed weight,
+given as four radix-4 Booth digits, and leaves the product as a sum row and
+a carry row. Lane operands hold when a cycle carries no pixel, which
+isolates the multipliers.
+
+``ksr_conv``, ``ksr_base`` and ``ksr_recon`` form one group whose
+``LATENCY`` is 5 cycles, from the last valid cycle V of a beat's last pixel
+(x0 + 1, row 1) to ``beat_valid``. A register named in a row is loaded at
+the end of that cycle.
+
+=====  =================================================================
+Cycle  Stage
+=====  =================================================================
+V      Operand registers. Pixel operands once per pixel, in its first
+       cycle. Weight operands in every valid cycle, as Booth digits,
+       with the counts of negative weights
+V+1    First tree register, the lanes and three carry-save levels
+V+2    Second tree register, two rows
+V+3    Residual: add, (sum + 64) >>> 7, saturate to -1023 and +1023
+V+4    Beat: base + residual, clamp to 0 to 1023, one quarter of the beat
+       (two pixels of one row of one input pixel)
+V+5    ``beat_valid``
+=====  =================================================================
+
+Each phase's tree starts with 2 x TAPS + 3 rows, 53 at TAPS = 25. A lane
+leaves out 64 for a negative weight, and three rows give it back, each
+counting the negative weights of one group of taps. The counts are formed
+ahead of the operand register, in three groups because one count of all
+taps takes most of a cycle. Three carry-save levels leave 16 rows at the first tree register.
+There a constant row joins, which takes back the offset of 174,080 per lane
+that keeps the Booth rows positive and adds the rounding half of 64. Six
+more levels leave the two rows of the second tree register.
+
+The base is formed from the window in each valid cycle and is delayed by
+four registers to meet the residual in V+4.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -253,13 +325,12 @@ Signal              Width  Meaning
 ``col_x``           12     Column k entering, 0 to W-1
 ``col_c``           13     Centre row c = y - 2, signed, -2 to H-1
 ``col_tail``        1      Tail slot, no new column
-``col_first``       1      First slot of a frame, settings bus valid
-``set_width``       12     WIDTH of the frame
-``set_height``      12     HEIGHT of the frame
-``set_strength``    26     STRENGTH of the frame
-``set_coherence``   8      COHERENCE of the frame
-``set_wset``        2      WSET of the frame
+``col_first``       1      First slot of a frame
 ==================  =====  ===================================================
+
+The classifier's settings inputs (``set_strength``, ``set_coherence`` and
+``set_wset``) are the active STRENGTH, COHERENCE and WSET registers, which
+it copies when ``col_first`` passes.
 
 The slot that brings column k of input row y is centred on pixel x = k - 2
 of row y when k >= 2, and on x = W - 2 + k of row y - 1 when k < 2. Rows
@@ -269,11 +340,12 @@ have y = H and H + 1. The two tail slots are centred on W - 2 and W - 1 of
 centre row H - 1. A slot completes an output beat when its centre x is odd
 and its centre row lies in 0 to H - 1.
 
-The window side returns ``frame_fetched``, a pulse when the fetch for the
-frame's last patch has been issued, and ``wgt_wr_busy``, high while a weight
-write waits for a free cycle. Weight writes travel as ``wgt_wr_valid``,
-``wgt_wr_addr`` (8 bits, ``{set, class, phase}``) and ``wgt_wr_data``
-(200 bits, tap t at [8t+7:8t]).
+The window side returns ``frame_fetched``, a pulse six cycles after the
+second tail slot's ``col_valid``, when the fetch for the frame's last patch
+has been issued. It also returns ``wgt_wr_busy``, high from the cycle after
+``wgt_wr_valid`` until the word has been written. Weight writes travel as
+``wgt_wr_valid``, ``wgt_wr_addr`` (8 bits, ``{set, class, phase}``) and
+``wgt_wr_data`` (200 bits, tap t at [8t+7:8t]).
 
 The arithmetic group takes, per cycle, ``valid``, ``row`` (j), ``odd`` (x is
 odd), ``window`` (250 bits, position k at [10k+9:10k]) and ``weights``
@@ -294,14 +366,16 @@ Instances       Macro                Word                                    Add
 ==============  ===================  ======================================  =====================================
 
 The line buffer holds 5 x 256 words of 3 columns, 3,840 columns in all,
-which sets the largest WIDTH. Each word is read once and written once per
-three slots, and only the SRAM that holds the word is enabled. Four of every
-six cycles are left free.
+which sets the largest WIDTH. A slot that starts a word reads it, and one
+cycle later the previous word is written back with the new row in it. Only
+the SRAM that holds the word is enabled. Four of every six cycles are left
+free at full rate.
 
-The weight banks are read together once per patch, 4 x 8 x TAPS bits
+The weight banks are read together once per patch period, 4 x 8 x TAPS bits
 (800 bits at TAPS = 25), which leaves three of every four cycles free at full
-rate. A weight write waits for a cycle without a fetch, so a fetch is never
-delayed.
+rate. A complete weight word waits in a pending register for the first
+cycle without a fetch, so a fetch is never delayed. Fetches are at least
+four cycles apart, so a write waits at most one cycle.
 
 Read data are sampled only in the cycle after a read, since the macros'
 outputs are undefined otherwise. Each SRAM's clock passes through its own
@@ -319,44 +393,64 @@ carries an input pixel, a replicated pixel of a flush row or a tail slot,
 passes one credit gate in the input unit. A slot that completes a beat of
 centre row 0 to H - 1 is charged one beat. Slots of input rows 0 and 1 are
 charged nothing, because their beats appear only with row 2. A slot is
-released only while the output queue's free entries exceed the beats that
-have been charged and not yet written into the queue. The queue therefore
-never overflows. It is sized at about 12 entries (960 data flops),
-more than the beats in flight between the credit gate and the queue at full
-rate.
+released only while the free places in the output queue and its output
+register exceed the beats that have been charged and not yet written into
+the queue. The queue therefore never overflows.
+
+The queue has 8 entries and the output register, 640 + 80 data flops. A
+charged slot holds its credit from its release until its beat leaves the
+output register, which takes the slot-to-beat latency of 19 cycles and about
+7 more. At full rate a charged slot comes every 4 cycles, so the full rate
+needs (19 + 7) / 4 = 6.5 credits. Six entries and the output register are
+therefore the fewest that keep one pixel per two cycles. Eight entries and
+the output register keep it up to a latency of 9 x 4 - 7 = 29 cycles, which
+leaves room for later pipeline stages.
 
 ``in_ready`` and ``out_valid`` come from flops. ``in_valid`` enters a
-two-entry skid buffer. ``out_ready`` drives only the load enable of the
+two-entry skid buffer, and ``in_ready`` is high only while the buffer will
+hold one beat at most. ``out_ready`` drives only the load enable of the
 output register and the read side of the queue, about 90 flops behind a
 buffer tree, within the 507 ps left by the port delay. A registered
 ``out_ready`` would repeat or lose beats.
+
+A configuration beat waits at the head of the skid buffer while a weight
+write is pending (``wgt_wr_valid`` or ``wgt_wr_busy`` high), so the pending
+word is never overwritten before its write. Beats behind it wait too, and
+``in_ready`` falls once the buffer is full. A pixel beat at the head is not
+held by a pending write.
 
 At the end of a row the window shifts two replicated columns while the first
 columns of the next row arrive. At the end of a frame the input unit issues
 two replicated input rows (centre rows H - 2 and H - 1, output rows 2H - 4
 to 2H - 1, W beats) and then two tail slots. All of them pass the credit
-gate with the finished frame's settings, and the second tail slot is charged
-one beat. ``in_ready`` stays low from the frame's last pixel beat until
-``frame_fetched``. Weight writes and control writes behind that beat
-therefore cannot reach the frame.
+gate, and the second tail slot is charged one beat. ``in_ready`` falls at
+the edge that accepts the frame's last pixel beat. It rises again two cycles
+after ``frame_fetched``, once the control unit has ended the frame and the
+active registers have taken the shadows. Weight writes and control writes
+behind the last pixel beat therefore cannot reach the frame.
 
 Frame settings
 --------------
 
-WIDTH, HEIGHT, STRENGTH, COHERENCE and WSET travel with the data. Every stage
-that uses a setting keeps its own copy, loaded when the frame's first slot
-(``col_first``) reaches it. The last patches of a frame keep that frame's
-settings while the next frame enters behind them.
+A frame's settings cannot change under it. An active register changes only
+while no frame is in progress and in the cycle that ends a frame, which
+comes after the frame's last class fetch. The input and control units read
+WIDTH and HEIGHT from the active registers, and the line buffer and the
+window keep no settings. The classifier keeps its own copies of STRENGTH,
+COHERENCE and WSET, loaded when the frame's first slot (``col_first``)
+passes.
 
-==================  ===================================================
-Setting             Stages that keep a copy
-==================  ===================================================
-WIDTH               input, line buffer, window, control
-HEIGHT              input, line buffer, control
-STRENGTH            classifier
-COHERENCE           classifier
-WSET                classifier (fetch address)
-==================  ===================================================
+==================  ==========================================  =============
+Setting             Used by                                     Copy
+==================  ==========================================  =============
+WIDTH               Input unit (beats per row), control unit    none
+                    (end of row)
+HEIGHT              Input unit (rows per frame), control unit   none
+                    (last row and flush rows)
+STRENGTH            Classifier                                  classifier
+COHERENCE           Classifier                                  classifier
+WSET                Classifier (fetch address)                  classifier
+==================  ==========================================  =============
 
 Reset
 -----
@@ -369,54 +463,64 @@ low from the first edge that samples reset.
 
 A reset must last at least 2 consecutive edges. The first edge registers
 ``rst_n`` at the pin, and at the second the registered reset clears the
-control state. Every gated group with reset values opens its clock gate
-while the registered reset is low, so that no group keeps an unknown or old
-value. The control registers take their defaults, beats in flight
-are dropped and SRAM contents are kept. In the cycle after the first edge
-that samples ``rst_n`` high, the control state is out of reset and
-``in_ready`` is high. The behaviour at the ports, including the first cycle
-after reset and the discard of configuration beats, is given in the
-interface document, section "Reset".
+ungated control flops and sets the enable flops of every gated group with
+reset values. Those groups take their values at the next edge, which for
+the shortest reset is the first edge that samples ``rst_n`` high. No group
+keeps an unknown or old value. The control registers take their defaults,
+beats in flight are dropped and SRAM contents are kept. In the cycle after
+the first edge that samples ``rst_n`` high, the control state is out of
+reset and ``in_ready`` is high. The behaviour at the ports, including the
+first cycle after reset and the discard of configuration beats, is given in
+the interface document, section "Reset".
 
 Clocking and clock gating
 -------------------------
 
 ``clk`` is the only clock. It enters at the east end of the north edge.
-Register groups sit behind ``ksr_cg`` instances (ICGx1 to ICGx4 cells) whose
+Register groups sit behind ``ksr_cg`` instances, each an ICGx2 cell whose
 test enable is ``scan_en``. At least 90% of flops are gated, and the design
-aims at 92%. At 6,800 flops the limit allows 680 ungated flops, and the aim
-leaves 544.
+aims at 92%. Synthesis of the complete RTL gated 6,566 of 6,705 flops
+(97.9%) and left 139 ungated (run record "Placement of the complete RTL").
 
 The gating groups are:
 
-* the operand registers of the lanes
-* each adder-tree stage
-* the next and the active register of each weight bank
-* each window column
-* each classifier stage
-* the line buffer's read-word and write-word registers
+* each skid-buffer entry, and the unpack register with the frame's row and
+  beat counts
+* the slot counters of the control unit
+* the shadow registers, the active registers and each of the five parts of
+  a weight word
+* each of the line buffer's three slot stages, its SRAM address, the read
+  word, each column of the write word and the column register
 * each SRAM
-* the base and reconstruction stages
-* the input unpack register
-* the configuration registers
-* each output-queue entry
+* the newest column, each column-ring entry, the two registers for a row's
+  first columns and each window column
+* each classifier stage and the classifier's settings copy
+* the pending weight write, each bank's next register and the shown and
+  waiting halves of the active registers
+* the pixel operands, the weight operands, each tree stage and the residual
+* each stage of the base delay and each quarter of the beat
+* each output-queue entry and the output register
 
 Gate enables are computed one cycle ahead and registered, and one enable
-flop serves every group with the same timing. The path into each ICG
-therefore starts at a flop and settles within the cycle, like the multiplier
-paths. The ungated flops are the handshake flops, valid bits, counters and
-enable flops. The measured counts of gated and ungated flops stand in runs/.
+flop serves every group with the same timing. Where a stage valid already
+has that timing, it serves as the enable. The path into each ICG therefore
+starts at a flop and settles within the cycle, like the multiplier paths.
+The ungated flops are the reset register, the pointers and counts of the
+skid buffer and the queue, the valid bits, the frame phase, the credit
+count, the enable flops and a few address registers.
 
 Scan
 ----
 
 After the floorplan every flop is replaced by an SDFH scan flop. Twelve
-chains, balanced to within one flop, about 567 flops each at 6,800 flops,
-are stitched by placement order after global placement. They start near
-``scan_in`` and end near ``scan_out`` at the east end of the north edge.
-One load takes about 5.7 us at the 100 MHz shift clock. SDFH has only a QN
-output, so each flop inverts its scan data. The chain file records every
-chain's flop order and its inversion parity.
+chains are stitched by location after global placement, 558 or 559 flops
+each at 6,705 flops (run record "Placement of the complete RTL"). One load
+takes about 5.6 us at the 100 MHz shift clock. Each chain takes one sector
+of the die by bearing from the scan pins and runs out along one half of it
+and back along the other, so that both ends lie near ``scan_in`` and
+``scan_out`` at the east end of the north edge. SDFH has only a QN output,
+so each flop inverts its scan data. The chain file records every chain's
+flop order and its inversion parity.
 
 ``scan_en`` opens every clock gate, so all registers shift in the ``shift``
 mode, and it gets its own buffer tree. The SRAM wrappers hold ``ce_in`` low
@@ -432,77 +536,108 @@ sits on the north edge in the order of the interface document, section "Pin
 order". Data enter in the west, turn south through the SRAMs and return
 north to the output pins, which sets the placement below.
 
-Core size
-~~~~~~~~~
+Outline
+~~~~~~~
 
 The core area is the cell area as the netlist enters placement (scan flops
-and taps included) plus the macro area, divided by a utilization of 54%.
+and taps included) plus the macro area, divided by a starting utilization
+of 54%. The die is exactly 1.5:1 on whole rows (0.27 um) and sites
+(0.054 um), with margins of 3 rows and 21 sites on each side. Its width in
+sites is then 7.5 times its height in rows, so the row count is even. Of
+those outlines, the one whose core area comes nearest to the target is
+taken. The outline is fixed at RTL freeze by this rule. It may still move
+once, when the frozen netlist is measured.
 
-==========================================  ==============
-Item                                        Area (um^2)
-==========================================  ==============
-5 x ``fakeram_256x128``, 16.72 x 84.0 um    7,022
-4 x ``fakeram7_64x256``, 33.25 x 46.8 um    6,224
-Standard cells, first estimate              6,000
-Core at 54%                                 35,643
-==========================================  ==============
+The figures below are from before RTL freeze, measured on the netlist
+synthesized from the RTL of commit df12349 (run record "Outline").
 
-A 1.5:1 core of 35,643 um^2 is about 231 x 154 um. The size is fixed at RTL
-freeze from the synthesized cell area and then kept.
+==========================================  ==================
+Item                                        Value
+==========================================  ==================
+5 x ``fakeram_256x128``, 16.72 x 84.0 um    7,022.4 um^2
+4 x ``fakeram7_64x256``, 33.25 x 46.8 um    6,224.4 um^2
+Standard cells and taps                     5,015.0 um^2
+Core at 54%                                 33,818.2 um^2
+Core, 556 rows of 4,173 sites               225.342 x 150.120 um
+Die                                         227.610 x 151.740 um
+Starting utilization                        53.98%
+==========================================  ==================
 
 Macros
 ~~~~~~
 
-The macros stand along the south edge. Their pins are on M4 at the west
-edge, and they are never rotated by 90 degrees. A macro can be mirrored east
-to west to turn its pins east.
+The macros stand along the south edge, with their origins on the M4 pitch
+so that their M4 pins land on tracks. Their pins are on M4 at the west edge,
+and they are never rotated by 90 degrees. A macro can be mirrored east to
+west to turn its pins east. Every macro keeps a halo of 2 um free of cells.
 
-The five line-buffer SRAMs stand side by side in the west half. Each has 267
-signal pins at a pitch of 0.288 um, one in six M4 tracks, along its 84 um
-edge. Two SRAMs face each other, one of them mirrored, across a shared
-channel of 10 um, and the fifth has a channel of its own. A pair brings 373
-nets to the north end of its channel (the shared 120-bit write word, 8
-address bits and write enable, and per SRAM 120 read bits, ``ce_in`` and the
-gated clock). The vertical layers M3, M5 and M7 (pitches 36, 48 and 64 nm)
-give 64 tracks per um. At about 60% usable, 10 um carry 385 nets. The row is
-5 x 16.72 + 3 x 10 = 113.6 um wide, within the 115.5 um west half, and 84 um
-high, which leaves a 70 um band for logic above it.
+The five line-buffer SRAMs stand in a row from the west edge of the core.
+``u_lb0`` is mirrored and faces ``u_lb1`` across a shared channel of 10 um.
+``u_lb2`` is mirrored and stands back to back with ``u_lb1``, facing
+``u_lb3`` across the second channel. ``u_lb4`` is mirrored, stands back to
+back with ``u_lb3`` and has the third channel to itself. A soft placement
+blockage over each channel keeps global placement out of it. The row is
+5 x 16.72 + 3 x 10 = 113.6 um wide and 84 um high, which leaves a band of
+about 66 um for logic above it in the current outline.
 
-The four weight banks stand in the east half in two columns of two. Each
-bank's ``rd_out`` and ``wd_in`` pins use every M4 track (48 nm) over
+Each line-buffer SRAM has 267 signal pins at a pitch of 0.288 um, one in six
+M4 tracks, along its 84 um edge. A pair brings 373 nets to the north end of
+its channel (the shared 120-bit write word, 8 address bits and write
+enable, and per SRAM 120 read bits, ``ce_in`` and the gated clock). The
+vertical layers M3, M5 and M7 (pitches 36, 48 and 64 nm) give 64 tracks per
+um. At about 60% usable, 10 um carry 385 nets.
+
+The four weight banks stand in two columns of two, unmirrored, so that
+their pins face west. The east column (``u_wb2`` below ``u_wb3``) stands at
+the east edge of the core and faces a channel of 15 um that separates it
+from the west column (``u_wb0`` below ``u_wb1``). The west column faces the
+gap to the line buffers, 30.2 um wide in the current outline. In each
+column the upper bank stands 0.48 um above the lower one, so that wires
+into the upper bank's lowest pins keep their M4 spacing from the bank
+below. A column is 94.08 um high, which leaves a band of about 56 um for
+logic above it in the current outline.
+
+Each bank's ``rd_out`` and ``wd_in`` pins use every M4 track (48 nm) over
 12.3 um each. The 200 read bits in use at TAPS = 25 fill 9.6 um with no free
 track between them, so the next weight register stands at the ``rd_out``
 pins. Its 200 SDFHx1 flops (1.35 x 0.27 um) fill the 45 rows beside the
 ``rd_out`` span at 4.4 flops a row, 6 um of row or about 9.2 um at 65% fill.
 The 209 write, address and control nets need another 5.4 um at 38 usable
-tracks per um. Each bank therefore faces its own channel of at least 15 um.
-Two columns take 2 x (33.25 + 15) = 96.5 um of the east half. They are
-93.6 um high, which leaves a 60 um band for logic above them.
+tracks per um. Each bank therefore faces a channel of at least 15 um, which
+carries no blockage because the next weight registers belong in it.
+
+Pins
+~~~~
+
+The 152 signal pins are on M7 at a pitch of 1.28 um, with 5.12 um between
+the five groups of the pin order. They span
+151 x 1.28 + 4 x 5.12 = 213.76 um, centred on the north edge and aligned to
+the M7 tracks, which leaves about 6.9 um at each end of the current die.
 
 Logic placement
 ~~~~~~~~~~~~~~~
 
-The logic fills the north band above the macros. The input unit and the
-line-buffer control lie in the west under the input pins. The window and the
-classifier lie in the middle, near the address pins of the weight banks. The
-filter array lies north-centre above the weight banks, under the
-``out_data`` pins, and the output queue next to those pins. The clock,
-reset and scan pins sit at the east end.
+Global placement is timing and routability driven and sets no regions. In
+the placement of the complete RTL the logic fills the band above the macros
+and the gap between the line buffers and the weight banks (run record
+"Placement of the complete RTL").
 
 Power grid
 ----------
 
-The rails are on M1 and M2. Straps run on M5 (vertical) and M6 (horizontal)
-down to the rails and over the macros to their M4 supply pins. The main mesh
-is on M8 (horizontal) and M9 (vertical), and its M9 straps are the block's
-supply pins. Signals route on M1 to M7, and M7 carries only via landings for
-power.
+The rails are on M1 and M2. Straps run on M5 (vertical, 0.12 um) and M6
+(horizontal, 0.288 um), both at a 5.4 um pitch, down to the rails and over
+the macros to their M4 supply pins. The M5 straps start 2 um in, which keeps
+each of them at least 0.3 um off the SRAMs' pin edges, where the vias from
+M4 to M5 would fail. The main mesh is on M8 (horizontal, 21.6 um pitch) and
+M9 (vertical, 25 um pitch), with straps 1.6 um wide, and its M9 straps are
+the block's supply pins. Signals route on M1 to M7, and M7 carries only via
+landings for power.
 
 The SoC feeds each rail through bumps on a 50 um pitch, so the IR analysis
-feeds each rail at those points on M9 and not along whole straps. A
-231 x 154 um core holds about 5 x 3 feed points per rail. The static IR
-drop must stay within 3% of the supply on each rail, 21 mV at the typical
-corner's 0.7 V.
+feeds each rail at those points on M9 and not along whole straps. The core
+holds 5 x 3 feed points per rail. The static IR drop must stay within 3% of
+the supply on each rail, 21 mV at the typical corner's 0.7 V.
 
 ==========================  =====  ===========  ===========
 Macro                       Count  Power (mW)   Total (mW)
@@ -556,49 +691,93 @@ Verification
 
 A SystemVerilog reference model implements the function above. The
 self-checking testbench is written from this specification and the
-interface document, apart from the RTL, and compares every output beat with
-the model.
+interface document, apart from the RTL. In every run it compares each
+output beat with the model, checks that ``out_valid`` and ``out_data`` hold
+until a beat is taken, that ``in_ready`` and ``out_valid`` are low during
+reset and ``in_ready`` high in the first cycle after it, and that
+``in_ready`` stays low for at least 4W + 4 cycles after a frame's last pixel
+beat. A watchdog ends a run that stops.
 
-======================  ==============================================================
-Run                     Content
-======================  ==============================================================
-``test=workload``       Sustained 128 x 96 stream, ``out_ready`` high. Prints
-                        ``FIGURE cycles_per_pixel N`` over input rows 2 to H-3, which
-                        must be at most 2.0. Gives the full-load activity.
-``test=idle``           Configured, no input for 20,000 cycles
-``test=hd1080``         64 x 64 picture at one pixel per nine cycles
-``test=backpressure``   Random and held-low ``out_ready``, also across a frame end and
-                        across rows 0 to 2. Protocol and beat-count assertions.
-``test=config``         Back-to-back, truncated and unknown packets, writes during a
-                        frame and right behind its last pixel beat, ENABLE cleared and
-                        set again, back-to-back frames with different settings
-``test=reset``          Reset in mid-traffic and inside a packet, a beat offered in
-                        every cycle of reset, an access in the first cycle after it
-``test=wide``           3,840-pixel rows
-``test=classes``        Every class and weight set, saturation of the residual and the
-                        output, class-to-weights latency assertion
-``test=scan``           ``scan_en`` held high with no SRAM enabled, weights reloaded,
-                        a frame compared
-======================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Sustained 128 x 96 stream, ``out_ready`` high. Prints
+       ``FIGURE cycles_per_pixel N`` over input rows 2 to H-3, which must be
+       at most 2.0. Gives the full-load activity.
+   * - ``test=idle``
+     - A 32 x 8 frame, then 20,000 cycles without input between
+       ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, then a 16 x 4
+       frame
+   * - ``test=hd1080``
+     - 64 x 64 picture at one pixel per nine cycles
+   * - ``test=backpressure``
+     - 64-pixel rows. ``out_ready`` low across rows 0 to 2, which must be
+       taken, and across a frame end with packets behind its last pixel
+       beat. Random ``out_ready`` with input gaps on back-to-back frames,
+       then long bursts.
+   * - ``test=frames``
+     - Five back-to-back frames, each with new thresholds and weight set.
+       Settings written during a frame, the set in use rewritten right
+       behind a frame's last pixel beat, a new size written during a frame.
+   * - ``test=config``
+     - Pixel beats while ENABLE is 0, unknown targets, illegal values and
+       addresses, packets cut by pixel beats inside and at the start of a
+       frame, ENABLE cleared during a frame and set again, upper bits of
+       values ignored
+   * - ``test=reset``
+     - Reset in mid-traffic with the shortest pulse, inside a weight packet,
+       during the end-of-frame hold, right after a weight word and with a
+       beat waiting at ``out_ready`` low. Defaults after reset, the discard
+       of configuration beats before the first pixel beat, the default
+       HEIGHT at the narrowest WIDTH.
+   * - ``test=wide``
+     - 3,840-pixel rows with ``out_ready`` low across rows 0 to 2 and across
+       the frame end
+   * - ``test=classes``
+     - Every class and every weight set, saturation of the residual and
+       clamping of the output both ways
+   * - ``test=scan``
+     - Weights intact after ``scan_en`` has been high with the clock running,
+       then reloaded and a frame compared
+   * - ``test=stress``
+     - Random frames, packets, input gaps, withdrawn beats and
+       ``out_ready``, with resets between frames and in mid-frame, at seeds
+       1 and 2
+
+The latency from a patch's last column to its weights cannot be seen from
+the ports. It is covered by the assertion ``weight_latency`` in
+``ksr_window`` and by the placed timing report.
 
 The project's own scripts cover what the sign-off command does not measure.
 
-==============================  ==================================================
-Script                          Checks
-==============================  ==================================================
-Gated-flop count                Share of gated flops on the synthesized and final
-                                netlists, at least 90%
-Four-state simulation           No control output or control register unknown
-                                after reset
-Scan shift simulation           A pattern through every chain on the netlist, no
-                                SRAM enabled during shift
-Placed timing report            Classifier stages and SRAM paths after placement
-Power                           Standard-cell power of the three workloads on the
-                                routed design
-SLVT share                      At most 28% of cells
-Floorplan check                 Utilization, keep-outs, pin sides, macro
-                                orientation, chains, routing layers
-==============================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Checks
+   * - Gated-flop count (``scripts/netlist_check.py``)
+     - Share of gated flops, at least 90%, and SLVT share, at most 28%, on
+       the synthesized and placed netlists
+   * - Floorplan and scan check (``scripts/floorplan_check.tcl``)
+     - Outline aspect, utilization, macro orientation, channels and halos,
+       supply pins, routing layers, pin side and order, scan chains
+   * - Placed timing report
+     - Classifier stages, SRAM paths and stream ports after placement
+   * - Scan shift simulation
+     - A pattern through every chain on the netlist, no SRAM enabled during
+       shift
+   * - Four-state simulation
+     - No control output or control register unknown after reset
+   * - Power
+     - Standard-cell power of the three workloads on the routed design
+
+The scan shift simulation, the four-state simulation and the power script
+are not yet in the repository, so their checks have not been run.
 
 Standard-cell power is the total less the macro power. One script measures
 it on the routed design for all three workloads.
