@@ -114,4 +114,7 @@ module ksr_outq #(
 
   assign queue_free = 5'(DEPTH + 1) - count - {4'd0, out_valid};
 
+  // the credit gate must never let a beat arrive at a full queue that is not being read
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n_q) beat_valid && count == 5'(DEPTH) |-> load);
+
 endmodule
