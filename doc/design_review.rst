@@ -166,3 +166,17 @@ run.
        before the first packet after each reset.
      - ``test=reset``: reset inside a weight packet, beats before the first
        pixel beat discarded
+   * - D1
+     - The fix of R3 keeps a copy of each frame setting in every stage that
+       uses it. WIDTH and HEIGHT are read from the active registers by the
+       input and control units instead. Case checked: a WIDTH or HEIGHT
+       write during frame N goes to the shadow and reaches the active
+       register only after ``frame_fetched``, when no slot of frame N is
+       left before the classifier and the last beats need no count.
+     - minor
+     - No change. The active registers cannot change while a frame is in
+       progress, so a copy would always equal them. Only the classifier
+       keeps copies (STRENGTH, COHERENCE, WSET), because its last fetch
+       comes after the input unit has finished the frame.
+     - ``test=frames`` and ``test=config``: settings written during a
+       frame, next frame compared bit for bit

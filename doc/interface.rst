@@ -331,8 +331,11 @@ This figure does not depend on TAPS.
 The block never loses or repeats an output beat, whatever ``out_ready``
 does, because every slot passes a credit check at the input (KOALA-SR
 specification, section "Flow control"). The pixels of input rows 0 and 1
-complete no beat and are taken even while ``out_ready`` is low. The input
-then stalls in row 2 once the output queue is full.
+complete no beat and are charged nothing, so they pass the credit check
+whenever the output queue or its output register has a free place, also while
+``out_ready`` is low. Only beats of the previous frame that fill the queue
+stop them. The input then stalls in row 2 once the charged beats fill the
+queue.
 
 Where requests meet
 -------------------
@@ -395,8 +398,9 @@ resource.
      - The replicated rows and tail slots wait for credit like pixels. No beat
        is lost, and ``in_ready`` stays low until the frame is over.
    * - Output backpressure in rows 0 to 2
-     - Rows 0 and 1 are taken without credit. The input stalls in row 2 until
-       the queue drains.
+     - Rows 0 and 1 are charged nothing and are taken while the queue has a
+       free place, which holds unless the previous frame's beats fill it. The
+       input stalls in row 2 until the queue drains.
    * - Back-to-back frames
      - The next frame's first pixel beat is taken only after the previous
        frame is over. The last output beats of a frame do not depend on the
