@@ -1,0 +1,85 @@
+set_thread_count $::env(NUM_CORES)
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(CLOCK_LIB_FILES) {
+  read_liberty $lib
+}
+if {[file extension $::env(CLOCK_LAYOUT)] eq ".odb"} {
+  read_db $::env(CLOCK_LAYOUT)
+} else {
+  read_def $::env(CLOCK_LAYOUT)
+}
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+if {$::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# insertion delay is read without the derates, which would count as skew
+unset_timing_derate
+set_cmd_units -time ps
+
+set corner $::env(CLOCK_CORNER)
+set window $::env(CLOCK_WINDOW_PS)
+set arrival [dict create]
+set sram_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+  set time [get_property $pin arrival_max_rise]
+  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+    lappend sram_arrivals $time
+  } else {
+    dict set arrival [get_full_name [get_property $pin instance]] $time
+  }
+}
+set times [lsort -real [dict values $arrival]]
+if {[llength $times] == 0 || [llength $sram_arrivals] == 0} {
+  puts "FAIL clock $corner: no register or no SRAM clock pin has an arrival"
+  exit 1
+}
+set count [llength $times]
+set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+set first [lindex $times 0]
+set last [lindex $times end]
+
+# registers that an input reaches or that reach an output; scan_en is constant in every mode
+set inputs [get_ports -quiet {in_valid in_cfg in_data[*] out_ready rst_n scan_in[*]}]
+set from_inputs [get_fanout -from $inputs -endpoints_only -only_cells]
+set to_outputs [get_fanin -to [all_outputs] -startpoints_only -only_cells]
+set ports {}
+foreach cell [concat $from_inputs $to_outputs] {
+  set name [get_full_name $cell]
+  if {[dict exists $arrival $name] && $name ni $ports} {
+    lappend ports $name
+  }
+}
+if {[llength $ports] == 0} {
+  puts "FAIL clock $corner: no register on a port path"
+  exit 1
+}
+set early 0.0
+set late 0.0
+set outside {}
+foreach name $ports {
+  set offset [expr {[dict get $arrival $name] - $mean}]
+  set early [expr {min($early, $offset)}]
+  set late [expr {max($late, $offset)}]
+  if {abs($offset) > $window} {
+    lappend outside [format "%s %+.1f ps" $name $offset]
+  }
+}
+set sram_arrivals [lsort -real $sram_arrivals]
+
+puts [format "clock %-3s%6d %7.1f %7.1f %7.1f %6.1f %8.1f %8.1f %6d %7.1f %7.1f %7d" $corner $count \
+        $first $mean $last [expr {$last - $first}] [lindex $sram_arrivals 0] [lindex $sram_arrivals end] \
+        [llength $ports] $early $late [llength $outside]]
+foreach line [lrange $outside 0 9] {
+  puts "FAIL clock $corner: port register $line from the mean, window $window ps"
+}
+if {[llength $outside]} {
+  exit 1
+}

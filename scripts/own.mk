@@ -1,0 +1,130 @@
+OWN := build/own
+OWN_THREADS := 4
+include tools/own_tools.mk
+
+.PHONY: own own-scan own-four-state own-power own-power-sessions own-clock own-final own-selftest
+
+# the layout measured: the final one, or the placed one with placement parasitics (OWN_STAGE=place)
+OWN_STAGE ?= final
+ifeq ($(OWN_STAGE),place)
+OWN_DEF := $(B)/3_place.def
+OWN_NETLIST := $(B)/3_place.v
+OWN_SPEF :=
+else
+OWN_DEF := $(B)/6_final.def
+OWN_NETLIST := $(B)/6_final.v
+OWN_SPEF := $(B)/6_final.spef
+endif
+OWN_CHAINS := $(B)/3_2_scan_chains.tsv
+OWN_RUN := $(OWN)/$(OWN_STAGE)
+OWN_RTL := $(RTL)
+OWN_SDC := constraints/$(DESIGN).func.sdc
+
+# views of every threshold flavour at each corner, and the srams' one typical view
+OWN_VIEWS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+own: own-scan own-four-state own-power own-clock own-final
+
+# cell models for simulation, from the platform's, in every threshold flavour
+OWN_CELLS := $(OWN)/cells/kit_cells.v
+OWN_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v
+$(OWN_CELLS): scripts/kit_cells.py
+	python3 scripts/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# scan shift through every chain of the netlist
+own-scan: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_CHAINS) scripts/scan_bench.py
+	@mkdir -p $(OWN_RUN)/scan
+	python3 scripts/scan_bench.py $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_RUN)/scan/scan_tb.sv
+	timeout 1200 $(call own_four_state,own_scan_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_RUN)/scan/scan_tb.sv) \
+	  > $(OWN_RUN)/scan/sim.log 2>&1 || { grep -E '^(FAIL|scan shift)' $(OWN_RUN)/scan/sim.log || tail -5 $(OWN_RUN)/scan/sim.log; exit 1; }
+	@grep -q '^SCAN PASS' $(OWN_RUN)/scan/sim.log || { echo "scan shift: no verdict in $(OWN_RUN)/scan/sim.log"; exit 1; }
+	@grep -E '^scan (chain|shift)' $(OWN_RUN)/scan/sim.log
+
+# the rtl from an all-unknown start through reset and one small frame
+own-four-state: $(OWN_CELLS) $(OWN_RTL) tests/four_state_tb.sv
+	@mkdir -p $(OWN_RUN)/four_state
+	timeout 600 $(call own_four_state,four_state_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) tests/four_state_tb.sv) \
+	  > $(OWN_RUN)/four_state/sim.log 2>&1 || { grep -E '^(FAIL|four-state)' $(OWN_RUN)/four_state/sim.log || tail -5 $(OWN_RUN)/four_state/sim.log; exit 1; }
+	@grep -q '^FOUR-STATE PASS' $(OWN_RUN)/four_state/sim.log || { echo "four-state: no verdict in $(OWN_RUN)/four_state/sim.log"; exit 1; }
+	@grep -E '^four-state' $(OWN_RUN)/four_state/sim.log
+
+# activity of the three workloads on the netlist, then standard-cell power at the typical corner
+OWN_POWER := $(OWN_RUN)/power
+OWN_WORKLOADS := workload idle hd1080
+OWN_SIGNOFF_REPORT := build/signoff-full/report.json
+OWN_POWER_SCOPE := power_tb/bench/dut
+OWN_POWER_PROGRAM := $(call own_activity_program,power_tb,$(OWN_POWER)/sim)
+OWN_POWER_BENCH := $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) model/ksr_model.sv tb/koala_sr_tb.sv tests/power_tb.sv
+
+$(OWN_POWER_PROGRAM): $(OWN_POWER_BENCH)
+	@mkdir -p $(OWN_POWER)
+	$(call own_activity_build,power_tb,$(OWN_POWER)/sim,$(OWN_POWER_BENCH)) > $(OWN_POWER)/build.log 2>&1 \
+	  || { tail -20 $(OWN_POWER)/build.log; exit 1; }
+
+$(OWN_POWER)/workload.saif $(OWN_POWER)/hd1080.saif: $(OWN_POWER)/%.saif: $(OWN_POWER_PROGRAM)
+	timeout 3600 $(OWN_POWER_PROGRAM) +test=$* +activity=$@.part > $(OWN_POWER)/$*.sim.log 2>&1 || { tail -5 $(OWN_POWER)/$*.sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(OWN_POWER)/$*.sim.log || { echo "power: the $* run fails on the netlist"; exit 1; }
+	@mv $@.part $@
+
+# the idle window comes from the rtl run, and the netlist run must print the same start
+$(OWN)/idle_window: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(RTL) model/ksr_model.sv tb/koala_sr_tb.sv
+	@mkdir -p $(OWN)
+	timeout 600 $(call own_four_state,koala_sr_tb,$^) +test=idle > $(OWN)/idle_rtl.log 2>&1 || { tail -5 $(OWN)/idle_rtl.log; exit 1; }
+	@grep -q '^BENCH PASS' $(OWN)/idle_rtl.log || { echo "power: the idle run fails on the rtl"; exit 1; }
+	sed -n 's/^FIGURE idle_\(start\|end\)_ns //p' $(OWN)/idle_rtl.log | tr '\n' ' ' > $@
+	@test "$$(wc -w < $@)" -eq 2 || { echo "power: no idle window in $(OWN)/idle_rtl.log"; rm $@; exit 1; }
+
+$(OWN_POWER)/idle_start.saif: $(OWN_POWER_PROGRAM) $(OWN)/idle_window
+	timeout 3600 $(OWN_POWER_PROGRAM) +test=idle +activity=$@.part +activity_end_ns=$$(cut -d' ' -f1 $(OWN)/idle_window) \
+	  > $(OWN_POWER)/idle_start.sim.log 2>&1 || { tail -5 $(OWN_POWER)/idle_start.sim.log; exit 1; }
+	@mv $@.part $@
+
+$(OWN_POWER)/idle_end.saif: $(OWN_POWER_PROGRAM) $(OWN)/idle_window
+	timeout 3600 $(OWN_POWER_PROGRAM) +test=idle +activity=$@.part +activity_end_ns=$$(cut -d' ' -f2 $(OWN)/idle_window) \
+	  > $(OWN_POWER)/idle_end.sim.log 2>&1 || { tail -5 $(OWN_POWER)/idle_end.sim.log; exit 1; }
+	@grep -q "^FIGURE idle_start_ns $$(cut -d' ' -f1 $(OWN)/idle_window)$$" $(OWN_POWER)/idle_end.sim.log \
+	  || { echo "power: the idle window of the netlist run is not the rtl's"; exit 1; }
+	@mv $@.part $@
+
+$(OWN_POWER)/idle.saif: scripts/saif_window.py $(OWN_POWER)/idle_start.saif $(OWN_POWER)/idle_end.saif
+	python3 scripts/saif_window.py $(OWN_POWER_SCOPE) $(OWN_POWER)/idle_start.saif $(OWN_POWER)/idle_end.saif $@.part
+	@mv $@.part $@
+
+own_power_session = POWER_WORKLOAD=$(1) POWER_SAIF=$(OWN_POWER)/$(1).saif POWER_DEF=$(OWN_DEF) POWER_SPEF=$(OWN_SPEF) \
+  POWER_SDC=$(OWN_SDC) POWER_SCOPE=$(OWN_POWER_SCOPE) POWER_LIB_FILES="$(call OWN_VIEWS,TT)" NUM_CORES=$(OWN_THREADS) \
+  timeout 1200 $(OWN_LAYOUT_RUN) scripts/power.tcl > $(OWN_POWER)/$(1).power.log 2>&1 \
+  || { grep -E '^FAIL' $(OWN_POWER)/$(1).power.log || tail -5 $(OWN_POWER)/$(1).power.log; exit 1; }
+
+own-power: $(OWN_DEF) $(OWN_SPEF) scripts/power.tcl scripts/power_report.py
+	@$(MAKE) --no-print-directory -j $(OWN_THREADS) $(foreach workload,$(OWN_WORKLOADS),$(OWN_POWER)/$(workload).saif)
+	$(foreach workload,$(OWN_WORKLOADS),$(call own_power_session,$(workload));)
+	@grep -h '^activity' $(foreach workload,$(OWN_WORKLOADS),$(OWN_POWER)/$(workload).power.log)
+	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF)
+
+# power of a given activity folder, for the selftest
+own-power-sessions:
+	$(foreach workload,$(OWN_WORKLOADS),$(call own_power_session,$(workload));)
+	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF)
+
+# insertion delay and skew of the clock tree, and the registers on port paths around the mean arrival
+OWN_CLOCK_WINDOW_PS := 30
+own-clock: $(OWN_DEF) $(OWN_SPEF) scripts/clock.tcl
+	@mkdir -p $(OWN_RUN)/clock
+	@printf '%-9s%6s %7s %7s %7s %6s %8s %8s %6s %7s %7s %7s\n' corner flops min mean max skew 'SRAM min' 'SRAM max' ports early late outside
+	@status=0; $(foreach corner,SS TT FF,CLOCK_CORNER=$(corner) CLOCK_LIB_FILES="$(call OWN_VIEWS,$(corner))" \
+	  CLOCK_LAYOUT=$(OWN_DEF) CLOCK_SPEF=$(OWN_SPEF) CLOCK_SDC=$(OWN_SDC) CLOCK_WINDOW_PS=$(OWN_CLOCK_WINDOW_PS) NUM_CORES=$(OWN_THREADS) \
+	  timeout 1200 $(OWN_LAYOUT_RUN) scripts/clock.tcl > $(OWN_RUN)/clock/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(clock|FAIL)' $(OWN_RUN)/clock/$(corner).log || status=1;) exit $$status
+
+# threshold flavours, gated flops and utilization of the final layout
+own-final: $(OWN_NETLIST) $(OWN_DEF) scripts/netlist_check.py scripts/utilization.tcl
+	@mkdir -p $(OWN_RUN)
+	python3 scripts/netlist_check.py $(OWN_NETLIST)
+	UTILIZATION_DEF=$(OWN_DEF) timeout 600 $(OWN_LAYOUT_RUN) scripts/utilization.tcl > $(OWN_RUN)/utilization.log 2>&1 \
+	  || { grep -E '^FAIL' $(OWN_RUN)/utilization.log || tail -5 $(OWN_RUN)/utilization.log; exit 1; }
+	@grep -E '^utilization' $(OWN_RUN)/utilization.log
+
+# each check on a planted fault, in scratch copies under build/own/selftest
+own-selftest: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_DEF)
+	python3 scripts/own_selftest.py $(OWN_NETLIST) $(OWN_DEF) $(OWN_CHAINS) $(OWN_POWER)

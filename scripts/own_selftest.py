@@ -1,0 +1,112 @@
+#!/usr/bin/env python3
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+OUT = Path("build/own/selftest")
+
+
+def expect_failure(name, says, target, **variables):
+    log = OUT / f"{name}.log"
+    command = ["make", "-s", "--no-print-directory", target] + [f"{key}={value}" for key, value in variables.items()]
+    with open(log, "w") as file:
+        result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
+    text = log.read_text()
+    if result.returncode == 0:
+        sys.exit(f"selftest {name}: the check passed a bad input ({log})")
+    if not re.search(says, text):
+        sys.exit(f"selftest {name}: the check failed without saying '{says}' ({log})")
+    print(f"selftest {name}: fails as it should")
+
+
+def planted(name, source, change):
+    text = Path(source).read_text()
+    changed = change(text)
+    if changed == text:
+        sys.exit(f"selftest {name}: the bad input could not be made")
+    path = OUT / f"{name}{Path(source).suffix}"
+    path.write_text(changed)
+    return path
+
+
+def swap_flops(chains):
+    rows = [line.split("\t") for line in Path(chains).read_text().splitlines()[1:]]
+    first, second = ("\\" + rows[index][2].replace("\\", "") + " " for index in (3, 10))
+
+    def change(text):
+        if text.count(first) != 1 or text.count(second) != 1:
+            return text
+        return text.replace(first, "\0").replace(second, first).replace("\0", second)
+    return change
+
+
+def sram_on_scan(text):
+    return re.sub(r"\.ce_in\([^)]*\)", ".ce_in(scan_en)", text, count=1)
+
+
+def all_slvt(text):
+    return re.sub(r"_ASAP7_75t_(L|R)\b", "_ASAP7_75t_SL", text)
+
+
+def clock_off_tree(text):
+    # the in_ready flop is a port register; its clock pin moves from its leaf net to the clock port's net
+    match = re.search(r"\( (u_input\.in_ready\S*) CLK \) ", text)
+    if not match:
+        return text
+    text = text[:match.start()] + text[match.end():]
+    port_net = "\n    - clk ( PIN clk )"
+    return text.replace(port_net, f"{port_net} ( {match.group(1)} CLK )", 1)
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit("usage: own_selftest.py NETLIST DEF CHAINS POWER_FOLDER")
+    netlist, layout, chains, power = sys.argv[1:]
+    shutil.rmtree(OUT, ignore_errors=True)
+    OUT.mkdir(parents=True)
+
+    # scan shift: two flops of chain 0 trade places, and an sram enable follows scan_en
+    expect_failure("scan_swap", r"FAIL chain 0 position", "own-scan",
+                   OWN_NETLIST=planted("scan_swap", netlist, swap_flops(chains)), OWN_RUN=OUT / "scan_swap")
+    expect_failure("scan_sram", r"FAIL \S+ ce_in is 1 with scan_en high", "own-scan",
+                   OWN_NETLIST=planted("scan_sram", netlist, sram_on_scan), OWN_RUN=OUT / "scan_sram")
+
+    # four-state: the skid buffer's count loses its reset
+    rtl = OUT / "rtl"
+    shutil.copytree("rtl", rtl)
+    source = rtl / "ksr_input.sv"
+    text = source.read_text()
+    source.write_text(text.replace("      skid_count <= '0;\n", "", 1))
+    if source.read_text() == text:
+        sys.exit("selftest four_state: the bad input could not be made")
+    expect_failure("four_state", r"FAIL cycle \d+: in_ready unknown", "own-four-state",
+                   OWN_RTL=" ".join(str(path) for path in sorted(rtl.glob("*.sv"))), OWN_RUN=OUT / "four_state")
+
+    # power: idle with full-load activity, and the bench's activity in place of the design's
+    for name in ("power_ratio", "power_scope"):
+        folder = OUT / name
+        folder.mkdir()
+        for workload in ("workload", "idle", "hd1080"):
+            source = "workload" if name == "power_ratio" else workload
+            activity = Path(power) / f"{source}.saif"
+            if not activity.is_file():
+                sys.exit(f"selftest {name}: {activity} is missing; run make own-power first")
+            os.symlink(activity.resolve(), folder / f"{workload}.saif")
+    expect_failure("power_ratio", r"FAIL idle standard-cell power", "own-power-sessions", OWN_POWER=OUT / "power_ratio")
+    expect_failure("power_scope", r"FAIL activity workload: under 95%", "own-power-sessions", OWN_POWER=OUT / "power_scope",
+                   OWN_POWER_SCOPE="power_tb/bench")
+
+    # clock: a port register clocked straight from the clock port
+    expect_failure("clock", r"FAIL clock SS: port register u_input\.in_ready", "own-clock",
+                   OWN_DEF=planted("clock", layout, clock_off_tree), OWN_RUN=OUT / "clock")
+
+    # final figures: every cell in the super-low threshold
+    expect_failure("final", r"FAIL SLVT cells over", "own-final",
+                   OWN_NETLIST=planted("final", netlist, all_slvt), OWN_RUN=OUT / "final")
+
+
+if __name__ == "__main__":
+    main()
