@@ -23,6 +23,8 @@ def read_chains(path):
     for chain, flops in chains.items():
         if [position for position, _, _ in flops] != list(range(len(flops))):
             sys.exit(f"scan bench: chain {chain} positions are not 0 to {len(flops) - 1} in order")
+    if sorted(chains) != list(range(len(chains))):
+        sys.exit(f"scan bench: chains in {path} are not numbered from 0 without a gap")
     return [chains[chain] for chain in sorted(chains)]
 
 
@@ -31,7 +33,7 @@ def main():
         sys.exit("usage: scan_bench.py NETLIST CHAINS BENCH")
     netlist, chain_file, bench = sys.argv[1:]
     chains = read_chains(chain_file)
-    if sorted(range(len(chains))) != list(range(len(chains))) or not chains:
+    if not chains:
         sys.exit("scan bench: no chains")
 
     # the chain file must hold every scan flop of the netlist once
