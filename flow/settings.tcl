@@ -25,9 +25,12 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set m6_strap_offset 0.5
 set mesh_strap_width 1.6
-set m8_strap_pitch 21.6
-set m9_strap_pitch 25.0
-set mesh_strap_offset 2.0
+# every gap between m6 pairs holds one m8 strap, midway, so that no m8 strap stops a stack from m6 to m9
+set m8_strap_pitch 10.8
+set m8_strap_offset 3.39
+# rails 5 um apart let each rail's bumps on a 50 um pitch stand 25 um off the other rail's in both directions
+set m9_strap_pitch 10.0
+set m9_strap_offset 2.0
 
 # taps
 set tap_distance 25
