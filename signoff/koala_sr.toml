@@ -36,3 +36,15 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 mode = "func"
 workload = "test=workload"
+# the soc's bumps, 50 um apart on each rail and 25 um off the other rail's in both directions, on the rails' own m9
+# straps; the two arrays mirror each other about the die's centre to within the 5 um of the strap pitch
+sources.VDD = [
+  ["M9", 8.134, 13.37], ["M9", 58.134, 13.37], ["M9", 108.134, 13.37], ["M9", 158.134, 13.37], ["M9", 208.134, 13.37],
+  ["M9", 8.134, 63.37], ["M9", 58.134, 63.37], ["M9", 108.134, 63.37], ["M9", 158.134, 63.37], ["M9", 208.134, 63.37],
+  ["M9", 8.134, 113.37], ["M9", 58.134, 113.37], ["M9", 108.134, 113.37], ["M9", 158.134, 113.37], ["M9", 208.134, 113.37],
+]
+sources.VSS = [
+  ["M9", 33.134, 38.37], ["M9", 83.134, 38.37], ["M9", 133.134, 38.37], ["M9", 183.134, 38.37],
+  ["M9", 33.134, 88.37], ["M9", 83.134, 88.37], ["M9", 133.134, 88.37], ["M9", 183.134, 88.37],
+  ["M9", 33.134, 138.37], ["M9", 83.134, 138.37], ["M9", 133.134, 138.37], ["M9", 183.134, 138.37],
+]
