@@ -102,10 +102,12 @@ outline: $(B)/2_6_pins.odb
 	$(PNR_RUN) flow/outline.tcl > $(LOGS)/outline.log 2>&1 || { tail -5 $(LOGS)/outline.log; exit 1; }
 	@sed -n '/^standard cells/,$$p' $(LOGS)/outline.log
 
-# placement picture, drawn by the open tools
-picture: $(B)/3_place.png
+# placement and routing pictures, drawn by the open tools
+picture: $(B)/3_place.png $(B)/6_route.png
 $(B)/3_place.png: $(B)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+$(B)/6_route.png: $(B)/6_final.def flow/route_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/route_picture.tcl > $(LOGS)/route_picture.log 2>&1
 
 # own checks: gated flops and SLVT share of both netlists, then the placed floorplan and scan chains
 check: $(B)/3_place.def
@@ -135,9 +137,13 @@ ci:
 	$(MAKE) place equiv early check check-selftest || status=1; \
 	exit $$status
 
+# the whole sign-off on the final layout, then the own measurements, which read its report; it fails at the end
 signoff: gds
-	$(MAKE) check
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	@status=0; \
+	$(MAKE) check || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
+	$(MAKE) own || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(B) build/signoff-ci build/signoff-early
