@@ -40,15 +40,34 @@ In the idle window the combinational cells do not switch at all. The
 standard-cell power is then the clock network (0.689 mW), the sequential
 cells (0.252 mW) and leakage.
 
+``make own-selftest`` fails the script twice. With the full-load activity
+read for the idle run, it prints
+``FAIL idle standard-cell power 100.0% of full load, limit 15%``, and with
+the testbench's own scope read in place of the design's, it prints
+``FAIL activity workload: under 95% of the pins annotated``.
+
+Placed and routed
+-----------------
+
+``make own-power OWN_STAGE=place`` runs the same script on the placed
+netlist (``3_place.v``) with ideal clocks and placement estimates of the
+wires, at commit 539bb22 on the same build. The clock tree is most of the
+difference, and it weighs most in the idle figure.
+
+==========  ===============  ===============
+Workload    Placed, mW       Routed, mW
+==========  ===============  ===============
+workload    16.521           18.583
+idle        0.323 (2.0%)     0.957 (5.1%)
+hd1080      4.218 (25.5%)    5.211 (28.0%)
+==========  ===============  ===============
+
+Sign-off comparison
+-------------------
+
 The sign-off command adds the specification's 1.5 mW per line-buffer SRAM
 and 2.5 mW per weight bank to the SRAMs' Liberty power, so only its
 standard-cell power (``power_mw`` less ``macro_power_mw``) compares with
 the table. The script prints that comparison when
 ``build/signoff-full/report.json`` exists, and says whether the sign-off run
 read the same DEF. No sign-off report was present for this run.
-
-``make own-selftest`` fails the script twice. With the full-load activity
-read for the idle run, it prints
-``FAIL idle standard-cell power 100.0% of full load, limit 15%``, and with
-the testbench's own scope read in place of the design's, it prints
-``FAIL activity workload: under 95% of the pins annotated``.
