@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one layout of the complete RTL. Setup and TNS are at SS, hold
+is the worst corner's (FF in every run), and overflow counts the gcell edges
+over their adjusted capacity after the global-route repair. Figures come
+from the whole sign-off where it ran, and from the flow's own stage logs
+otherwise. DRC counts markers of rules that stock blocks do not break, in
+the windows that the deck sampled. The area is the standard-cell area
+without taps and fill, and the utilization counts cells, taps and macros
+over the core.
+
+===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
+Run  Built from           Stage reached   WNS ps   TNS   Hold   Overflow  DRC     Area um2  Record
+                                                           ps
+===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
+P1   commit 2bdd403       detailed place  +17.6    0     n/a    20        n/a     5,143     place.rst (52.1%, ideal
+                                                                                            clocks)
+R1   RTL df12349, flow    sign-off        +37.0    0     +10.4  1         57      5,438     route.rst; failed ir and drc
+     6ed467b
+R2   R1 with M9 12.5 um,  sign-off, ir    n/a      n/a   n/a    n/a       0       n/a       power_grid.rst; VSS 4.02%
+     two-cut stacks       and drc only
+R3   R1 with two-cut      sign-off, ir    n/a      n/a   n/a    n/a       n/a     n/a       power_grid.rst; VSS 4.38%
+     stacks               only
+R4   commit 28fa664       sign-off, ir    n/a      n/a   n/a    0         n/a     n/a       power_grid.rst; VSS 2.42%
+                          only
+R5   commit 6b6714c       sign-off        +38.1    0     +10.0  0         0       5,490     signoff.rst; 55.8%,
+                                                                                            SIGNOFF PASS
+===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
+
+R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
+twice: once in full and once with ``--record``, which wrote
+``runs/signoff.csv``.
