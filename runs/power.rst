@@ -70,4 +70,10 @@ and 2.5 mW per weight bank to the SRAMs' Liberty power, so only its
 standard-cell power (``power_mw`` less ``macro_power_mw``) compares with
 the table. The script prints that comparison when
 ``build/signoff-full/report.json`` exists, and says whether the sign-off run
-read the same DEF. No sign-off report was present for this run.
+read the same DEF. The sign-off run on this layout gave 18.345 mW, and the
+full-load figure here is 1.3% above it::
+
+  sign-off standard cells 18.345 mW on this layout, full load here 18.583 mW (+1.3%)
+
+That run simulated its own models of the cells and extracted its own
+parasitics, which can account for the gap.
