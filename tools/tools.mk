@@ -10,8 +10,9 @@ PLACE_ROUTE_VERSION := $(shell $(PLACE_ROUTE) -version 2>/dev/null)
 # synthesis runs tools/synth.tcl with the top, the output folder, the SDC and the sources
 SYNTH_RUN = TMPDIR=/tmp NUM_CORES=$(THREADS) $(SYNTHESIS) tools/synth.tcl
 
-# one flow script a stage
+# one flow script a stage, with the steps that only this router offers in its hook file
 PNR_RUN = $(PLACE_ROUTE) -exit -no_splash -threads $(THREADS)
+export PNR_HOOKS := tools/pnr_hooks.tcl
 
 # a stage fails on a constraint that matches nothing or does nothing, which the router's timer only warns of
 PNR_LOG_FAULTS := STA-0101|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-047[0-9]
