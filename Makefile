@@ -54,7 +54,7 @@ $(B)/1_synth.v: $(SUMS)/synth
 
 # layout stages: name, input checkpoint, further inputs, output checkpoint
 define stage
-$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl flow/load.tcl flow/checks.tcl $(B)/$(2) $(3) FORCE
+$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
 	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES) $$(FAST_LIB_FILES))
 $(B)/$(4): $(SUMS)/$(1)
 	@mkdir -p $(LOGS)

@@ -22,3 +22,11 @@ if {[info exists both_corners]} {
 
 # DFFHQx4 has no scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+
+# options that only some routers offer come from the make include's hook file, and are left out without it
+proc clock_tree_bounds {skew slew} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
