@@ -51,9 +51,11 @@ set place_density 0.62
 set scan_band 10.0
 
 # clock tree
+# the tree's wires are priced as m5 (19 ohm/um), not at the platform's clock wire value of 51 ohm/um
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# port registers must stay within 44 ps of the mean arrival, so the whole tree is held well inside that
 set clock_max_skew 25
 set clock_max_slew 50
 
