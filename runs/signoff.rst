@@ -48,8 +48,10 @@ Report lines
 What was not checked
 --------------------
 
-The DRC deck ran on 74 of the die's 368 windows, drawn at random; ``--seed``
-draws others. The SRAM views are typical only, so the paths into and out of
+The DRC deck runs on 74 of the die's 368 windows, drawn at random. Four
+more draws on the same layout (``signoff run signoff/koala_sr.toml -j 8
+--only drc --seed N`` for N = 2 to 5, 6 to 8 minutes each) found no marker
+either, and the windows that no draw took are unchecked. The SRAM views are typical only, so the paths into and out of
 the SRAMs and their share of the drop are estimates. The worst hold path at
 FF ends on an SRAM data input, where the flow keeps a 5 ps margin on its own
 extraction.
