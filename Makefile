@@ -30,6 +30,9 @@ export RESULTS_DIR := $(B)
 export NUM_CORES := $(THREADS)
 export SDC_FILE := $(FLOW_SDC)
 
+# plain make builds the placed design, whatever the includes define first
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 -include scripts/own.mk
 
@@ -133,7 +136,7 @@ early: $(B)/3_place.def
 # every step runs, and ci fails at the end if any of them failed
 ci:
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-ci || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
 	$(MAKE) place equiv early check check-selftest || status=1; \
 	exit $$status
 
