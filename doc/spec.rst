@@ -16,6 +16,20 @@ line-buffer SRAMs, four 64x256 weight-bank SRAMs and about 48,000 standard
 cells as placed. Its ports, packets, registers and the outcome of colliding
 requests are specified in the KOALA-SR interface document.
 
+Size and RTL freeze
+-------------------
+
+The RTL is frozen at commit 4a846c2. Every later change of the RTL names its
+reason (a report, a review finding or a failing test) in its commit.
+
+TAPS sets the size of the filter array and may lie between 21 and 25. At
+the first synthesis with TAPS = 25 the block had 28,065 cells, and the
+first placement 30,377 standard cells without taps (run record "Placement
+of the complete RTL"). The routed block of run R5 has 34,059 standard
+cells (run record "Sign-off of the routed layout"). This is below the
+planned 48,000 even at the largest value, so TAPS is 25. No logic was added
+to reach the planned count.
+
 Throughput
 ----------
 
@@ -545,11 +559,12 @@ of 54%. The die is exactly 1.5:1 on whole rows (0.27 um) and sites
 (0.054 um), with margins of 3 rows and 21 sites on each side. Its width in
 sites is then 7.5 times its height in rows, so the row count is even. Of
 those outlines, the one whose core area comes nearest to the target is
-taken. The outline is fixed at RTL freeze by this rule. It may still move
-once, when the frozen netlist is measured.
+taken. The outline is fixed at RTL freeze by this rule.
 
-The figures below are from before RTL freeze, measured on the netlist
-synthesized from the RTL of commit df12349 (run record "Outline").
+The figures below fix the outline. They were measured on the netlist
+synthesized from the RTL of commit df12349 and again on the frozen RTL of
+commit 4a846c2, which gave the same cell count and outline (run record
+"Outline").
 
 ==========================================  ==================
 Item                                        Value

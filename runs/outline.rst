@@ -36,5 +36,9 @@ Starting utilization                   53.98%
 The previous outline of 570 rows by 4,278 sites (core 231.0 x 153.9 um) came
 from the first estimate of 6,000 um^2 of cells and started at 51.4%.
 
-When the RTL changes before freeze, ``make outline`` prints the new row and
+``make outline`` on the netlist synthesized from the frozen RTL of commit
+4a846c2 gave the same 31,957 cells and the same outline, so the outline
+above is the frozen one.
+
+When the RTL changes after freeze, ``make outline`` prints the new row and
 site counts, and a line that names the settings when they differ.
