@@ -36,7 +36,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts global_route route final gds picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts global_route route final gds views picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -104,6 +104,37 @@ gds: $(B)/6_final.gds
 outline: $(B)/2_6_pins.odb
 	$(PNR_RUN) flow/outline.tcl > $(LOGS)/outline.log 2>&1 || { tail -5 $(LOGS)/outline.log; exit 1; }
 	@sed -n '/^standard cells/,$$p' $(LOGS)/outline.log
+
+# hand-off views of the final layout: the abstract, a timing model at each corner in a session of its own, and copies
+VIEWS := $(B)/views
+VIEW_COPIES := $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds $(DESIGN).scan_chains.tsv $(notdir $(SDC)))
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_COPIES)
+$(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(B)/6_final.odb $(B)/6_final.spef $(SDC) FORCE
+	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES))
+$(VIEWS)/$(DESIGN)_ss.lib: $(SUMS)/views
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -20 $(LOGS)/views_ss.log; exit 1; }
+	@$(call pnr_log_gate,$(LOGS)/views_ss.log)
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv: $(VIEWS)/$(DESIGN)_ss.lib ;
+$(VIEWS)/$(DESIGN)_ff.lib: $(SUMS)/views
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -20 $(LOGS)/views_ff.log; exit 1; }
+	@$(call pnr_log_gate,$(LOGS)/views_ff.log)
+$(VIEWS)/$(DESIGN).v: $(B)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).spef: $(B)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).gds: $(B)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/$(DESIGN).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # placement and routing pictures, drawn by the open tools
 picture: $(B)/3_place.png $(B)/6_route.png
