@@ -644,14 +644,18 @@ The rails are on M1 and M2. Straps run on M5 (vertical, 0.12 um) and M6
 (horizontal, 0.288 um), both at a 5.4 um pitch, down to the rails and over
 the macros to their M4 supply pins. The M5 straps start 2 um in, which keeps
 each of them at least 0.3 um off the SRAMs' pin edges, where the vias from
-M4 to M5 would fail. The main mesh is on M8 (horizontal, 21.6 um pitch) and
-M9 (vertical, 25 um pitch), with straps 1.6 um wide, and its M9 straps are
-the block's supply pins. Signals route on M1 to M7, and M7 carries only via
-landings for power.
+M4 to M5 would fail. The main mesh is on M8 (horizontal, one pair of
+straps every 10.8 um, midway between the M6 pairs) and M9 (vertical, one
+pair every 10 um, the two rails 5 um apart), with straps 1.6 um wide, and
+its M8 and M9 straps are the block's supply pins. Every M6 strap reaches M9
+through via stacks of two cuts across, whose M7 landings (0.63 um) are the
+only supply metal on M7. Signals route on M1 to M7.
 
 The SoC feeds each rail through bumps on a 50 um pitch, so the IR analysis
-feeds each rail at those points on M9 and not along whole straps. The core
-holds 5 x 3 feed points per rail. The static IR drop must stay within 3% of
+feeds each rail at those points on M9 and not along whole straps. A rail's
+bumps stand 25 um off the other rail's in both directions, which gives 5 x 3
+feed points on VDD and 4 x 3 on VSS in this core (run record "Power grid
+and static drop"). The static IR drop must stay within 3% of
 the supply on each rail, 21 mV at the typical corner's 0.7 V.
 
 ==========================  =====  ===========  ===========
