@@ -26,8 +26,26 @@ R4   commit 28fa664       sign-off, ir    n/a      n/a   n/a    0         n/a   
                           only
 R5   commit 6b6714c       sign-off        +38.1    0     +10.0  0         0       5,490     signoff.rst; 55.8%,
                                                                                             SIGNOFF PASS
+R6   clean clone of       sign-off and    +38.1    0     +10.0  0         0       5,490     this page; SIGNOFF PASS,
+     commit e8b0ea9       own scripts                                                       same layout as R5
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
 twice: once in full and once with ``--record``, which wrote
 ``runs/signoff.csv``.
+
+R6 is ``make signoff`` in a fresh clone of commit e8b0ea9 with an empty
+HOME and a new build folder. It rebuilt every stage from synthesis to GDS,
+ran the whole sign-off and then the own measurement scripts (``make own``).
+Its first attempt stopped at the sign-off command with ``SIGNOFF ERROR:
+there are two lists of open items, tb/pending and signoff/pending; keep
+one``, because an empty signoff/pending had been committed beside
+tb/pending. With that file removed, the same clone gave::
+
+  SIGNOFF PASS koala_sr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals run R5: setup +38.1 ps at SS, hold +10.0 ps at FF and
++23.8 ps at SS, drop 1.64% on VDD and 2.42% on VSS, 34,059 cells, 0
+judged DRC markers and the same power figures from ``make own``. The flow
+and the own scripts took 8 min 39 s, and the sign-off and the own scripts
+again 13 min 24 s, on 8 threads.
