@@ -10,8 +10,7 @@ architecture is reviewed in the same way and added here.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
-stand in runs/. Scripts marked as not yet in the repository have not been
-run.
+stand in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +61,9 @@ run.
      - serious
      - Each gated group with reset values opens its gate while reset is
        asserted. The minimum reset is 2 edges.
-     - Four-state simulation (not yet in the repository). ``test=reset``:
-       defaults after a reset in mid-traffic.
+     - Four-state simulation (``make own-four-state``, run record
+       "Four-state reset run"). ``test=reset``: defaults after a reset in
+       mid-traffic.
    * - R5
      - With ``rst_n`` registered at the pin, ``in_ready`` stayed high for
        the cycle after the edge that sampled reset, and a beat offered then
@@ -131,7 +131,7 @@ run.
        Weights are reloaded after a scan test.
      - ``test=scan``: weights intact after ``scan_en``, then reloaded. Scan
        shift simulation with a check that no SRAM is enabled during shift
-       (not yet in the repository).
+       (``make own-scan``, run record "Scan shift").
    * - S1
      - A pixel beat that arrived while ENABLE was 0 was refused, and it
        blocked the packet behind it that would have set ENABLE.

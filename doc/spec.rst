@@ -795,8 +795,11 @@ The project's own scripts cover what the sign-off command does not measure.
    * - Power
      - Standard-cell power of the three workloads on the routed design
 
-The scan shift simulation, the four-state simulation and the power script
-are not yet in the repository, so their checks have not been run.
+The scan shift simulation (``make own-scan``), the four-state simulation
+(``make own-four-state``) and the power script (``make own-power``) run in
+``make own`` on the routed design, and each fails on a planted bad input in
+``make own-selftest``. Their figures stand in the run records "Scan shift",
+"Four-state reset run" and "Standard-cell power".
 
 Standard-cell power is the total less the macro power. One script measures
 it on the routed design for all three workloads.
