@@ -12,8 +12,8 @@ output rows.
 
 The block is hardened flat on ASAP7 as one level, ``koala_sr``, with one
 clock at 1.125 GHz (889 ps at SS, 0.63 V, 100 C). It contains five 256x128
-line-buffer SRAMs, four 64x256 weight-bank SRAMs and about 48,000 standard
-cells as placed. Its ports, packets, registers and the outcome of colliding
+line-buffer SRAMs, four 64x256 weight-bank SRAMs and 34,059 standard cells
+as routed, against about 48,000 in the plan. Its ports, packets, registers and the outcome of colliding
 requests are specified in the KOALA-SR interface document.
 
 Size and RTL freeze
