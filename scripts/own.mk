@@ -2,7 +2,7 @@ OWN := build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
 
-.PHONY: own own-scan own-four-state own-power own-power-sessions own-clock own-final own-selftest
+.PHONY: own own-scan own-four-state own-power own-power-sessions own-clock own-final own-selftest own-sram
 
 # the layout measured: the final one, or the placed one with placement parasitics (OWN_STAGE=place)
 OWN_STAGE ?= final
@@ -24,7 +24,7 @@ OWN_SDC := constraints/$(DESIGN).func.sdc
 OWN_VIEWS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-own: own-scan own-four-state own-power own-clock own-final
+own: own-scan own-four-state own-power own-clock own-final own-sram
 
 # cell models for simulation, from the platform's, in every threshold flavour
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -128,3 +128,13 @@ own-final: $(OWN_NETLIST) $(OWN_DEF) scripts/netlist_check.py scripts/utilizatio
 # each check on a planted fault, in scratch copies under build/own/selftest
 own-selftest: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_DEF)
 	python3 scripts/own_selftest.py $(OWN_NETLIST) $(OWN_DEF) $(OWN_CHAINS) $(OWN_POWER)
+
+# hold at every sram input at FF against the flow's 20 ps margin, and setup at SS, on the sign-off's parasitics
+OWN_SRAM_HOLD_PS := 20
+OWN_SRAM_PARASITICS := build/signoff-full/parasitics
+own-sram: $(OWN_DEF) scripts/sram_pins.tcl
+	@mkdir -p $(OWN_RUN)/sram
+	@status=0; $(foreach corner,FF SS,SRAM_CORNER=$(corner) SRAM_LIB_FILES="$(call OWN_VIEWS,$(corner))" SRAM_DEF=$(OWN_DEF) \
+	  SRAM_SPEF=$(OWN_SRAM_PARASITICS)/$(corner).spef SRAM_SDC=$(OWN_SDC) SRAM_HOLD_PS=$(OWN_SRAM_HOLD_PS) NUM_CORES=$(OWN_THREADS) \
+	  timeout 1200 $(OWN_LAYOUT_RUN) scripts/sram_pins.tcl > $(OWN_RUN)/sram/$(corner).log 2>&1 || status=1; \
+	  grep -E '^(sram $(corner) (hold|setup):|FAIL)' $(OWN_RUN)/sram/$(corner).log || status=1;) exit $$status
