@@ -6,7 +6,9 @@ no part in it and who worked concrete cases through it. Each finding below
 was shown with its failing case, and the plan was corrected before the RTL
 was written. Findings R1 to R11 come from the review of the first plan, and
 S1 to S4 from a second review of the corrected plan. A later change of the
-architecture is reviewed in the same way and added here.
+architecture is reviewed in the same way and added here. Findings F1 to F3
+come from a review of the files, reports and pictures of the first full
+pass (run R5), for which no flow was run.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -180,3 +182,18 @@ stand in runs/.
        comes after the input unit has finished the frame.
      - ``test=frames`` and ``test=config``: settings written during a
        frame, next frame compared bit for bit
+   * - F3
+     - The worst hold path at FF ended at line-buffer SRAM write data
+       (``u_linebuf.u_lb0.u_ram/wd_in[90]``) with 10.0 ps of slack, and 155
+       SRAM inputs had less than 20 ps. The SRAMs have typical views only,
+       and the 10% derate on them covers the spread of the path, not the
+       macro's own hold time at FF, which no view gives.
+     - moderate
+     - The layout flow's constraints give the SRAMs' clock pins 20 ps more
+       hold uncertainty than the clock (28 ps in place of 8), so every
+       repair stage holds each SRAM input to at least 20 ps at FF. Setup
+       uncertainty at those pins stays at 27 ps. The sign-off's modes keep
+       the plain figures.
+     - ``make own-sram`` on the sign-off's parasitics: every SRAM input at
+       least 20 ps of hold at FF (worst 26.7 ps) and setup met at SS (worst
+       302.7 ps), run record "SRAM input hold"
