@@ -27,8 +27,9 @@ Measurement
 ``make own-sram`` runs ``scripts/sram_pins.tcl`` on the final DEF with the
 sign-off's extracted parasitics of the corner, at FF for hold and at SS for
 setup, and fails when any SRAM input has less than 20 ps of hold. Inputs
-tied to a constant (264, unused write-data bits of the weight banks and the
-upper line-buffer bits) have no path and are counted apart. On the
+tied to a constant have no path and are counted apart. They are 264
+write-data bits that the design leaves unused, 8 of each line buffer's 128
+and 56 of each weight bank's 256. On the
 layout of R5 the script read 9.9 ps where the sign-off read 10.0 ps, because it
 takes the kit's views and the sign-off a copy with the clock gates' timing
 conditions removed.
