@@ -38,5 +38,8 @@ for name in loose:
 if empty or loose:
     sys.exit(1)
 
-merged.write(os.environ["GDS_OUT"])
+# no dates in the header, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+merged.write(os.environ["GDS_OUT"], save)
 print(f"wrote {os.environ['GDS_OUT']} with {merged.cells()} cells")
