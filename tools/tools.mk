@@ -14,6 +14,9 @@ SYNTH_RUN = TMPDIR=/tmp NUM_CORES=$(THREADS) $(SYNTHESIS) tools/synth.tcl
 PNR_RUN = $(PLACE_ROUTE) -exit -no_splash -threads $(THREADS)
 export PNR_HOOKS := tools/pnr_hooks.tcl
 
+# the views session cleans what the router writes into its views, with the procedures of its own hook file
+export VIEW_HOOKS := tools/view_hooks.tcl
+
 # a stage fails on a constraint that matches nothing or does nothing, which the router's timer only warns of
 PNR_LOG_FAULTS := STA-0101|STA-0349|STA-0351|STA-0354|STA-0361|STA-0363|STA-0366|STA-047[0-9]
 pnr_log_gate = if grep -E '$(PNR_LOG_FAULTS)' $(1); then echo '$(1): a constraint matches nothing or does nothing'; exit 1; fi
