@@ -25,6 +25,10 @@ export LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DI
 export FAST_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# the typical corner, for the hand-off constraints alone
+TYP_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2[12]*.lib*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
 export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(B)
 export NUM_CORES := $(THREADS)
@@ -36,7 +40,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts global_route route final gds views picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts global_route route final gds views handoff-check picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -105,21 +109,31 @@ outline: $(B)/2_6_pins.odb
 	$(PNR_RUN) flow/outline.tcl > $(LOGS)/outline.log 2>&1 || { tail -5 $(LOGS)/outline.log; exit 1; }
 	@sed -n '/^standard cells/,$$p' $(LOGS)/outline.log
 
-# hand-off views of the final layout: the abstract, a timing model at each corner in a session of its own, and copies
+# hand-off views of the final layout: the abstract, a timing model at SS and FF, each mode's constraints at every
+# corner that sign-off times, one corner a session, and copies
 VIEWS := $(B)/views
-VIEW_COPIES := $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds $(DESIGN).scan_chains.tsv $(notdir $(SDC)))
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_COPIES)
-$(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(B)/6_final.odb $(B)/6_final.spef $(SDC) FORCE
-	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES))
+VIEW_COPIES := $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds $(DESIGN).scan_chains.tsv)
+VIEW_MODES := func shift
+VIEW_CORNERS := ss tt ff
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(mode).$(corner).sdc))
+views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDC) $(VIEW_COPIES)
+$(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(VIEW_HOOKS) $(B)/6_final.odb $(B)/6_final.spef $(SDC) FORCE
+	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES))
 $(VIEWS)/$(DESIGN)_ss.lib: $(SUMS)/views
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -20 $(LOGS)/views_ss.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/views_ss.log)
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv: $(VIEWS)/$(DESIGN)_ss.lib ;
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).func.ss.sdc $(VIEWS)/$(DESIGN).shift.ss.sdc: $(VIEWS)/$(DESIGN)_ss.lib ;
 $(VIEWS)/$(DESIGN)_ff.lib: $(SUMS)/views
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -20 $(LOGS)/views_ff.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/views_ff.log)
+$(VIEWS)/$(DESIGN).func.ff.sdc $(VIEWS)/$(DESIGN).shift.ff.sdc: $(VIEWS)/$(DESIGN)_ff.lib ;
+$(VIEWS)/$(DESIGN).func.tt.sdc: $(SUMS)/views
+	@mkdir -p $(LOGS)
+	VIEW_CORNER=tt LIB_FILES="$(TYP_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_tt.log 2>&1 || { tail -20 $(LOGS)/views_tt.log; exit 1; }
+	@$(call pnr_log_gate,$(LOGS)/views_tt.log)
+$(VIEWS)/$(DESIGN).shift.tt.sdc: $(VIEWS)/$(DESIGN).func.tt.sdc ;
 $(VIEWS)/$(DESIGN).v: $(B)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
@@ -132,9 +146,26 @@ $(VIEWS)/$(DESIGN).gds: $(B)/6_final.gds
 $(VIEWS)/$(DESIGN).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/%.sdc: constraints/%.sdc
+
+# port slacks of the handed-off constraints against the last whole sign-off, on its layout and parasitics and with its
+# run-time copies of the libraries
+SIGNOFF_RUN := build/signoff-full
+HANDOFF := build/handoff
+HANDOFF_LIBS_ss = $(LIB_FILES)
+HANDOFF_LIBS_tt = $(TYP_LIB_FILES)
+HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
+handoff_corner = $(word 2,$(subst ., ,$(1)))
+upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+signoff_lib = $(if $(wildcard $(SIGNOFF_RUN)/liberty$(1)),$(SIGNOFF_RUN)/liberty$(1),$(1))
+$(HANDOFF)/%.tsv: $(VIEWS)/$(DESIGN).%.sdc scripts/handoff_timing.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json
 	@mkdir -p $(@D)
-	cp $< $@
+	HANDOFF_SDC=$< HANDOFF_ODB=$(SIGNOFF_RUN)/layout/final.odb \
+	  HANDOFF_SPEF=$(SIGNOFF_RUN)/parasitics/$(call upper_corner,$(call handoff_corner,$*)).spef \
+	  HANDOFF_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call handoff_corner,$*)),$(call signoff_lib,$(lib)))" HANDOFF_OUT=$@.new \
+	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
+	mv $@.new $@
+handoff-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode).$(corner).tsv))
+	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) runs/handoff_constraints.csv "$(VIEW_MODES)" "$(VIEW_CORNERS)"
 
 # placement and routing pictures, drawn by the open tools
 picture: $(B)/3_place.png $(B)/6_route.png
