@@ -40,7 +40,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts global_route route final gds views handoff-check picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -147,6 +147,16 @@ $(VIEWS)/$(DESIGN).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the released views that are no netlist, parasitics or layout are committed, and sign-off compares them with the built ones
+RELEASED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).pins.tsv $(DESIGN).scan_chains.tsv
+release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# checksums of the built netlist, parasitics and layout, as the integration notes list them
+release-sums: $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds)
+	python3 scripts/release_sums.py $^ > doc/release_sums.csv
+
 # port slacks of the handed-off constraints against the last whole sign-off, on its layout and parasitics and with its
 # run-time copies of the libraries
 SIGNOFF_RUN := build/signoff-full
@@ -203,7 +213,7 @@ ci:
 	exit $$status
 
 # the whole sign-off on the final layout, then the own measurements, which read its report; it fails at the end
-signoff: gds
+signoff: gds views
 	@status=0; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \

@@ -48,3 +48,24 @@ sources.VSS = [
   ["M9", 33.134, 88.37], ["M9", 83.134, 88.37], ["M9", 133.134, 88.37], ["M9", 183.134, 88.37],
   ["M9", 33.134, 138.37], ["M9", 83.134, 138.37], ["M9", 133.134, 138.37], ["M9", 183.134, 138.37],
 ]
+
+# the committed views of the release, which make views writes from the final layout
+[[rebuilt]]
+committed = "views/koala_sr.lef"
+built = "build/koala_sr/views/koala_sr.lef"
+
+[[rebuilt]]
+committed = "views/koala_sr_ss.lib"
+built = "build/koala_sr/views/koala_sr_ss.lib"
+
+[[rebuilt]]
+committed = "views/koala_sr_ff.lib"
+built = "build/koala_sr/views/koala_sr_ff.lib"
+
+[[rebuilt]]
+committed = "views/koala_sr.pins.tsv"
+built = "build/koala_sr/views/koala_sr.pins.tsv"
+
+[[rebuilt]]
+committed = "views/koala_sr.scan_chains.tsv"
+built = "build/koala_sr/views/koala_sr.scan_chains.tsv"
