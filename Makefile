@@ -40,7 +40,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check liberty-check picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -176,6 +176,29 @@ $(HANDOFF)/%.tsv: $(VIEWS)/$(DESIGN).%.sdc scripts/handoff_timing.tcl $(SIGNOFF_
 	mv $@.new $@
 handoff-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode).$(corner).tsv))
 	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) runs/handoff_constraints.csv "$(VIEW_MODES)" "$(VIEW_CORNERS)"
+
+# arcs of the timing models against the block's own timing at the same corner, on the sign-off's layout, extraction
+# and libraries, and on the flow's own final database and extraction
+LIBERTY_CHECK := build/liberty_check
+MODEL_LOAD := 5
+$(LIBERTY_CHECK)/signoff.%.tsv: scripts/liberty_check.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json $(SDC)
+	@mkdir -p $(@D)
+	CHECK_ODB=$(SIGNOFF_RUN)/layout/final.odb CHECK_SPEF=$(SIGNOFF_RUN)/parasitics/$(call upper_corner,$*).spef \
+	  CHECK_LIBS="$(foreach lib,$(HANDOFF_LIBS_$*),$(call signoff_lib,$(lib)))" CHECK_SDC="$(FLOW_SDC) constraints/$(DESIGN).ports.sdc" \
+	  CHECK_OUT=$@.new openroad -no_splash -threads 1 -exit scripts/liberty_check.tcl > $(LIBERTY_CHECK)/signoff.$*.log 2>&1 \
+	  || { tail -5 $(LIBERTY_CHECK)/signoff.$*.log; exit 1; }
+	mv $@.new $@
+$(LIBERTY_CHECK)/flow.%.tsv: scripts/liberty_check.tcl $(B)/6_final.odb $(B)/6_final.spef $(SDC)
+	@mkdir -p $(@D)
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" CHECK_ODB=$(B)/6_final.odb CHECK_SPEF=$(B)/6_final.spef \
+	  CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_SDC="$(FLOW_SDC) constraints/$(DESIGN).ports.sdc" \
+	  CHECK_OUT=$@.new $(PNR_RUN) scripts/liberty_check.tcl > $(LIBERTY_CHECK)/flow.$*.log 2>&1 \
+	  || { tail -5 $(LIBERTY_CHECK)/flow.$*.log; exit 1; }
+	mv $@.new $@
+liberty-check: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(foreach corner,ss ff,$(LIBERTY_CHECK)/signoff.$(corner).tsv $(LIBERTY_CHECK)/flow.$(corner).tsv)
+	python3 scripts/liberty_compare.py doc/liberty_check.csv $(MODEL_LOAD) \
+	  SS $(VIEWS)/$(DESIGN)_ss.lib $(LIBERTY_CHECK)/signoff.ss.tsv $(LIBERTY_CHECK)/flow.ss.tsv \
+	  FF $(VIEWS)/$(DESIGN)_ff.lib $(LIBERTY_CHECK)/signoff.ff.tsv $(LIBERTY_CHECK)/flow.ff.tsv
 
 # placement and routing pictures, drawn by the open tools
 picture: $(B)/3_place.png $(B)/6_route.png
