@@ -175,7 +175,8 @@ $(HANDOFF)/%.tsv: $(VIEWS)/$(DESIGN).%.sdc scripts/handoff_timing.tcl $(SIGNOFF_
 	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
 	mv $@.new $@
 handoff-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode).$(corner).tsv))
-	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) runs/handoff_constraints.csv "$(VIEW_MODES)" "$(VIEW_CORNERS)"
+	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) runs/handoff_constraints.csv "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
+	  doc/handoff_arrivals.csv
 
 # arcs of the timing models against the block's own timing at the same corner, on the sign-off's layout, extraction
 # and libraries, and on the flow's own final database and extraction

@@ -62,12 +62,14 @@ def main():
     signoff_dir, views_dir, handoff_dir, table = (Path(word) for word in sys.argv[1:5])
     modes, corners = sys.argv[5].split(), sys.argv[6].split()
 
-    results, summary, faults = [], [], 0
+    results, summary, arrivals, faults = [], [], [], 0
     for mode in modes:
         for corner in corners:
             signoff, ports = signoff_rows(signoff_dir / "timing" / mode / corner.upper() / "sta.tsv")
             handoff = handoff_rows(handoff_dir / f"{mode}.{corner}.tsv")
             register, late, early = folded_arrivals(views_dir / f"koala_sr.{mode}.{corner}.sdc")
+            if mode == modes[0]:
+                arrivals.append([corner.upper(), register, f"{late:.2f}", f"{early:.2f}"])
             expected = port_slacks(signoff, ports)
             measured = port_slacks(handoff, ports)
             for side, check, arrival in (("max", "setup", late), ("min", "hold", early)):
@@ -96,6 +98,7 @@ def main():
     write_table(table.with_name(table.stem + "_summary.csv"),
                 ["mode", "corner", "check", "reference register", "arrival folded in (ps)", "ports",
                  "least slack at", "sign-off (ps)", "handed-off (ps)", "largest difference (ps)"], summary)
+    write_table(Path(sys.argv[7]), ["corner", "reference register", "late arrival (ps)", "early arrival (ps)"], arrivals)
     commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
     layout = json.loads((signoff_dir / "report.json").read_text())["inputs"]["build/koala_sr/6_final.def"]
     largest = max(float(row[-1]) for row in summary)
