@@ -11,56 +11,125 @@ KOALA-SR interface document, and the design in the KOALA-SR specification.
 Views
 -----
 
-``make views`` builds the final layout if needed and writes the views into
-``build/koala_sr/views``. The timing models and the abstract come from the
-final database in sessions of the router, one corner a session. The other
-files are copies of the final stage's outputs and of the constraints.
+``make views`` writes the views into ``build/koala_sr/views`` from the final
+layout, and builds the layout first if it is not current. The abstract, the
+timing models and the constraints come from sessions of the router on the
+final database and its extraction, one corner a session. The other files
+are copies of the final stage's outputs.
 
-==============================  ======================================================================
-File                            Content
-==============================  ======================================================================
-``koala_sr.gds``                Layout with the standard cells merged in, and the SRAMs as empty cells
-                                that the parent fills with the macros' own layouts
-``koala_sr.lef``                Abstract with the outline, the signal pins on M7, ``VDD`` and ``VSS``
-                                on M8 and M9, and every layer in use blocked over the whole block
-``koala_sr_ss.lib``             Timing model at SS (0.63 V, 100 C)
-``koala_sr_ff.lib``             Timing model at FF (0.77 V, 0 C)
-``koala_sr.v``                  Final netlist, scan-inserted, with the SRAMs as instances
-``koala_sr.spef``               Parasitics of the final layout
-``koala_sr.scan_chains.tsv``    Scan chain file
-``koala_sr.pins.tsv``           Signal pins from west to east with layer and position in um
-``koala_sr.func.sdc``           Constraints of the ``func`` mode
-``koala_sr.shift.sdc``          Constraints of the ``shift`` mode
-``koala_sr.ports.sdc``          Port budgets, loads and derates, sourced by both modes
-``koala_sr.flow.sdc``           Constraints of the layout flow, with ``scan_en`` free
-==============================  ======================================================================
+==================================  =================================================================
+File                                Content and origin
+==================================  =================================================================
+``koala_sr.gds``                    Layout with the standard cells merged in, and the SRAMs as empty
+                                    cells that the parent fills with the macros' own layouts. Merged
+                                    from the final DEF with no dates in the file
+``koala_sr.lef``                    Abstract with the outline, the signal pins on M7, ``VDD`` and
+                                    ``VSS`` on M8 and M9, and every layer in use blocked over the
+                                    whole block. Written in the SS session
+``koala_sr_ss.lib``                 Timing model at SS (0.63 V, 100 C), written in the SS session
+``koala_sr_ff.lib``                 Timing model at FF (0.77 V, 0 C), written in the FF session
+``koala_sr.v``                      Final netlist, scan-inserted, with the SRAMs as instances
+``koala_sr.spef``                   Parasitics of the final layout, from the flow's extraction
+``koala_sr.scan_chains.tsv``        Scan chain file, written when the chains are stitched
+``koala_sr.pins.tsv``               Signal pins from west to east with layer and position in um,
+                                    written in the SS session
+``koala_sr.func.ss.sdc`` and so on  Constraints of each mode (``func``, ``shift``) at each corner
+                                    (``ss``, ``tt``, ``ff``), with the port delays as numbers and
+                                    nothing sourced, written in that corner's session
+==================================  =================================================================
 
-The timing models are written with ``scan_en`` free, as the layout flow
-times the block, so every port has its arcs. The ports' driving cell is
-left out of the constraints that the models are written from, because it
-would be counted into every arc. Each model has the 152 pins, setup and
-hold arcs to ``clk`` on the 57 inputs, clock-to-output arcs on the 94
-outputs, and the clock's insertion delay on ``clk``. Each model is written
-in a session with its own corner alone, because a session with both
-corners gives the fast model the slow clock-to-output.
+The LEF, the two timing models, the pin list and the chain file of the
+release are committed in ``views/``. ``make release-views`` copies them there
+from a build, and every whole sign-off compares the committed files with the
+ones that ``make views`` has just written (the ``[[rebuilt]]`` entries of
+the sign-off configuration, which allow 1% or 0.5 ps on Liberty figures and
+no difference elsewhere). ``make signoff`` builds the views before the
+sign-off runs, so a new layout fails that check until its views are
+committed. The writers' own first line, which names the tool and its
+release, is taken out, and no file holds a date or a path, so the same
+layout gives the same files.
 
-``make views`` at commit 0ee23f6, on the layout of run R5 (run record
-"Sign-off of the routed layout"), gave these model figures.
+The netlist, the SPEF and the GDS stay build products. ``make release-sums``
+writes their sizes and SHA-256 sums, with the commit that they were built
+at, into ``doc/release_sums.csv``. The table below is that file. It must
+be written again on the release run and committed with the release.
 
-===========================================  ===============  ===============
-Figure (ps)                                  SS               FF
-===========================================  ===============  ===============
-``clk`` insertion, late, over input slew     240 to 286       147 to 172
-``clk`` insertion, early, over input slew    206 to 252       119 to 144
-``out_valid`` clock-to-output, least load    403              214
-Minimum period of the model                  854              467
-===========================================  ===============  ===============
+.. csv-table:: Netlist, parasitics and layout (``make release-sums``)
+   :file: release_sums.csv
+   :header-rows: 1
 
-The port budgets in ``koala_sr.ports.sdc`` are set from the sign-off's
-port-budget helper, which the file sources at run time and which measures
-the mean clock arrival on the layout. A parent that times the block from
-these files needs the same helper, or the port delays referred to the
-block's mean arrival by hand (see Clock).
+Constraints
+-----------
+
+The project's constraints count every port delay from the clock arrival at
+the register nearest the block's mean arrival, which the sign-off's timing
+helper finds at run time. The handed-off files hold that arrival as a
+number, so a parent's timer reads them alone. In each corner's session the
+register nearest the mean is found with the ports' driving cells in place,
+and its late and early arrival of the rising clock edge, with the 5%
+derates, are read. Every input delay holds the arrival added and every
+output delay holds it subtracted, the late arrival in the ``-max`` delays
+and the early one in the ``-min`` delays. All other lines are the
+project's own. Each file opens with a comment that names its mode, corner,
+register and arrivals. ``make handoff-check`` writes the table below from
+the files.
+
+.. csv-table:: Arrivals folded into the handed-off constraints (``make handoff-check``)
+   :file: handoff_arrivals.csv
+   :header-rows: 1
+
+A file is only valid for the layout that it was written from and at its
+own corner. Timed on the final layout with the sign-off's extraction, the
+handed-off files give the sign-off's port slacks within 0.87 ps in both
+modes at all three corners (run record "Handed-off constraints").
+
+Timing models
+-------------
+
+The models are written with ``scan_en`` free, as the layout flow times the
+block, so every port has its arcs. The ports' driving cell is left out of
+the constraints that the models are written from, because it would be
+counted into every arc. Each model has the 152 pins, setup and hold arcs to
+``clk`` on the 57 inputs, clock-to-output arcs on the 94 outputs, and the
+clock's insertion on ``clk``. Each is written in a session with its own
+corner alone, because a session with both corners gives the fast model the
+slow clock-to-output.
+
+The setup and hold arcs hold the block's 5% derates and exclude the clock
+uncertainty. The delay arcs (clock-to-output, and the insertion as
+``min_clock_tree_path`` and ``max_clock_tree_path``) hold no derates. The
+parent applies its own cell derates to them, as to any cell, and with 5%
+they give back the block's derated timing. The insertion is the least early
+and the most late arrival of the rising edge at a flop of the block.
+The timing groups with an ``sdf_cond`` hold the early clock-to-output.
+
+``make liberty-check`` compares arcs of both models with the block's own
+timing at the same corner. The block is timed in the models' conditions
+(no driving cell, the clock and every input switching in 0 ps, 5 fF on each
+output, every port delay 0) once on the sign-off's layout, extraction and
+libraries, and once on the flow's database and extraction. The model's
+figure is read at that point of its tables, which is their first row and
+column for the inputs and the clock and an interpolation between the loads
+of 2.88 fF and 23.04 fF for the outputs.
+
+.. csv-table:: Model arcs against the block's timing (``make liberty-check``)
+   :file: liberty_check.csv
+   :header-rows: 1
+
+Every figure agrees with the flow's own timing within 0.8 ps, so the models
+represent the block as the router times it. Against the sign-off's
+extraction, the clock-to-output arcs and the insertion agree within 2 ps
+and 1%. The setup and hold of ``in_data[0]`` at both corners and of
+``in_valid`` at SS do not, and the check fails on these eleven figures.
+The cause is the extraction. The router's extraction gives the nets from
+these inputs more capacitance than the sign-off's (10.24 fF against
+9.06 fF on the net that drives ``in_data[0]``'s first hold buffer, in the
+run of commit 62d7e90 on the layout that the sign-off read), so their data
+paths are slower in the models. The models' setup arcs are then up to
+5.3 ps pessimistic and their hold arcs up to 4.8 ps optimistic. The
+delivered SPEF is the same extraction, so timing from the netlist and the
+SPEF shows the same. The parent must keep a hold margin of at least 5 ps on
+the block's inputs.
 
 Outline and pins
 ----------------
@@ -71,6 +140,8 @@ them. All 152 signal pins sit on the north edge, on M7, in the order of
 the KOALA-SR interface document, section "Pin order". The order is the
 stream switch's, so the block is placed in its own orientation (R0) with
 the north edge facing the switch. A mirrored placement reverses the order.
+``views/koala_sr.pins.tsv`` lists the pins in that order with their layer
+and the centre of each pin shape in block coordinates.
 
 Supplies
 --------
@@ -94,6 +165,16 @@ positions in block coordinates stand in the sign-off configuration, table
 ``[power]``, and in the run record "Power grid and static drop". The parent
 must feed the block at those points, or closer together, for the drop
 figures below to hold.
+
+IR drop budget
+--------------
+
+The block's limit is a static drop of 3% of the supply on each rail. Run R5
+measured 1.64% on ``VDD`` and 2.42% on ``VSS`` with ideal sources at the
+bump points. In the chip the parent's own drop, from the bumps to the
+block's straps, adds to the block's, so the chip's limit is shared between
+the levels. With a chip limit of 3% per rail, the parent may lose at most
+1.36% on ``VDD`` and 0.58% on ``VSS`` at the block's feed points.
 
 Routing layers
 --------------
@@ -121,11 +202,20 @@ TT      165.4 to 186.4       175.1       21.0
 FF      129.8 to 151.5       139.4       21.7
 ======  ===================  ==========  ======
 
+The timing models give the insertion seen at ``clk``. In the run of
+``make liberty-check`` at commit 62d7e90, at a clock slew of 0 and without
+derates, it is 205.9 ps early and 239.6 ps late at SS, and 119.5 ps early
+and 147.3 ps late at FF (rows "clk insertion" of the table in "Timing
+models"). With the parent's 5% derates these become 195.6 to 251.6 ps at SS
+and 113.5 to 154.7 ps at FF.
+
 Input and output delays are 355 ps (40% of the period), minimum 0, and are
 counted from the block's mean clock arrival, because the switch abuts the
 block. The budgets hold only if the switch's registers at these ports are
 clocked at the block's mean arrival, so the parent's tree balances them
-against the insertion delay in the timing models.
+against the insertion delay in the timing models. The handed-off
+constraints hold the arrival that the budgets count from (see
+"Constraints").
 
 Reset
 -----
@@ -163,12 +253,31 @@ not in the chains, and their wrappers hold ``ce_in`` low while ``scan_en``
 is high, so a shift never writes them. Capture cycles can, so the weights
 must be reloaded after every scan test.
 
+A scan test runs as follows:
+
+#. Hold ``rst_n`` high, set ``scan_en`` high and run ``clk`` at 10 ns.
+#. Shift 559 cycles to load every chain. Chains 9 to 11 have 558 flops, so
+   the first of the 559 bits shifted into each of them passes through, and
+   their patterns start with one padding bit.
+#. Set ``scan_en`` low and apply the capture cycles. With ``scan_en`` low
+   the block is in ``func``, so capture can run at up to the functional
+   clock.
+#. Set ``scan_en`` high and shift the response out while the next pattern
+   is shifted in. ``scan_out`` carries each chain's last flop with the
+   parity above.
+#. Reset the block and reload the weights before functional operation.
+
+``scan_en`` is constant in both timed modes, so its own change is timed by
+neither. The layout flow times it with ``scan_en`` free against the
+355 ps input budget, and the parent keeps it to that budget.
+
 Power
 -----
 
 The standard-cell power (total less the SRAMs) was measured on the routed
 netlist of the final layout with its parasitics, TT views and the activity
-of three testbench runs (run record "Standard-cell power").
+of three testbench runs. The run is ``make own-power`` at commit 595dbaf
+(run record "Standard-cell power").
 
 ==========  ==========================================  =========  ===========  ========
 Workload    Traffic                                     Total mW   Cells mW     Of full
@@ -184,21 +293,21 @@ The sign-off run R5 gave 41.0 mW for the full workload, of which 22.7 mW
 are the SRAMs with the specification's 1.5 mW per line-buffer SRAM and
 2.5 mW per weight bank added (run record "Sign-off of the routed layout").
 
-What is estimated
------------------
+What is estimated or unchecked
+------------------------------
 
 The SRAMs have typical views only. The timing models read them at both
 corners, and the block's timing gives them a 10% derate, so every path into
-or out of an SRAM is an estimate. Their power, and with it their share of
-the static drop, is the specification's assumption on top of their Liberty
-figures. The GDS holds no SRAM layout.
+or out of an SRAM, and every arc of the models that such a path sets, is an
+estimate. Their power, and with it their share of the static drop, is the
+specification's assumption on top of their Liberty figures. The GDS holds
+no SRAM layout.
 
-IR drop budget
---------------
+The DRC deck of the sign-off runs on 74 of the die's 368 windows, drawn at
+random. Five draws were taken on the signed-off layout (seeds 1 to 5, run
+record "Sign-off of the routed layout"), and they may overlap. Which
+windows no draw took was not recorded, and those windows are unchecked.
 
-The block's limit is a static drop of 3% of the supply on each rail. Run R5
-measured 1.64% on ``VDD`` and 2.42% on ``VSS`` with ideal sources at the
-bump points. In the chip the parent's own drop, from the bumps to the
-block's straps, adds to the block's, so the chip's limit is shared between
-the levels. With a chip limit of 3% per rail, the parent may lose at most
-1.36% on ``VDD`` and 0.58% on ``VSS`` at the block's feed points.
+The timing models and the delivered SPEF come from the flow's extraction,
+which differs from the sign-off's on the input nets (see "Timing models").
+No model is written at TT, where only the constraints are handed off.
