@@ -1,0 +1,55 @@
+Committed views
+===============
+
+The LEF, the two timing models, the pin list and the scan chain file of the
+release are committed in ``views/``, copied there by ``make release-views``
+from the views that ``make views`` wrote with the scripts of commit
+bef4017, on the layout that the last whole sign-off read (final DEF with
+SHA-256 434574d7...). They were committed at aeeed19. The
+sign-off configuration names each of them in a ``[[rebuilt]]`` entry against
+its file in ``build/koala_sr/views``.
+
+``signoff run signoff/koala_sr.toml --only rebuilt -j 4 --out
+build/so-rebuilt`` gave::
+
+  PASS  rebuilt      5 of 5 items passed, 0 s
+
+Two views were then altered by hand in the working tree, and not
+committed. The hold arc of ``in_data[0]`` in ``views/koala_sr_ss.lib`` got
+130.76 ps for 126.76 ps in its first entry, and the name in the fourth row
+of ``views/koala_sr.pins.tsv`` was changed from ``in_data[0]`` to
+``in_data[1]``. The same command then gave::
+
+  FAIL  rebuilt      3 of 5 items passed, 0 s
+        fail views/koala_sr_ss.lib: 1 entries differ from build/koala_sr/views/koala_sr_ss.lib:
+             koala_sr/bus/in_data[0]/timing/rise_constraint/values (130.76 against 126.76)
+        fail views/koala_sr.pins.tsv: differs from build/koala_sr/views/koala_sr.pins.tsv
+
+With both files restored it passed again.
+
+Repeatability
+-------------
+
+A rebuild must give the same files, or the check fails on every new build.
+The views were written twice from the same layout, and the LEF, both
+models and the pin list were equal byte for byte. The GDS merge writes no
+dates into the file, and two merges of the same DEF gave the same SHA-256.
+
+While the view hook was first placed in files that every layout stage
+reads, ``make views`` redid every stage from the floorplan to the final
+database twice. Both times the final DEF came out with the SHA-256 of the
+DEF that the sign-off had read (434574d7...), so the layout flow repeats
+exactly at 4 threads. The hook now has a file of its own, which only the
+views sessions read.
+
+Liberty comparison
+------------------
+
+``make liberty-check`` at commit 62d7e90 compared 36 figures of the two
+models with the block's own timing and failed on 11 of them, the setup and
+hold of ``in_data[0]`` at SS and FF and of ``in_valid`` at SS. The same
+figures agree with the router's own timing within 0.8 ps, and the cause is
+the difference between the flow's extraction and the sign-off's. The
+integration notes, section "Timing models", give the table, the cause and
+the margin that the parent keeps. The check stays as it is and fails until
+the models are written from an extraction that agrees with the sign-off's.
