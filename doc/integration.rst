@@ -62,8 +62,8 @@ Constraints
 -----------
 
 The project's constraints count every port delay from the clock arrival at
-the register nearest the block's mean arrival, which the sign-off's timing
-helper finds at run time. The handed-off files hold that arrival as a
+the register nearest the block's mean arrival, which the sign-off's port-budget
+script finds at run time. The handed-off files hold that arrival as a
 number, so a parent's timer reads them alone. In each corner's session the
 register nearest the mean is found with the ports' driving cells in place,
 and its late and early arrival of the rising clock edge, with the 5%

@@ -55,7 +55,7 @@ set late_arrival [format %.4f [get_property $reference arrival_max_rise]]
 set early_arrival [format %.4f [get_property $reference arrival_min_rise]]
 puts "reference $reference_name late $late_arrival early $early_arrival"
 
-# each mode's constraints with the port budgets as numbers, so that they stand without the arrival helper
+# each mode's constraints with the port budgets as numbers, so that they stand without the sign-off's port-budget script
 set file [open $constraints/$design.ports.sdc]
 set ports_text [read $file]
 close $file

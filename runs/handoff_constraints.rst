@@ -3,20 +3,20 @@ Handed-off constraints
 
 The project's constraints count every port delay from the clock arrival at
 the register nearest the block's mean arrival. They ask the sign-off's
-port-budget helper for that register at run time (``-reference_pin``), and
+port-budget script for that register at run time (``-reference_pin``), and
 the timer then adds the register's late arrival to every delay of a max
 path and its early arrival to every delay of a min path. A parent's timing
-tools do not have that helper. ``make views`` therefore writes each mode's
+tools do not have that script. ``make views`` therefore writes each mode's
 constraints once for each corner that the sign-off times
 (``koala_sr.MODE.CORNER.sdc``), with the arrivals as numbers and nothing
 sourced.
 
 Each corner's views session reads the final layout and its extraction
-with the flow constraints, asks the helper for the register nearest the
+with the flow constraints, asks that script for the register nearest the
 mean with the ports' driving cells in place, and reads that register's
 late and early arrival of the rising clock edge with the derates. The
 project's mode constraints and port budgets are then written out with
-``-clock clk`` in place of the helper's words. Each input delay gets the
+``-clock clk`` in place of the script's words. Each input delay gets the
 arrival added and each output delay gets it subtracted, the late one on
 ``-max`` and the early one on ``-min``. The file's opening comment names
 the corner, the register and both arrivals. The views session fails where
