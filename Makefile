@@ -245,6 +245,6 @@ signoff: gds views
 	exit $$status
 
 clean:
-	rm -rf $(B) build/signoff-ci build/signoff-early
+	rm -rf $(B) build/signoff-ci build/signoff-early $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:
