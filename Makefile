@@ -40,7 +40,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check liberty-check picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -174,9 +174,20 @@ $(HANDOFF)/%.tsv: $(VIEWS)/$(DESIGN).%.sdc scripts/handoff_timing.tcl $(SIGNOFF_
 	  HANDOFF_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call handoff_corner,$*)),$(call signoff_lib,$(lib)))" HANDOFF_OUT=$@.new \
 	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
 	mv $@.new $@
+$(HANDOFF)/delivered/%.tsv: $(VIEWS)/$(DESIGN).%.sdc $(VIEWS)/$(DESIGN).spef scripts/handoff_timing.tcl $(SIGNOFF_RUN)/layout/final.odb
+	@mkdir -p $(@D)
+	HANDOFF_SDC=$< HANDOFF_ODB=$(SIGNOFF_RUN)/layout/final.odb HANDOFF_SPEF=$(VIEWS)/$(DESIGN).spef \
+	  HANDOFF_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call handoff_corner,$*)),$(call signoff_lib,$(lib)))" HANDOFF_OUT=$@.new \
+	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/delivered/$*.log 2>&1 || { tail -5 $(HANDOFF)/delivered/$*.log; exit 1; }
+	mv $@.new $@
 handoff-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode).$(corner).tsv))
 	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) runs/handoff_constraints.csv "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
 	  doc/handoff_arrivals.csv
+
+# the same with the delivered parasitics, the flow's extraction, as a measurement of what the parent sees
+handoff-spef: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/delivered/$(mode).$(corner).tsv))
+	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF)/delivered runs/handoff_delivered_spef.csv \
+	  "$(VIEW_MODES)" "$(VIEW_CORNERS)" $(HANDOFF)/delivered/arrivals.csv measure
 
 # arcs of the timing models against the block's own timing at the same corner, on the sign-off's layout, extraction
 # and libraries, and on the flow's own final database and extraction

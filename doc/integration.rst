@@ -81,7 +81,12 @@ the files.
 A file is only valid for the layout that it was written from and at its
 own corner. Timed on the final layout with the sign-off's extraction, the
 handed-off files give the sign-off's port slacks within 0.87 ps in both
-modes at all three corners (run record "Handed-off constraints").
+modes at all three corners. With the delivered SPEF, which is the flow's
+extraction, the port slacks come out up to 6.5 ps optimistic for setup and
+7.7 ps for hold at SS, and up to 3.5 ps at FF (run record "Handed-off
+constraints", run of commit 033f17b). The parent must keep a margin of at
+least 8 ps for setup and hold on the paths through the block's ports when
+it times with the delivered views.
 
 Timing models
 -------------
@@ -127,9 +132,8 @@ these inputs more capacitance than the sign-off's (10.24 fF against
 run of commit 62d7e90 on the layout that the sign-off read), so their data
 paths are slower in the models. The models' setup arcs are then up to
 5.3 ps pessimistic and their hold arcs up to 4.8 ps optimistic. The
-delivered SPEF is the same extraction, so timing from the netlist and the
-SPEF shows the same. The parent must keep a hold margin of at least 5 ps on
-the block's inputs.
+delivered SPEF is the same extraction, and the margin of 8 ps given under
+"Constraints" covers both.
 
 Outline and pins
 ----------------

@@ -67,6 +67,25 @@ the 1 ps. A later layout
 can exceed it with no fault in the constraints, and the check must then be
 read as a warning on the extraction, not as a wrong delay.
 
+With the delivered parasitics
+-----------------------------
+
+The parent gets the flow's extraction (``koala_sr.spef``), not the
+sign-off's. ``make handoff-spef`` times the handed-off files as above but
+with that SPEF, and writes ``handoff_delivered_spef.csv`` and the table
+below. It is a measurement and does not fail.
+
+.. csv-table:: Port slacks with the delivered SPEF against the sign-off's
+   :file: handoff_delivered_spef_summary.csv
+   :header-rows: 1
+
+Here the differences vary by port, because the two extractions differ on
+the port nets. In the run of commit 033f17b on the layout that the sign-off
+read, the delivered SPEF was optimistic by up to 6.5 ps for setup
+(``in_data[5]`` at SS) and by up to 7.7 ps for hold (``out_data[18]`` at
+SS), and at FF by up to 3.3 ps and 3.5 ps. The integration notes give the
+margin that the parent keeps for this.
+
 Check on a bad input
 --------------------
 

@@ -107,7 +107,8 @@ def main():
                 [["make handoff-check", commit, layout[:16], len(results), f"{largest:.2f}", faults]])
 
     print(f"{len(results)} port slacks compared, largest difference {largest:.2f} ps, {faults} over {LIMIT_PS} ps or unmatched")
-    sys.exit(1 if faults else 0)
+    measure_only = len(sys.argv) > 8 and sys.argv[8] == "measure"
+    sys.exit(1 if faults and not measure_only else 0)
 
 
 main()
