@@ -84,7 +84,7 @@ handed-off files give the sign-off's port slacks within 0.87 ps in both
 modes at all three corners. With the delivered SPEF, which is the flow's
 extraction, the port slacks come out up to 6.5 ps optimistic for setup and
 7.7 ps for hold at SS, and up to 3.5 ps at FF (run record "Handed-off
-constraints", run of commit 033f17b). The parent must keep a margin of at
+constraints"). The parent must keep a margin of at
 least 8 ps for setup and hold on the paths through the block's ports when
 it times with the delivered views.
 

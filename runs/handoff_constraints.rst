@@ -80,7 +80,7 @@ below. It is a measurement and does not fail.
    :header-rows: 1
 
 Here the differences vary by port, because the two extractions differ on
-the port nets. In the run of commit 033f17b on the layout that the sign-off
+the port nets. In the run of the first table, on the layout that the sign-off
 read, the delivered SPEF was optimistic by up to 6.5 ps for setup
 (``in_data[5]`` at SS) and by up to 7.7 ps for hold (``out_data[18]`` at
 SS), and at FF by up to 3.3 ps and 3.5 ps. The integration notes give the
