@@ -5,6 +5,13 @@ import subprocess
 import sys
 from pathlib import Path
 
+
+def source_commit():
+    commit = subprocess.run(["git", "describe", "--always"], capture_output=True, text=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    changed = [line[3:] for line in status.splitlines() if not line.endswith(".csv")]
+    return commit + ("-dirty" if changed else "")
+
 LIMIT_PS = 1.0
 
 
@@ -61,6 +68,7 @@ def write_table(path, header, rows):
 def main():
     signoff_dir, views_dir, handoff_dir, table = (Path(word) for word in sys.argv[1:5])
     modes, corners = sys.argv[5].split(), sys.argv[6].split()
+    measure_only = len(sys.argv) > 8 and sys.argv[8] == "measure"
 
     results, summary, arrivals, faults = [], [], [], 0
     for mode in modes:
@@ -99,15 +107,14 @@ def main():
                 ["mode", "corner", "check", "reference register", "arrival folded in (ps)", "ports",
                  "least slack at", "sign-off (ps)", "handed-off (ps)", "largest difference (ps)"], summary)
     write_table(Path(sys.argv[7]), ["corner", "reference register", "late arrival (ps)", "early arrival (ps)"], arrivals)
-    commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
+    commit = source_commit()
     layout = json.loads((signoff_dir / "report.json").read_text())["inputs"]["build/koala_sr/6_final.def"]
     largest = max(float(row[-1]) for row in summary)
     write_table(table.with_name(table.stem + "_run.csv"),
                 ["command", "commit", "sign-off layout (DEF sha256)", "port slacks", "largest difference (ps)", "over 1 ps"],
-                [["make handoff-check", commit, layout[:16], len(results), f"{largest:.2f}", faults]])
+                [["make handoff-spef" if measure_only else "make handoff-check", commit, layout[:16], len(results), f"{largest:.2f}", faults]])
 
     print(f"{len(results)} port slacks compared, largest difference {largest:.2f} ps, {faults} over {LIMIT_PS} ps or unmatched")
-    measure_only = len(sys.argv) > 8 and sys.argv[8] == "measure"
     sys.exit(1 if faults and not measure_only else 0)
 
 

@@ -5,6 +5,13 @@ import sys
 from bisect import bisect_right
 from pathlib import Path
 
+
+def source_commit():
+    commit = subprocess.run(["git", "describe", "--always"], capture_output=True, text=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    changed = [line[3:] for line in status.splitlines() if not line.endswith(".csv")]
+    return commit + ("-dirty" if changed else "")
+
 LIMIT_PS = 2.0
 LIMIT_SHARE = 0.01
 
@@ -108,7 +115,7 @@ def main():
             rows.append([corner, name, f"{value:.2f}", f"{block[name]:.2f}", f"{difference:+.2f}",
                          f"{100 * difference / abs(block[name]):+.1f}", "yes" if over else "",
                          f"{flow[name]:.2f}", f"{value - flow[name]:+.2f}"])
-    commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
+    commit = source_commit()
     with table.open("w", newline="") as file:
         writer = csv.writer(file, lineterminator="\n")
         writer.writerow(["corner", "figure", "model (ps)", "block (ps)", "difference (ps)", "difference (%)",

@@ -4,7 +4,15 @@ import subprocess
 import sys
 from pathlib import Path
 
-commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True, text=True).stdout.strip()
+
+def source_commit():
+    commit = subprocess.run(["git", "describe", "--always"], capture_output=True, text=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+    changed = [line[3:] for line in status.splitlines() if not line.endswith(".csv")]
+    return commit + ("-dirty" if changed else "")
+
+
+commit = source_commit()
 writer = csv.writer(sys.stdout, lineterminator="\n")
 writer.writerow(["file", "bytes", "sha256", "commit"])
 for name in sys.argv[1:]:
