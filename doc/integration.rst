@@ -117,6 +117,10 @@ figure is read at that point of its tables, which is their first row and
 column for the inputs and the clock and an interpolation between the loads
 of 2.88 fF and 23.04 fF for the outputs.
 
+.. csv-table:: Run
+   :file: liberty_check_run.csv
+   :header-rows: 1
+
 .. csv-table:: Model arcs against the block's timing (``make liberty-check``)
    :file: liberty_check.csv
    :header-rows: 1
@@ -128,8 +132,8 @@ and 1%. The setup and hold of ``in_data[0]`` at both corners and of
 ``in_valid`` at SS do not, and the check fails on these eleven figures.
 The cause is the extraction. The router's extraction gives the nets from
 these inputs more capacitance than the sign-off's (10.24 fF against
-9.06 fF on the net that drives ``in_data[0]``'s first hold buffer, in the
-run of commit 62d7e90 on the layout that the sign-off read), so their data
+9.06 fF on the net that drives ``in_data[0]``'s first hold buffer, on the
+layout that the sign-off read), so their data
 paths are slower in the models. The models' setup arcs are then up to
 5.3 ps pessimistic and their hold arcs up to 4.8 ps optimistic. The
 delivered SPEF is the same extraction, and the margin of 8 ps given under
@@ -207,8 +211,8 @@ FF      129.8 to 151.5       139.4       21.7
 ======  ===================  ==========  ======
 
 The timing models give the insertion seen at ``clk``. In the run of
-``make liberty-check`` at commit 62d7e90, at a clock slew of 0 and without
-derates, it is 205.9 ps early and 239.6 ps late at SS, and 119.5 ps early
+``make liberty-check`` named under "Timing models", at a clock slew of 0
+and without derates, it is 205.9 ps early and 239.6 ps late at SS, and 119.5 ps early
 and 147.3 ps late at FF (rows "clk insertion" of the table in "Timing
 models"). With the parent's 5% derates these become 195.6 to 251.6 ps at SS
 and 113.5 to 154.7 ps at FF.

@@ -121,6 +121,10 @@ def main():
         writer.writerow(["corner", "figure", "model (ps)", "block (ps)", "difference (ps)", "difference (%)",
                          "over 2 ps and 1%", "block on the flow's extraction (ps)", "difference (ps)"])
         writer.writerows(rows)
+    with table.with_name(table.stem + "_run.csv").open("w", newline="") as file:
+        writer = csv.writer(file, lineterminator="\n")
+        writer.writerow(["command", "commit", "figures", "over 2 ps and 1%"])
+        writer.writerow(["make liberty-check", commit, len(rows), faults])
     print(f"{len(rows)} model figures compared at commit {commit}, {faults} over {LIMIT_PS} ps and {LIMIT_SHARE:.0%}")
     sys.exit(1 if faults else 0)
 
