@@ -45,7 +45,7 @@ views sessions read.
 Liberty comparison
 ------------------
 
-``make liberty-check`` at commit 62d7e90 compared 36 figures of the two
+``make liberty-check`` at commit 7349d0f compared 36 figures of the two
 models with the block's own timing and failed on 11 of them, the setup and
 hold of ``in_data[0]`` at SS and FF and of ``in_valid`` at SS. The same
 figures agree with the router's own timing within 0.8 ps, and the cause is
