@@ -53,3 +53,12 @@ the difference between the flow's extraction and the sign-off's. The
 integration notes, section "Timing models", give the table, the cause and
 the margin that the parent keeps. The check stays as it is and fails until
 the models are written from an extraction that agrees with the sign-off's.
+
+Renewing the views
+------------------
+
+A new layout changes every view and the arrivals in the constraints. In
+that order: ``make views release-views release-sums``, commit ``views/``
+and ``doc/release_sums.csv``, run ``make signoff``, and then ``make
+handoff-check handoff-spef liberty-check``, which read that sign-off, and
+commit the tables that they write under ``runs/`` and ``doc/``.
