@@ -105,6 +105,11 @@ exit 1 and ``port budgets left unresolved: set_output_delay {*}$outside
 What is not checked
 -------------------
 
+The open timer on its own (``sta`` 3.1.0, without the layout database)
+read the delivered netlist, ``koala_sr.spef`` and ``koala_sr.func.ss.sdc``
+and timed them with no error or warning on the constraints. No other
+timer was tried.
+
 Paths between registers are the same in both files and are not compared.
 The handed-off files keep the project's Tcl variables and ``expr``, which
 every Tcl-based timer reads, so a parser without Tcl is not served.
