@@ -112,32 +112,49 @@ outline: $(B)/2_6_pins.odb
 # hand-off views of the final layout: the abstract, a timing model at SS and FF, each mode's constraints at every
 # corner that sign-off times, one corner a session, and copies
 VIEWS := $(B)/views
+
+# the hand-off parasitics come from the open extractor that sign-off runs, because the router's own extraction reads
+# about 8% more wire capacitance on the same routes, which left the models' input hold arcs up to 5 ps optimistic
+$(B)/6_final.handoff.spef: $(B)/6_final.def flow/extract_handoff.tcl
+	@mkdir -p $(LOGS)
+	openroad -no_splash -threads $(THREADS) -exit flow/extract_handoff.tcl > $(LOGS)/extract_handoff.log 2>&1 \
+	  || { tail -5 $(LOGS)/extract_handoff.log; exit 1; }
+	sed -i 's/^\*DATE .*/*DATE ""/' $@
+
 VIEW_COPIES := $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds $(DESIGN).scan_chains.tsv)
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(mode).$(corner).sdc))
 views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDC) $(VIEW_COPIES)
-$(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(VIEW_HOOKS) $(B)/6_final.odb $(B)/6_final.spef $(SDC) FORCE
+$(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(VIEW_HOOKS) $(B)/6_final.odb $(B)/6_final.handoff.spef $(SDC) FORCE
 	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES))
 $(VIEWS)/$(DESIGN)_ss.lib: $(SUMS)/views
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -20 $(LOGS)/views_ss.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/views_ss.log)
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN).func.ss.sdc $(VIEWS)/$(DESIGN).shift.ss.sdc: $(VIEWS)/$(DESIGN)_ss.lib ;
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv: $(VIEWS)/$(DESIGN)_ss.lib ;
 $(VIEWS)/$(DESIGN)_ff.lib: $(SUMS)/views
 	@mkdir -p $(LOGS)
 	VIEW_CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -20 $(LOGS)/views_ff.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/views_ff.log)
-$(VIEWS)/$(DESIGN).func.ff.sdc $(VIEWS)/$(DESIGN).shift.ff.sdc: $(VIEWS)/$(DESIGN)_ff.lib ;
-$(VIEWS)/$(DESIGN).func.tt.sdc: $(SUMS)/views
+
+# the handed-off constraints are resolved in the open timer that sign-off runs, whose choice of reference register and
+# whose arrivals the router's timer missed by up to a picosecond
+HANDOFF_LIBS_ss = $(LIB_FILES)
+HANDOFF_LIBS_tt = $(TYP_LIB_FILES)
+HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
+$(SUMS)/handoff_constraints: flow/handoff_constraints.tcl $(B)/6_final.def $(B)/6_final.handoff.spef $(SDC) FORCE
+	$(call sum,$(ASAP7_USE_VT) $(LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES))
+$(VIEWS)/$(DESIGN).func.%.sdc: $(SUMS)/handoff_constraints
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=tt LIB_FILES="$(TYP_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_tt.log 2>&1 || { tail -20 $(LOGS)/views_tt.log; exit 1; }
-	@$(call pnr_log_gate,$(LOGS)/views_tt.log)
-$(VIEWS)/$(DESIGN).shift.tt.sdc: $(VIEWS)/$(DESIGN).func.tt.sdc ;
+	VIEW_CORNER=$* LIB_FILES="$(HANDOFF_LIBS_$*)" openroad -no_splash -threads 1 -exit flow/handoff_constraints.tcl \
+	  > $(LOGS)/handoff_constraints_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_constraints_$*.log; exit 1; }
+	@$(call pnr_log_gate,$(LOGS)/handoff_constraints_$*.log)
+$(VIEWS)/$(DESIGN).shift.%.sdc: $(VIEWS)/$(DESIGN).func.%.sdc ;
 $(VIEWS)/$(DESIGN).v: $(B)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(DESIGN).spef: $(B)/6_final.spef
+$(VIEWS)/$(DESIGN).spef: $(B)/6_final.handoff.spef
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEWS)/$(DESIGN).gds: $(B)/6_final.gds
@@ -161,9 +178,6 @@ release-sums: $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds)
 # run-time copies of the libraries
 SIGNOFF_RUN := build/signoff-full
 HANDOFF := build/handoff
-HANDOFF_LIBS_ss = $(LIB_FILES)
-HANDOFF_LIBS_tt = $(TYP_LIB_FILES)
-HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
 handoff_corner = $(word 2,$(subst ., ,$(1)))
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 signoff_lib = $(if $(wildcard $(SIGNOFF_RUN)/liberty$(1)),$(SIGNOFF_RUN)/liberty$(1),$(1))
@@ -200,9 +214,9 @@ $(LIBERTY_CHECK)/signoff.%.tsv: scripts/liberty_check.tcl $(SIGNOFF_RUN)/layout/
 	  CHECK_OUT=$@.new openroad -no_splash -threads 1 -exit scripts/liberty_check.tcl > $(LIBERTY_CHECK)/signoff.$*.log 2>&1 \
 	  || { tail -5 $(LIBERTY_CHECK)/signoff.$*.log; exit 1; }
 	mv $@.new $@
-$(LIBERTY_CHECK)/flow.%.tsv: scripts/liberty_check.tcl $(B)/6_final.odb $(B)/6_final.spef $(SDC)
+$(LIBERTY_CHECK)/flow.%.tsv: scripts/liberty_check.tcl $(B)/6_final.odb $(B)/6_final.handoff.spef $(SDC)
 	@mkdir -p $(@D)
-	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" CHECK_ODB=$(B)/6_final.odb CHECK_SPEF=$(B)/6_final.spef \
+	CHECK_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" CHECK_ODB=$(B)/6_final.odb CHECK_SPEF=$(B)/6_final.handoff.spef \
 	  CHECK_LIBS="$(HANDOFF_LIBS_$*)" CHECK_SDC="$(FLOW_SDC) constraints/$(DESIGN).ports.sdc" \
 	  CHECK_OUT=$@.new $(PNR_RUN) scripts/liberty_check.tcl > $(LIBERTY_CHECK)/flow.$*.log 2>&1 \
 	  || { tail -5 $(LIBERTY_CHECK)/flow.$*.log; exit 1; }
