@@ -11,6 +11,9 @@ read_db $::env(CHECK_ODB)
 foreach path $::env(CHECK_SDC) {
   set file [open $path]
   foreach line [split [read $file] \n] {
+    if {[regexp {^set_clock_uncertainty } $line] && ![regexp {get_clocks} $line]} {
+      continue
+    }
     if {[regexp {^(set period|create_clock|set_clock_uncertainty|set_timing_derate|set_load) } $line]} {
       uplevel #0 $line
     }
