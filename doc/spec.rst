@@ -523,6 +523,163 @@ The ungated flops are the reset register, the pointers and counts of the
 skid buffer and the queue, the valid bits, the frame phase, the credit
 count, the enable flops and a few address registers.
 
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+Every gate opens in the cycles in which its registers must load, and in no
+other cycle. The table gives those cycles for every gate, in terms of
+events that can be checked at the units' boundaries. A register named is
+loaded at the end of the cycle given. S is a cycle in which a slot is
+released (``slot_go``), T a cycle in which a column enters the window side
+(``col_valid``), F a cycle in which the classifier requests a fetch
+(``fetch``) and V a valid array cycle (``valid`` of ``ksr_conv``). A reset
+cycle is one in which the registered reset is low. Gates in a generate loop
+share one row, with the index in the instance path.
+
+Some groups open in more cycles than they load in, because their enable
+flop is shared or computed before the load condition is known. The skid
+buffer entries take ``in_data`` whenever ``in_ready`` is high, the weight
+word parts and the queue entries open while their beat is due, and the
+classifier's settings copy opens with every column but loads only at
+``col_first``. Those cycles are part of the rule, and the gate must stay
+closed outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Gate
+     - Registers
+     - Opens in
+   * - ``u_input.g_skid[i].u_cg``
+     - Skid-buffer entry i (``in_cfg`` and ``in_data``)
+     - Every cycle in which ``in_ready`` is high and the write pointer
+       selects entry i
+   * - ``u_input.u_unpack_cg``
+     - Unpack register, the frame's row and beat counts
+     - Every cycle in which a pixel beat moves from the skid buffer into the
+       unpack register. Only while the skid buffer holds a beat and the
+       unpack register is empty or hands its last pixel to a slot released
+       in that cycle.
+   * - ``u_ctrl.u_count_cg``
+     - Column, centre row, word, word column, flush and tail flags
+     - S, and the cycle after each reset cycle
+   * - ``u_config.g_word[k].u_cg``
+     - Part k of the weight word (40 bits)
+     - From the cycle after the header (k = 0) or data beat k - 1 of a
+       weight packet is taken until data beat k is taken or a pixel beat
+       ends the packet
+   * - ``u_config.u_shadow_cg``
+     - Shadow control registers
+     - While a control data beat is due, from the cycle after its header is
+       taken until the beat is taken or a pixel beat ends the packet, and
+       the cycle after each reset cycle
+   * - ``u_config.u_active_cg``
+     - Active control registers
+     - While a control data beat is due, the cycle after ``frame_fetched``
+       (the cycle that ends a frame), and the cycle after each reset cycle
+   * - ``u_linebuf.u_stage1_cg``, ``u_stage2_cg``, ``u_stage3_cg``
+     - Slot stages 1, 2 and 3
+     - S, S+1 and S+2
+   * - ``u_linebuf.u_access_cg``
+     - SRAM address, write flag, write-back address and select
+     - S and S+1, and the cycle after each reset cycle
+   * - ``u_linebuf.u_lb0.u_cg`` to ``u_lb4.u_cg``
+     - Line-buffer SRAM
+     - S+1 of a slot that starts a word held in that SRAM (read), and S+2 of
+       a slot that starts a word, for the SRAM of the previous word
+       (write-back). At most one is open in any cycle.
+   * - ``u_linebuf.u_read_cg``
+     - Read word (120 bits)
+     - S+2 of a slot that starts a word, the cycle after its SRAM read
+   * - ``u_linebuf.g_write[j].u_cg``
+     - Column j of the write word (40 bits)
+     - S+3 of a slot that is not a tail slot and whose column is column j of
+       its word
+   * - ``u_linebuf.u_col_cg``
+     - ``col_pix``, ``col_x``, ``col_c``, ``col_tail``, ``col_first``
+     - S+3
+   * - ``u_window.u_cg_stage``
+     - Newest column
+     - T
+   * - ``u_window.g_ring[e].u_cg``
+     - Column-ring entry e
+     - T+1 of a column written to entry e (every fourth column)
+   * - ``u_window.u_cg_first``, ``u_cg_second``
+     - First and second column of a row
+     - T+8 of column 0 and of column 1, tail slots excluded
+   * - ``u_window.g_column[dx].u_cg``
+     - Window column dx
+     - T+8 of every column, tail slots included
+   * - ``u_classify.u_cg_lane``
+     - Gradient lanes and slot tags
+     - T
+   * - ``u_classify.u_cg_setting``
+     - Copy of STRENGTH, COHERENCE and WSET
+     - T. Only the column with ``col_first`` loads new values.
+   * - ``u_classify.u_cg_product``, ``u_cg_store``
+     - Squares and cross products, stored column sums
+     - T+1 and T+2
+   * - ``u_classify.u_cg_sum``, ``u_cg_term``, ``u_cg_coherence``
+     - Patch sums, terms, angle and coherence product
+     - T+2, T+3 and T+4 of a column that completes a patch. That is a
+       column whose centre x is even, or the first tail slot, with its
+       centre row in 0 to H-1.
+   * - ``u_weights.u_cg_pending``
+     - Pending weight word and its address
+     - The cycle in which a complete weight word arrives (``wgt_wr_valid``)
+   * - ``u_weights.u_wb0.u_cg`` to ``u_wb3.u_cg``
+     - Weight-bank SRAM
+     - F+1 (all four banks), and the cycle that writes a pending word into
+       that bank. A write follows a cycle with the word pending, no fetch
+       and no write.
+   * - ``u_weights.g_next[b].u_cg``
+     - Next weight register of bank b
+     - F+2
+   * - ``u_weights.g_active[p].u_cg_shown``, ``u_cg_waiting``
+     - Shown and waiting halves of the active weights, phases p and p+2
+     - Every valid array cycle, and the cycle in which a patch's weights
+       load (``wgt_load``)
+   * - ``u_conv.u_pixel_cg``
+     - Pixel operands
+     - V with ``row`` low, the first cycle of each pixel
+   * - ``u_conv.u_weight_cg``
+     - Weight operands as Booth digits, negative-weight counts, row and
+       parity of the cycle
+     - V
+   * - ``u_conv.u_first_cg``
+     - First tree register, row and parity
+     - V+1
+   * - ``u_conv.u_second_cg``
+     - Second tree register, ``ahead_row`` and ``ahead_odd``
+     - V+2
+   * - ``u_conv.u_final_cg``
+     - Residuals
+     - V+3
+   * - ``u_base.g_stage[s].u_cg``
+     - Base delay stage s
+     - V+s
+   * - ``u_recon.g_quarter[q].u_cg``
+     - Quarter q of the beat
+     - V+4 of a valid cycle with q = 2 ``row`` + ``odd``
+   * - ``u_outq.g_entry[i].u_cg``
+     - Queue entry i (80 bits)
+     - Every cycle in which a charged beat is owed to the queue (charged at
+       its slot's release and not yet written) and the write pointer selects
+       entry i. The beat is written in one of them.
+   * - ``u_outq.u_out_cg``
+     - ``out_data``
+     - Every cycle in which the queue holds a beat, and the cycle after a
+       beat moves from the queue to ``out_data``
+
+Each rule except those of ``ksr_conv`` is checked by an assertion named
+after its gate (``read_cg`` for ``u_read_cg``, ``skid_cg`` for
+``g_skid[i].u_cg``) in the gate's module, or in ``koala_sr`` where its events
+come from other units (``base_cg``, ``shown_cg``, ``waiting_cg``). The
+assertions compare the gate's ``en`` pin with the rule, so they run in every
+testbench run. The rules that look back over several cycles are not
+checked in the cycles that follow a reset by less than that depth.
+
 Scan
 ----
 
