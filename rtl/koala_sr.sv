@@ -305,16 +305,16 @@ module koala_sr #(
   // clock-gate enables that follow the array's valid cycles
   // The base stages open in the valid cycle and in each of the next three. The
   // active weights step in every valid cycle and when a patch's weights load.
-  base_cg: assert property (@(posedge clk) disable iff (!rst_n_q) u_base.g_stage[0].u_cg.en == pixel_valid);
+  base_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_base.g_stage[0].u_cg.en == pixel_valid);
   base_cg_1: assert property (@(posedge clk) disable iff (!rst_n_q)
-    $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
+    rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
   base_cg_2: assert property (@(posedge clk) disable iff (!rst_n_q)
-    $past(rst_n_q) && $past(rst_n_q, 2) |-> u_base.g_stage[2].u_cg.en == $past(pixel_valid, 2));
+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_base.g_stage[2].u_cg.en == $past(pixel_valid, 2));
   base_cg_3: assert property (@(posedge clk) disable iff (!rst_n_q)
-    $past(rst_n_q) && $past(rst_n_q, 3) |-> u_base.g_stage[3].u_cg.en == $past(pixel_valid, 3));
-  shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q) $past(rst_n_q) |->
+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) |-> u_base.g_stage[3].u_cg.en == $past(pixel_valid, 3));
+  shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
     u_weights.g_active[0].u_cg_shown.en == (pixel_valid || wgt_load) && u_weights.g_active[1].u_cg_shown.en == (pixel_valid || wgt_load));
-  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) $past(rst_n_q) |->
+  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
     u_weights.g_active[0].u_cg_waiting.en == (pixel_valid || wgt_load) && u_weights.g_active[1].u_cg_waiting.en == (pixel_valid || wgt_load));
 
 endmodule

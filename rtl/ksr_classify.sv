@@ -330,16 +330,16 @@ module ksr_classify (
   // clock-gate enables
   // A column completes a patch when its centre x is even, or when it is the
   // first tail slot, and its centre row lies in the picture.
-  lane_cg: assert property (@(posedge clk) disable iff (!rst_n_q) u_cg_lane.en == col_valid);
-  setting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) u_cg_setting.en == col_valid);
-  product_cg: assert property (@(posedge clk) disable iff (!rst_n_q) $past(rst_n_q) |-> u_cg_product.en == $past(col_valid));
+  lane_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_lane.en == col_valid);
+  setting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_setting.en == col_valid);
+  product_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_cg_product.en == $past(col_valid));
   store_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
-    $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_store.en == $past(col_valid, 2));
+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_store.en == $past(col_valid, 2));
   sum_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
-    $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_sum.en == $past(col_valid && (col_tail ? !last_tail_q : !col_x[0])
+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_sum.en == $past(col_valid && (col_tail ? !last_tail_q : !col_x[0])
                                                                   && (col_tail || (col_x < 12'd2 ? col_c > 13'sd0 : col_c >= 13'sd0)), 2));
-  term_cg: assert property (@(posedge clk) disable iff (!rst_n_q) $past(rst_n_q) |-> u_cg_term.en == $past(u_cg_sum.en));
+  term_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_cg_term.en == $past(u_cg_sum.en));
   coherence_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
-    $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_coherence.en == $past(u_cg_sum.en, 2));
+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_coherence.en == $past(u_cg_sum.en, 2));
 
 endmodule

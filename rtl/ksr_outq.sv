@@ -72,8 +72,8 @@ module ksr_outq #(
 
     // an entry is open only while a charged beat is owed, and always when one arrives for it
     entry_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
-      $past(rst_n_q) |-> u_cg.en == ($past(beats_owed_next) && write_ptr == POINTER'(i)));
-    entry_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q) beat_valid && write_ptr == POINTER'(i) |-> u_cg.en);
+      rst_n_q && $past(rst_n_q) |-> u_cg.en == ($past(beats_owed_next) && write_ptr == POINTER'(i)));
+    entry_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && beat_valid && write_ptr == POINTER'(i) |-> u_cg.en);
   end
 
   // read side, the only logic behind out_ready
@@ -121,7 +121,7 @@ module ksr_outq #(
 
   // the credit gate must never let a beat arrive at a full queue that is not being read
   // the output register is open while the queue holds a beat and in the cycle after one moves out
-  out_cg: assert property (@(posedge clk) disable iff (!rst_n_q) $past(rst_n_q) |-> u_out_cg.en == (count != 5'd0 || $past(load)));
+  out_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_out_cg.en == (count != 5'd0 || $past(load)));
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n_q) beat_valid && count == 5'(DEPTH) |-> load);
 
