@@ -2,7 +2,7 @@ OWN := build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
 
-.PHONY: own own-scan own-four-state own-power own-power-sessions own-clock own-final own-selftest
+.PHONY: own own-scan own-four-state own-power own-power-sessions own-clock own-final own-selftest own-gates
 
 # the layout measured: the final one, or the placed one with placement parasitics (OWN_STAGE=place)
 OWN_STAGE ?= final
@@ -24,7 +24,7 @@ OWN_SDC := constraints/$(DESIGN).func.sdc
 OWN_VIEWS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-own: own-scan own-four-state own-power own-clock own-final
+own: own-gates own-scan own-four-state own-power own-clock own-final
 
 # cell models for simulation, from the platform's, in every threshold flavour
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -48,6 +48,11 @@ own-four-state: $(OWN_CELLS) $(OWN_RTL) tests/four_state_tb.sv
 	  > $(OWN_RUN)/four_state/sim.log 2>&1 || { grep -E '^(FAIL|four-state)' $(OWN_RUN)/four_state/sim.log || tail -5 $(OWN_RUN)/four_state/sim.log; exit 1; }
 	@grep -q '^FOUR-STATE PASS' $(OWN_RUN)/four_state/sim.log || { echo "four-state: no verdict in $(OWN_RUN)/four_state/sim.log"; exit 1; }
 	@grep -E '^four-state' $(OWN_RUN)/four_state/sim.log
+
+# every gate held open, and each mutant that opens a gate more often, must fail the gate's enable assertion
+own-gates: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(RTL) model/ksr_model.sv tb/koala_sr_tb.sv scripts/gate_selftest.py
+	python3 scripts/gate_selftest.py $(OWN)/gates \
+	  '$(call own_four_state,koala_sr_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) {rtl} model/ksr_model.sv tb/koala_sr_tb.sv)'
 
 # activity of the three workloads on the netlist, then standard-cell power at the typical corner
 OWN_POWER := $(OWN_RUN)/power

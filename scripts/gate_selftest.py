@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+# gates held open, by module file, instance and enable, each with the assertion that must name it
+OPEN_GATES = [
+    ("ksr_input.sv", "u_cg", "skid_en[i]", "skid_cg"),
+    ("ksr_input.sv", "u_unpack_cg", "unpack_en", "unpack_cg"),
+    ("ksr_ctrl.sv", "u_count_cg", "count_en", "count_cg"),
+    ("ksr_config.sv", "u_cg", "weight_due[k]", "word_cg"),
+    ("ksr_config.sv", "u_shadow_cg", "shadow_en", "shadow_cg"),
+    ("ksr_config.sv", "u_active_cg", "active_en", "active_cg"),
+    ("ksr_linebuf.sv", "u_stage1_cg", "slot_go", "stage1_cg"),
+    ("ksr_linebuf.sv", "u_stage2_cg", "stage_valid[1]", "stage2_cg"),
+    ("ksr_linebuf.sv", "u_stage3_cg", "stage_valid[2]", "stage3_cg"),
+    ("ksr_linebuf.sv", "u_access_cg", "access_en", "access_cg"),
+    ("ksr_linebuf.sv", "u_read_cg", "read_any", "read_cg"),
+    ("ksr_linebuf.sv", "u_cg", "write_column[j]", "write_cg"),
+    ("ksr_linebuf.sv", "u_col_cg", "stage_valid[3]", "col_cg"),
+    ("ksr_lb_ram.sv", "u_cg", "ce", "lb_cg"),
+    ("ksr_window.sv", "u_cg_stage", "col_valid", "stage_cg"),
+    ("ksr_window.sv", "u_cg", "ring_write_q[entry]", "ring_cg"),
+    ("ksr_window.sv", "u_cg_first", "first_load_q", "first_cg"),
+    ("ksr_window.sv", "u_cg_second", "second_load_q", "second_cg"),
+    ("ksr_window.sv", "u_cg", "slot_q[8]", "column_cg"),
+    ("ksr_classify.sv", "u_cg_lane", "col_valid", "lane_cg"),
+    ("ksr_classify.sv", "u_cg_setting", "col_valid", "setting_cg"),
+    ("ksr_classify.sv", "u_cg_product", "slot_1_q", "product_cg"),
+    ("ksr_classify.sv", "u_cg_store", "slot_2_q", "store_cg"),
+    ("ksr_classify.sv", "u_cg_sum", "patch_2_q", "sum_cg"),
+    ("ksr_classify.sv", "u_cg_term", "patch_3_q", "term_cg"),
+    ("ksr_classify.sv", "u_cg_coherence", "patch_4_q", "coherence_cg"),
+    ("ksr_weights.sv", "u_cg_pending", "wgt_wr_valid", "pending_cg"),
+    ("ksr_wb_ram.sv", "u_cg", "ce", "wb0_cg"),
+    ("ksr_weights.sv", "u_cg", "arrive_q", "next_cg"),
+    ("ksr_weights.sv", "u_cg_shown", "wgt_step", "shown_cg"),
+    ("ksr_weights.sv", "u_cg_waiting", "wgt_step", "waiting_cg"),
+    ("ksr_base.sv", "u_cg", "stage_enable[stage]", "base_cg"),
+    ("ksr_recon.sv", "u_cg", "quarter_enable[quarter]", "quarter_cg"),
+    ("ksr_outq.sv", "u_cg", "entry_en[i]", "entry_cg"),
+    ("ksr_outq.sv", "u_out_cg", "out_en", "out_cg"),
+]
+
+# survivors of the sign-off's mutant draws that open a gate more often, as edits of the rtl
+MUTANTS = [
+    ("mutant_91_draw_1", "ksr_linebuf.sv", "read_any <= !write && select != 5'd0;", "read_any <= !write;", "test=reset +seed=1", "read_cg"),
+    ("mutant_93_draw_2", "ksr_outq.sv", "out_en <= count + {4'd0, beat_valid} != 5'd0;", "out_en <= 1'b1;", "test=idle", "out_cg"),
+    ("mutant_105_draw_2", "ksr_config.sv", "shadow_en <= control_due_next || !rst_n_q;", "shadow_en <= 1'b1;", "test=idle", "shadow_cg"),
+    ("mutant_100_draw_4", "ksr_input.sv",
+     "unpack_en <= skid_count_next != 2'd0\n              && (!unpack_valid_next || (slot_go_next && unpack_index_next == 2'd3));",
+     "unpack_en <= skid_count_next != 2'd0;", "test=idle", "unpack_cg"),
+]
+
+# a gate held open fails in the idle run's first frame or its idle cycles
+RUN = "test=idle"
+
+
+def hold_open(text, instance, enable):
+    blocks = [match for match in re.finditer(r"ksr_cg\s+(\w+)\s*\((.*?)\);", text, re.S)
+              if match[1] == instance and re.search(r"\.en\s*\(" + re.escape(enable) + r"\)", match[2])]
+    if len(blocks) != 1:
+        return None
+    block = blocks[0]
+    held = re.sub(r"\.en(\s*)\(" + re.escape(enable) + r"\)", r".en\1(1'b1)", block[0])
+    return text[:block.start()] + held + text[block.end():]
+
+
+def prepare(folder, file, change):
+    if folder.exists():
+        shutil.rmtree(folder)
+    shutil.copytree("rtl", folder / "rtl")
+    source = folder / "rtl" / file
+    changed = change(source.read_text())
+    if changed is None:
+        return False
+    source.write_text(changed)
+    return True
+
+
+def run(name, folder, plusargs, label, command):
+    files = " ".join(str(path) for path in sorted((folder / "rtl").glob("*.sv")))
+    line = command.replace("{rtl}", files) + " " + " ".join("+" + word.lstrip("+") for word in plusargs.split())
+    log = folder / "sim.log"
+    with open(log, "w") as stream:
+        result = subprocess.run(shlex.split(line), stdout=stream, stderr=subprocess.STDOUT, timeout=1800)
+    text = log.read_text(errors="replace")
+    if result.returncode == 0:
+        return f"FAIL {name}: the run passes on the bad input ({log})"
+    if not re.search(r"\b" + label + r"\b", text):
+        return f"FAIL {name}: the run fails, but not on {label} ({log})"
+    return f"gate check {name}: {label} fails as it should"
+
+
+def main():
+    out = Path(sys.argv[1])
+    command = sys.argv[2]
+    cases = []
+    for file, instance, enable, label in OPEN_GATES:
+        name = f"{Path(file).stem}.{instance}.{label}"
+        cases.append((name, file, lambda text, instance=instance, enable=enable: hold_open(text, instance, enable), RUN, label))
+    for name, file, old, new, plusargs, label in MUTANTS:
+        cases.append((name, file, lambda text, old=old, new=new: text.replace(old, new) if text.count(old) == 1 else None, plusargs, label))
+
+    def one(case):
+        name, file, change, plusargs, label = case
+        folder = out / name
+        if not prepare(folder, file, change):
+            return f"FAIL {name}: the bad input could not be made"
+        return run(name, folder, plusargs, label, command)
+
+    results = [one(case) for case in cases]
+    for line in results:
+        print(line)
+    failed = [line for line in results if line.startswith("FAIL")]
+    print(f"gate checks: {len(results) - len(failed)} of {len(results)} fail on their bad input")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
