@@ -327,6 +327,11 @@ module ksr_classify (
   assign fetch_addr = {wset_q, angle_q, strong_4_q, coherent};
   assign frame_fetched = frame_fetched_q;
 
+  // the frame's end is reported six cycles after its second tail slot enters
+  fetched_pulse: assert property (@(posedge clk) disable iff (!rst_n_q)
+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) && $past(rst_n_q, 5) && $past(rst_n_q, 6)
+    |-> frame_fetched == $past(col_valid && col_tail && last_tail_q, 6));
+
   // clock-gate enables
   // A column completes a patch when its centre x is even, or when it is the
   // first tail slot, and its centre row lies in the picture.

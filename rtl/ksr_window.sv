@@ -235,6 +235,10 @@ module ksr_window (
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) && $past(rst_n_q, 5) && $past(rst_n_q, 7) && $past(rst_n_q, 8)
     |-> u_cg_second.en == $past(col_valid && !col_tail && col_x == 12'd1, 8));
 
+  // both stay closed from the second cycle of a reset on
+  first_cg_reset: assert property (@(posedge clk) !rst_n_q && $past(!rst_n_q) |-> !u_cg_first.en);
+  second_cg_reset: assert property (@(posedge clk) !rst_n_q && $past(!rst_n_q) |-> !u_cg_second.en);
+
   weight_latency: assert property (@(posedge clk) disable iff (!rst_n_q) wgt_load |-> $past(col_valid, 8));
 
 endmodule
