@@ -45,7 +45,24 @@ OPEN_GATES = [
     ("ksr_outq.sv", "u_out_cg", "out_en", "out_cg"),
 ]
 
-# survivors of the sign-off's mutant draws that open a gate more often, as edits of the rtl
+# gates held closed, each with the assertion that asks for the load
+CLOSED_GATES = [
+    ("ksr_input.sv", "u_unpack_cg", "unpack_en", "unpack_cg_load"),
+    ("ksr_config.sv", "u_cg", "weight_due[k]", "word_cg_load"),
+    ("ksr_lb_ram.sv", "u_cg", "ce", "lb_cg_read"),
+    ("ksr_outq.sv", "u_cg", "entry_en[i]", "entry_cg_load"),
+]
+
+# faults of the same kind planted by hand
+PLANTED = [
+    ("lb_write_late", "ksr_linebuf.sv", "select_next = pending_select;", "select_next = '0;\n    else if (stage_valid[2] && pending_valid)\n      select_next = pending_select;",
+     "test=idle", "lb_cg_write"),
+    ("wb_write_on_fetch", "ksr_weights.sv", "we_q <= write_go;", "we_q <= write_go | fetch;", "test=idle", "wb_cg_write"),
+    ("first_load_without_reset", "ksr_window.sv", "      first_load_q <= 1'b0;\n", "      first_load_q <= slot_q[7] & delayed.first_column;\n",
+     "test=idle", "first_cg_reset"),
+]
+
+# survivors of the sign-off's mutant draws, as edits of the rtl, each with the assertion that catches it
 MUTANTS = [
     ("mutant_91_draw_1", "ksr_linebuf.sv", "read_any <= !write && select != 5'd0;", "read_any <= !write;", "test=reset +seed=1", "read_cg"),
     ("mutant_93_draw_2", "ksr_outq.sv", "out_en <= count + {4'd0, beat_valid} != 5'd0;", "out_en <= 1'b1;", "test=idle", "out_cg"),
@@ -53,19 +70,22 @@ MUTANTS = [
     ("mutant_100_draw_4", "ksr_input.sv",
      "unpack_en <= skid_count_next != 2'd0\n              && (!unpack_valid_next || (slot_go_next && unpack_index_next == 2'd3));",
      "unpack_en <= skid_count_next != 2'd0;", "test=idle", "unpack_cg"),
+    ("mutant_101_draw_3", "ksr_classify.sv", "last_4_q <= last_3_q;", "last_4_q <= !last_3_q;", "test=idle", "fetched_pulse"),
+    ("mutant_107_draw_4", "ksr_window.sv", "      second_load_q <= 1'b0;\n", "      second_load_q <= slot_q[7] & delayed.second_column;\n",
+     "test=idle", "second_cg_reset"),
 ]
 
 # a gate held open fails in the idle run's first frame or its idle cycles
 RUN = "test=idle"
 
 
-def hold_open(text, instance, enable):
+def hold(text, instance, enable, value):
     blocks = [match for match in re.finditer(r"ksr_cg\s+(\w+)\s*\((.*?)\);", text, re.S)
               if match[1] == instance and re.search(r"\.en\s*\(" + re.escape(enable) + r"\)", match[2])]
     if len(blocks) != 1:
         return None
     block = blocks[0]
-    held = re.sub(r"\.en(\s*)\(" + re.escape(enable) + r"\)", r".en\1(1'b1)", block[0])
+    held = re.sub(r"\.en(\s*)\(" + re.escape(enable) + r"\)", r".en\1(1'b" + value + ")", block[0])
     return text[:block.start()] + held + text[block.end():]
 
 
@@ -90,7 +110,7 @@ def run(name, folder, plusargs, label, command):
     text = log.read_text(errors="replace")
     if result.returncode == 0:
         return f"FAIL {name}: the run passes on the bad input ({log})"
-    if not re.search(r"\b" + label + r"\b", text):
+    if not re.search(r"\." + label + r"\b", text):
         return f"FAIL {name}: the run fails, but not on {label} ({log})"
     return f"gate check {name}: {label} fails as it should"
 
@@ -99,10 +119,11 @@ def main():
     out = Path(sys.argv[1])
     command = sys.argv[2]
     cases = []
-    for file, instance, enable, label in OPEN_GATES:
-        name = f"{Path(file).stem}.{instance}.{label}"
-        cases.append((name, file, lambda text, instance=instance, enable=enable: hold_open(text, instance, enable), RUN, label))
-    for name, file, old, new, plusargs, label in MUTANTS:
+    for gates, value, kind in ((OPEN_GATES, "1", "open"), (CLOSED_GATES, "0", "closed")):
+        for index, (file, instance, enable, label) in enumerate(gates):
+            name = f"{kind}_{index:02d}_{Path(file).stem}_{instance}"
+            cases.append((name, file, lambda text, instance=instance, enable=enable, value=value: hold(text, instance, enable, value), RUN, label))
+    for name, file, old, new, plusargs, label in PLANTED + MUTANTS:
         cases.append((name, file, lambda text, old=old, new=new: text.replace(old, new) if text.count(old) == 1 else None, plusargs, label))
 
     def one(case):
