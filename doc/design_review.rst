@@ -5,7 +5,8 @@ The plan of KOALA-SR was reviewed before design work by reviewers who had
 no part in it and who worked concrete cases through it. Each finding below
 was shown with its failing case, and the plan was corrected before the RTL
 was written. Findings R1 to R11 come from the review of the first plan, and
-S1 to S4 from a second review of the corrected plan. A later change of the
+S1 to S4 from a second review of the corrected plan, and F2 from the
+review of the mutant survivors after RTL freeze. A later change of the
 architecture is reviewed in the same way and added here.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
@@ -180,3 +181,22 @@ stand in runs/.
        comes after the input unit has finished the frame.
      - ``test=frames`` and ``test=config``: settings written during a
        frame, next frame compared bit for bit
+   * - F2
+     - Mutants 91 (first draw), 93 and 105 (second draw) and 100 (fourth
+       draw) open a clock gate more often than its registers load, and
+       survived as power only. Mutant 93 holds the output register's gate
+       open in every cycle. The idle and 1080p60 power targets bound exactly
+       this, and no check saw it.
+     - serious
+     - Every gate has a rule for the cycles in which it opens (specification,
+       section "Clock-gate enables"). An assertion named after each gate
+       outside the filter array compares its enable with the rule in every
+       testbench run. No logic changed. The rules of the five gates in
+       ``ksr_conv`` are written down and not yet asserted.
+     - The gate assertions (``skid_cg`` to ``out_cg``) in all twelve runs.
+       ``make own-gates`` holds each gate open in turn and replays mutants
+       91, 93, 105 and 100, and 107 of the fourth draw, and every case
+       fails on its assertion. The
+       sign-off's mutant runs simulate the mutated design without the RTL's
+       assertions, so these mutants still survive there (run record "Mutant
+       survivors").

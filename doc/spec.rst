@@ -677,7 +677,9 @@ after its gate (``read_cg`` for ``u_read_cg``, ``skid_cg`` for
 ``g_skid[i].u_cg``) in the gate's module, or in ``koala_sr`` where its events
 come from other units (``base_cg``, ``shown_cg``, ``waiting_cg``). The
 assertions compare the gate's ``en`` pin with the rule, so they run in every
-testbench run. The rules that look back over several cycles are not
+testbench run. The window's first and second column gates must also stay
+closed from the second cycle of a reset on (``first_cg_reset``,
+``second_cg_reset``). The rules that look back over several cycles are not
 checked in the cycles that follow a reset by less than that depth.
 
 Scan
@@ -926,7 +928,9 @@ beat. A watchdog ends a run that stops.
 
 The latency from a patch's last column to its weights cannot be seen from
 the ports. It is covered by the assertion ``weight_latency`` in
-``ksr_window`` and by the placed timing report.
+``ksr_window`` and by the placed timing report. The assertion
+``fetched_pulse`` in ``ksr_classify`` checks that ``frame_fetched`` pulses
+exactly six cycles after the second tail slot's ``col_valid``.
 
 The project's own scripts cover what the sign-off command does not measure.
 
@@ -951,11 +955,17 @@ The project's own scripts cover what the sign-off command does not measure.
      - No control output or control register unknown after reset
    * - Power
      - Standard-cell power of the three workloads on the routed design
+   * - Gate check (``scripts/gate_selftest.py``)
+     - Each clock gate outside the filter array held open in turn, and each
+       mutant of the sign-off draws that opens a gate more often, must fail
+       the gate's assertion in the simulator
 
-The scan shift simulation (``make own-scan``), the four-state simulation
-(``make own-four-state``) and the power script (``make own-power``) run in
-``make own`` on the routed design, and each fails on a planted bad input in
-``make own-selftest``. Their figures stand in the run records "Scan shift",
+The gate check (``make own-gates``) runs on the RTL alone and is itself
+the test of the gate assertions. Its results stand in the run record
+"Mutant survivors". The scan shift simulation (``make own-scan``), the
+four-state simulation (``make own-four-state``) and the power script
+(``make own-power``) run in ``make own`` on the routed design, and each
+fails on a planted bad input in ``make own-selftest``. Their figures stand in the run records "Scan shift",
 "Four-state reset run" and "Standard-cell power".
 
 Standard-cell power is the total less the macro power. One script measures
