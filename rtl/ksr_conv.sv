@@ -245,6 +245,13 @@ module ksr_conv #(
 
     always_ff @(posedge pixel_clk)
       pixel_operand[tap] <= window[10*POSITION +: 10];
+
+    // The checks of this unit sample at the falling edge, because at the rising
+    // edge the simulator of the sign-off can show a gated register's new value
+    // before the check reads it. scan_en is driven from a pin and can change at
+    // the falling edge, so its current value also suspends the operand checks.
+    pixel_hold: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en)
+      !$past(scan_en || valid && !row) |-> $stable(pixel_operand[tap]));
   end
 
   // weight operands, every cycle
@@ -267,6 +274,20 @@ module ksr_conv #(
     ahead_odd <= second_odd;
   end
 
+  // The sign counts are checked here and not in their loop, because the
+  // simulator of the sign-off keeps one past value for a check that each
+  // instance of a loop repeats with the same text.
+  count_hold: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en || valid) |->
+    $stable({g_phase[0].g_sign[0].count, g_phase[0].g_sign[1].count, g_phase[0].g_sign[2].count,
+             g_phase[1].g_sign[0].count, g_phase[1].g_sign[1].count, g_phase[1].g_sign[2].count}));
+
+  // gate rules, each enable opening its gate at the next rising edge
+  pixel_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_pixel_cg.en |-> valid && !row);
+  weight_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_weight_cg.en |-> valid);
+  first_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_first_cg.en |-> $past(valid));
+  second_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_second_cg.en |-> $past(valid, 2));
+  final_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_final_cg.en |-> $past(valid, 3));
+
   for (genvar phase = 0; phase < 2; phase++) begin : g_phase
     logic [WIDTH-1:0] node [NODES];
     logic [WIDTH-1:0] total;
@@ -288,6 +309,9 @@ module ksr_conv #(
 
       assign node[SIGN_GROUPS+2*tap] = WIDTH'(lane_sum);
       assign node[SIGN_GROUPS+2*tap+1] = WIDTH'(lane_carry);
+
+      digit_hold: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en)
+        !$past(scan_en || valid) |-> $stable(digit_operand[phase][tap]));
     end
 
     // The lanes leave out 64 for each negative weight. The weights are
