@@ -2,7 +2,7 @@ OWN := build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
 
-.PHONY: own own-scan own-four-state own-power own-power-sessions own-clock own-final own-selftest
+.PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest
 
 # the layout measured: the final one, or the placed one with placement parasitics (OWN_STAGE=place)
 OWN_STAGE ?= final
@@ -24,7 +24,7 @@ OWN_SDC := constraints/$(DESIGN).func.sdc
 OWN_VIEWS = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-own: own-scan own-four-state own-power own-clock own-final
+own: own-scan own-four-state own-power own-isolation own-clock own-final
 
 # cell models for simulation, from the platform's, in every threshold flavour
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -107,6 +107,35 @@ own-power-sessions:
 	$(foreach workload,$(OWN_WORKLOADS),$(call own_power_session,$(workload));)
 	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF)
 
+# value changes on the lane operands and both carry-save tree stages in the idle and hd1080 runs, by clock cycle
+OWN_ISOLATION := $(OWN_RUN)/isolation
+OWN_ISOLATION_RUNS := idle hd1080
+OWN_ISOLATION_PROGRAM := $(call own_activity_program,isolation_tb,$(OWN_ISOLATION)/sim)
+
+$(OWN_ISOLATION)/isolation_probe.sv $(OWN_ISOLATION)/nets.tsv &: $(OWN_NETLIST) $(OWN_CELLS) scripts/isolation_probe.py
+	@mkdir -p $(OWN_ISOLATION)
+	python3 scripts/isolation_probe.py $(OWN_NETLIST) $(OWN_CELLS) $(OWN_ISOLATION)/isolation_probe.sv $(OWN_ISOLATION)/nets.tsv
+
+$(OWN_ISOLATION_PROGRAM): $(OWN_POWER_BENCH) $(OWN_ISOLATION)/isolation_probe.sv tests/isolation_tb.sv
+	$(call own_activity_build,isolation_tb,$(OWN_ISOLATION)/sim,$(filter-out tests/power_tb.sv,$(OWN_POWER_BENCH)) \
+	  $(OWN_ISOLATION)/isolation_probe.sv tests/isolation_tb.sv) > $(OWN_ISOLATION)/build.log 2>&1 || { tail -20 $(OWN_ISOLATION)/build.log; exit 1; }
+
+$(foreach run,$(OWN_ISOLATION_RUNS),$(OWN_ISOLATION)/$(run).cycles): $(OWN_ISOLATION)/%.cycles: $(OWN_ISOLATION_PROGRAM)
+	timeout 3600 $(OWN_ISOLATION_PROGRAM) +test=$* +activity=$@.part > $(OWN_ISOLATION)/$*.sim.log 2>&1 || { tail -5 $(OWN_ISOLATION)/$*.sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(OWN_ISOLATION)/$*.sim.log || { echo "isolation: the $* run fails on the netlist"; exit 1; }
+	@mv $@.part $@
+
+own-isolation: $(OWN)/idle_window
+	@$(MAKE) --no-print-directory -j $(OWN_THREADS) $(foreach run,$(OWN_ISOLATION_RUNS),$(OWN_ISOLATION)/$(run).cycles)
+	@grep -q "^FIGURE idle_start_ns $$(cut -d' ' -f1 $(OWN)/idle_window)$$" $(OWN_ISOLATION)/idle.sim.log \
+	  || { echo "isolation: the idle window of the netlist run is not the rtl's"; exit 1; }
+	@$(MAKE) --no-print-directory own-isolation-count
+
+# the count alone, on given runs, for the selftest
+OWN_ISOLATION_COUNTED = $(foreach run,$(OWN_ISOLATION_RUNS),$(run)=$(OWN_ISOLATION)/$(run).cycles)
+own-isolation-count:
+	python3 scripts/isolation_count.py $(OWN_ISOLATION)/nets.tsv $(OWN)/idle_window $(OWN_ISOLATION_COUNTED)
+
 # insertion delay and skew of the clock tree, and the registers on port paths around the mean arrival
 OWN_CLOCK_WINDOW_PS := 30
 own-clock: $(OWN_DEF) $(OWN_SPEF) scripts/clock.tcl
@@ -127,4 +156,4 @@ own-final: $(OWN_NETLIST) $(OWN_DEF) scripts/netlist_check.py scripts/utilizatio
 
 # each check on a planted fault, in scratch copies under build/own/selftest
 own-selftest: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_DEF)
-	python3 scripts/own_selftest.py $(OWN_NETLIST) $(OWN_DEF) $(OWN_CHAINS) $(OWN_POWER)
+	python3 scripts/own_selftest.py $(OWN_NETLIST) $(OWN_DEF) $(OWN_CHAINS) $(OWN_POWER) $(OWN_ISOLATION)

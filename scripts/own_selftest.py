@@ -61,10 +61,34 @@ def clock_off_tree(text):
     return text.replace(port_net, f"{port_net} ( {match.group(1)} CLK )", 1)
 
 
+def tree_from_control(text):
+    # a first-stage tree register takes its D from the row flag, a register outside the lanes
+    flag = re.search(r"\\u_conv\.first_row\S* +\([^;]*?\.QN\((\w+)\)", text)
+    tree = re.search(r"(\\u_conv\.g_phase\[0\]\.g_level\[\d+\]\.g_held\S* +\([^;]*?\.D\()(\w+)\)", text)
+    if not flag or not tree:
+        return text
+    return text[:tree.start(2)] + flag.group(1) + text[tree.end(2):]
+
+
+def idle_toggle(text):
+    # one change on the first tree stage in a cycle of the idle window, and in the run's total, as a real change would
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if fields[0] == "C" and int(fields[1]) == 10000 and fields[5] == "00000":
+            fields[7] = str(int(fields[7]) + 1)
+            lines[index] = " ".join(fields)
+            end = lines[-1].split()
+            end[3] = str(int(end[3]) + 1)
+            lines[-1] = " ".join(end)
+            return "\n".join(lines) + "\n"
+    return text
+
+
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: own_selftest.py NETLIST DEF CHAINS POWER_FOLDER")
-    netlist, layout, chains, power = sys.argv[1:]
+    if len(sys.argv) != 6:
+        sys.exit("usage: own_selftest.py NETLIST DEF CHAINS POWER_FOLDER ISOLATION_FOLDER")
+    netlist, layout, chains, power, isolation = sys.argv[1:]
     shutil.rmtree(OUT, ignore_errors=True)
     OUT.mkdir(parents=True)
 
@@ -98,6 +122,17 @@ def main():
     expect_failure("power_ratio", r"FAIL idle standard-cell power", "own-power-sessions", OWN_POWER=OUT / "power_ratio")
     expect_failure("power_scope", r"FAIL activity workload: under 95%", "own-power-sessions", OWN_POWER=OUT / "power_scope",
                    OWN_POWER_SCOPE="power_tb/bench")
+
+    # isolation: a tree register fed from outside the lanes, and a change in a cycle of the idle window
+    expect_failure("isolation_probe", r"FAIL stage 1 register inputs depend on u_conv\.first_row",
+                   str(OUT / "isolation_probe" / "isolation" / "isolation_probe.sv"),
+                   OWN_NETLIST=planted("isolation_probe", netlist, tree_from_control), OWN_RUN=OUT / "isolation_probe")
+    runs = {name: Path(isolation) / f"{name}.cycles" for name in ("idle", "hd1080")}
+    for activity in runs.values():
+        if not activity.is_file():
+            sys.exit(f"selftest isolation_count: {activity} is missing; run make own-isolation first")
+    expect_failure("isolation_count", r"FAIL idle idle window: 1 changes in cycles without a pixel", "own-isolation-count",
+                   OWN_ISOLATION_COUNTED=f"idle={planted('isolation_count', runs['idle'], idle_toggle)} hd1080={runs['hd1080']}")
 
     # clock: a port register clocked straight from the clock port
     expect_failure("clock", r"FAIL clock SS: port register u_input\.in_ready", "own-clock",
