@@ -6,7 +6,8 @@ no part in it and who worked concrete cases through it. Each finding below
 was shown with its failing case, and the plan was corrected before the RTL
 was written. Findings R1 to R11 come from the review of the first plan, and
 S1 to S4 from a second review of the corrected plan. A later change of the
-architecture is reviewed in the same way and added here.
+architecture is reviewed in the same way and added here. Finding F1
+concerns the frozen RTL.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -180,3 +181,19 @@ stand in runs/.
        comes after the input unit has finished the frame.
      - ``test=frames`` and ``test=config``: settings written during a
        frame, next frame compared bit for bit
+   * - F1
+     - The specification requires operand isolation on the multiplier lanes,
+       but the scheme was not stated. As built, the lane operand registers
+       load only with a valid pixel or weight cycle, and nothing showed that
+       the lanes and the carry-save tree stay still in cycles without a
+       pixel.
+     - minor
+     - No change of the logic. The scheme and the rules of the five gates of
+       ``ksr_conv`` are stated in the specification, section "Operand
+       isolation", and checked by assertions in ``ksr_conv``.
+     - Assertions ``pixel_hold``, ``digit_hold``, ``count_hold`` and
+       ``pixel_gate`` to ``final_gate`` in every run. ``make own-isolation``
+       on the routed netlist: no change on the 874 operand nets and 12,823
+       tree nets in 20,001 cycles of the idle window and 28,729 cycles
+       without a pixel in ``test=hd1080`` (run record "Standard-cell
+       power", section "Operand isolation").

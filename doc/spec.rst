@@ -291,7 +291,7 @@ The array has 2 x TAPS lanes, one per tap of each of the two phases of a
 cycle. A lane multiplies a 10-bit unsigned pixel by an 8-bit signed weight,
 given as four radix-4 Booth digits, and leaves the product as a sum row and
 a carry row. Lane operands hold when a cycle carries no pixel, which
-isolates the multipliers.
+isolates the multipliers (section "Operand isolation").
 
 ``ksr_conv``, ``ksr_base`` and ``ksr_recon`` form one group whose
 ``LATENCY`` is 5 cycles, from the last valid cycle V of a beat's last pixel
@@ -522,6 +522,66 @@ starts at a flop and settles within the cycle, like the multiplier paths.
 The ungated flops are the reset register, the pointers and counts of the
 skid buffer and the queue, the valid bits, the frame phase, the credit
 count, the enable flops and a few address registers.
+
+Operand isolation
+~~~~~~~~~~~~~~~~~
+
+The multiplier lanes are isolated by holding their operands. Every input of
+a lane comes from an operand register of ``ksr_conv``, and these registers
+are clocked only in cycles that carry a pixel:
+
+* ``pixel_operand``, TAPS x 10 bits, one pixel per tap, shared by the lanes
+  of both phases, behind ``u_pixel_cg``
+* ``digit_operand``, 2 x TAPS x 12 bits, the four Booth digits of each
+  lane's weight, behind ``u_weight_cg``
+* the sign counts, three per phase, which form the tree's first rows beside
+  the lanes, behind ``u_weight_cg``
+
+In a cycle without a pixel the gates stay closed, so the operands keep the
+last pixel's values. The Booth rows, the partial products, the two
+carry-save levels inside each lane and the three levels up to the first
+tree register are combinational logic fed only by these registers and by
+constants, so none of their nets changes. No operand is forced to zero
+while idle, because that would switch every lane twice per pixel.
+
+The three pipeline stages behind the operands follow the valid pipeline.
+``u_first_cg`` opens one cycle after each valid cycle, when the lanes hold
+that cycle's operands, and the first tree register takes the 16 rows.
+``u_second_cg`` and ``u_final_cg`` open one and two cycles later for the
+second tree register and the residual register. In a cycle without a pixel
+each stage keeps its last value, so the six carry-save levels between the
+tree registers and the final adder are also still.
+
+The gates of ``ksr_conv`` open by these rules, where V is a cycle with
+``valid`` high. ``scan_en`` opens every gate, so operands and trees also
+change during scan shift.
+
+===============  =====================================  ====================  ==========================
+Gate             Registers                              Enable                Open in
+===============  =====================================  ====================  ==========================
+``u_pixel_cg``   Pixel operands                         ``valid & ~row``      V with ``row`` low, the
+                                                                              first cycle of a pixel
+``u_weight_cg``  Booth digits, sign counts, ``row``     ``valid``             Every V
+                 and ``odd`` of the first stage
+``u_first_cg``   First tree register, ``row`` and       ``stage_valid[0]``    V+1
+                 ``odd`` of the second stage
+``u_second_cg``  Second tree register, ``ahead_row``    ``stage_valid[1]``    V+2
+                 and ``ahead_odd``
+``u_final_cg``   Residual register                      ``stage_valid[2]``    V+3
+===============  =====================================  ====================  ==========================
+
+Assertions in ``ksr_conv`` check the scheme in every testbench run. Each
+operand register and the sign counts must keep their value after a cycle
+without a load (``pixel_hold``, ``digit_hold``, ``count_hold``), and each
+gate's enable may be high only in the cycles of its rule (``pixel_gate``
+to ``final_gate``). The checks sample at the falling edge of ``clk``. The
+routed netlist is checked by ``make own-isolation``, which counts the
+changes on the operand and tree nets in the ``idle`` and ``hd1080`` runs
+and fails on any change in a cycle without a pixel. A cycle has a pixel
+when an operand load happened at the edge that starts it or at the edge
+before, since the second tree stage changes one cycle after the first. Its
+result stands in the run record "Standard-cell power", section "Operand
+isolation".
 
 Scan
 ----
@@ -794,12 +854,16 @@ The project's own scripts cover what the sign-off command does not measure.
      - No control output or control register unknown after reset
    * - Power
      - Standard-cell power of the three workloads on the routed design
+   * - Operand isolation
+     - No change on the lane operand and carry-save tree nets of the routed
+       netlist in a cycle without a pixel, in the idle and hd1080 runs
 
 The scan shift simulation (``make own-scan``), the four-state simulation
-(``make own-four-state``) and the power script (``make own-power``) run in
-``make own`` on the routed design, and each fails on a planted bad input in
-``make own-selftest``. Their figures stand in the run records "Scan shift",
-"Four-state reset run" and "Standard-cell power".
+(``make own-four-state``), the power script (``make own-power``) and the
+isolation count (``make own-isolation``) run in ``make own`` on the routed
+design, and each fails on a planted bad input in ``make own-selftest``.
+Their figures stand in the run records "Scan shift", "Four-state reset run"
+and "Standard-cell power".
 
 Standard-cell power is the total less the macro power. One script measures
 it on the routed design for all three workloads.
