@@ -77,3 +77,82 @@ full-load figure here is 1.3% above it::
 
 That run simulated its own models of the cells and extracted its own
 parasitics, which can account for the gap.
+
+Operand isolation
+-----------------
+
+The lanes of the convolution unit are isolated by holding their operand
+registers (specification, section "Operand isolation"). ``make
+own-isolation`` shows on the routed netlist that no operand net and no net
+of the carry-save tree changes in a cycle without a pixel.
+
+The nets are found by ``scripts/isolation_probe.py`` from the register
+names of ``6_final.v``, which keep their RTL path. The operand nets are the
+outputs of the 874 operand registers (250 ``u_conv.pixel_operand``, 600
+``u_conv.digit_operand`` and 24 sign-count flops). The first tree stage is
+every net on a path through combinational cells from those outputs to the D
+pins of the first tree register (598 flops of ``g_level[2]``), which covers
+the Booth rows, the partial products, both carry-save levels of each lane
+and the three levels after them. The second stage is every net on a path
+from the first tree register to the D pins of the second (80 flops of
+``g_level[8]``). Scan wires from a flop to the next one's scan input lie
+on no such path and are left out. The script also fails if a D input of
+either tree register depends on any register other than those before it.
+This gives 874 operand nets, 11,383 nets in the first stage and 1,440 in
+the second.
+
+The routed netlist runs the testbench's ``idle`` and ``hd1080`` runs in the
+same two-state build as the power figures, inside
+``tests/isolation_tb.sv``. A probe module generated from the net list reads
+the nets and the enables of the five gates of ``ksr_conv`` at every falling
+edge of ``clk``, and the bench writes one line per cycle with the enables
+and the number of nets that changed since the previous cycle.
+``scripts/isolation_count.py`` then sorts the cycles. An operand load
+happens at a rising edge when ``u_pixel_cg`` or ``u_weight_cg`` was enabled
+in the cycle before it. A cycle has a pixel if a load happened at the edge
+that starts it or at the edge before, because the second stage changes one
+cycle after the first, and it is without a pixel otherwise. The idle window
+covers the cycles sampled between the testbench's ``idle_start_ns`` and
+``idle_end_ns`` (1,211.707 and 18,991.707 ns), read from the RTL run as for
+the power figures, and the netlist run must print the same start.
+
+The run is ``make own-isolation`` at commit 837a1f9, on the routed netlist
+of the frozen RTL in the build folder (``6_final.v``, SHA-256 beginning
+a8b23381), and took 40 s. Changes are given as with a pixel / without.
+
+==========  ===========  ========  ===========  =============  ===============  ==============
+Run         Window       With      Without      Operand nets   First stage      Second stage
+==========  ===========  ========  ===========  =============  ===============  ==============
+idle        whole run    642       21,149       171,105 / 0    2,903,357 / 0    415,458 / 0
+idle        idle window  0         20,001       0 / 0          0 / 0            0 / 0
+hd1080      whole run    9,184     28,729       2,115,119 / 0  36,999,465 / 0   5,310,725 / 0
+==========  ===========  ========  ===========  =============  ===============  ==============
+
+No net of either group changes in a cycle without a pixel, so nothing had
+to be fixed. The hd1080 run has 8,192 operand loads, two for each of its
+4,096 pixels. Its report ends::
+
+  isolation: no lane operand or carry-save tree net changes in a cycle without a pixel
+
+The script also checks on the same lines that ``u_pixel_cg`` opens only
+with ``u_weight_cg`` and that the three stage gates open one cycle after
+each other, from four cycles after reset. Both runs pass.
+
+The per-cycle counts compare settled values, so a net that changed and
+changed back within a cycle would be missed. The bench therefore also
+counts every value change of each group, and the script fails unless both
+totals agree. They agree in both runs. The simulation has no delays, so
+glitches are not seen, but none can occur on nets whose sources hold still.
+Cycles 1 and 2 are left out, because the enables of the cycles before them
+are not recorded. In cycle 1, before reset has acted, 690 nets of the
+second stage change at the first edge from the simulator's start state. The
+``workload`` run is not counted, and scan shift opens every gate, so it is
+outside the scheme.
+
+``make own-selftest`` fails both scripts. With one change on the first
+stage planted in cycle 10,000 of a copy of the idle record, the count prints
+``FAIL idle idle window: 1 changes in cycles without a pixel; cycle 10000
+at 8890.889 ns: 0, 1, 0``. With the D input of a first tree register
+rewired to the ``first_row`` flop, the net search prints
+``FAIL stage 1 register inputs depend on u_conv.first_row$_DFF_P_``.
+
