@@ -149,6 +149,34 @@ second stage change at the first edge from the simulator's start state. The
 ``workload`` run is not counted, and scan shift opens every gate, so it is
 outside the scheme.
 
+The assertions of ``ksr_conv`` were each seen to fail once.
+``signoff run signoff/koala_sr.toml --only bench -j 4`` ran on the RTL of
+commit be34fe6 with one edit of ``ksr_conv.sv`` at a time, which was then
+taken back. Every edit failed all twelve runs, and the first error of each
+run named the assertion below.
+
+=================  ==================================================================
+Assertion          Edit
+=================  ==================================================================
+``pixel_hold``     Tap 7's pixel operand on the ungated clock, loaded in a pixel's
+                   first cycle, held in its second and cleared otherwise. Every
+                   run stopped at ``g_pixel[7].pixel_hold``.
+``digit_hold``     Booth digits on the ungated clock, cleared in cycles without
+                   ``valid``
+``count_hold``     Sign counts on the ungated clock, cleared in cycles without
+                   ``valid``
+``pixel_gate``     ``u_pixel_cg`` enabled by ``valid``
+``weight_gate``    ``u_weight_cg`` enabled by ``valid | stage_valid[0]``
+``first_gate``     ``u_first_cg`` enabled by ``stage_valid[0] | stage_valid[1]``
+``second_gate``    ``u_second_cg`` enabled by ``stage_valid[1] | stage_valid[2]``
+``final_gate``     ``u_final_cg`` enabled by ``stage_valid[2] | stage_valid[1]``
+=================  ==================================================================
+
+The sign counts are checked by one assertion outside their loop. Written
+inside the loop, the check failed in the sign-off's simulator on the
+unchanged RTL, and the past value it reported was the same in all six
+instances of the loop.
+
 ``make own-selftest`` fails both scripts. With one change on the first
 stage planted in cycle 10,000 of a copy of the idle record, the count prints
 ``FAIL idle idle window: 1 changes in cycles without a pixel; cycle 10000
