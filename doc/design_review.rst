@@ -182,6 +182,22 @@ stand in runs/.
        comes after the input unit has finished the frame.
      - ``test=frames`` and ``test=config``: settings written during a
        frame, next frame compared bit for bit
+   * - F1
+     - The specification requires operand isolation on the multiplier lanes,
+       but the scheme was not stated. As built, the lane operand registers
+       load only with a valid pixel or weight cycle, and nothing showed that
+       the lanes and the carry-save tree stay still in cycles without a
+       pixel.
+     - minor
+     - No change of the logic. The scheme and the rules of the five gates of
+       ``ksr_conv`` are stated in the specification, section "Operand
+       isolation", and checked by assertions in ``ksr_conv``.
+     - Assertions ``pixel_hold``, ``digit_hold``, ``count_hold`` and
+       ``pixel_gate`` to ``final_gate`` in every run. ``make own-isolation``
+       on the routed netlist: no change on the 874 operand nets and 12,823
+       tree nets in 20,001 cycles of the idle window and 28,729 cycles
+       without a pixel in ``test=hd1080`` (run record "Standard-cell
+       power", section "Operand isolation").
    * - F2
      - Mutants 91 (first draw), 93 and 105 (second draw) and 100 (fourth
        draw) open a clock gate more often than its registers load, and
@@ -192,8 +208,8 @@ stand in runs/.
      - Every gate has a rule for the cycles in which it opens (specification,
        section "Clock-gate enables"). An assertion named after each gate
        outside the filter array compares its enable with the rule in every
-       testbench run. No logic changed. The rules of the five gates in
-       ``ksr_conv`` are written down and not yet asserted.
+       testbench run. No logic changed. The five gates of ``ksr_conv`` are
+       asserted with its operand isolation (F1).
      - The gate assertions (``skid_cg`` to ``out_cg``) in all twelve runs.
        ``make own-gates`` holds each gate open in turn and replays mutants
        91, 93, 105 and 100, and 107 of the fourth draw, and every case
