@@ -1,13 +1,13 @@
 mode,corner,check,reference register,arrival folded in (ps),ports,least slack at,sign-off (ps),handed-off (ps),largest difference (ps)
-func,SS,setup,u_outq.out_data[49]$_DFFE_PP_/CLK,249.97,150,in_valid,117.93,118.43,0.50
-func,SS,hold,u_outq.out_data[49]$_DFFE_PP_/CLK,212.07,150,in_data[3],32.31,31.44,0.87
-func,TT,setup,u_linebuf.g_write[2].part[25]$_DFF_P_/CLK,184.56,150,in_valid,232.02,232.69,0.68
-func,TT,hold,u_linebuf.g_write[2].part[25]$_DFF_P_/CLK,156.14,150,in_data[3],19.78,19.23,0.55
-func,FF,setup,u_config.g_word[2].part[3]$_DFF_P_/CLK,147.16,150,in_valid,295.39,295.86,0.47
-func,FF,hold,u_config.g_word[2].part[3]$_DFF_P_/CLK,124.60,150,scan_in[2],12.96,12.18,0.78
-shift,SS,setup,u_outq.out_data[49]$_DFFE_PP_/CLK,249.97,150,in_valid,5584.53,5585.03,0.50
-shift,SS,hold,u_outq.out_data[49]$_DFFE_PP_/CLK,212.07,150,in_data[3],32.31,31.44,0.87
-shift,TT,setup,u_linebuf.g_write[2].part[25]$_DFF_P_/CLK,184.56,150,in_valid,5698.61,5699.29,0.68
-shift,TT,hold,u_linebuf.g_write[2].part[25]$_DFF_P_/CLK,156.14,150,in_data[3],19.78,19.23,0.55
-shift,FF,setup,u_config.g_word[2].part[3]$_DFF_P_/CLK,147.16,150,in_valid,5761.99,5762.46,0.47
-shift,FF,hold,u_config.g_word[2].part[3]$_DFF_P_/CLK,124.60,150,scan_in[2],12.96,12.18,0.78
+func,SS,setup,u_weights.g_active[0].shown_word_q[71]$_DFF_P_/CLK,250.95,150,in_valid,119.43,119.43,0.00
+func,SS,hold,u_weights.g_active[0].shown_word_q[71]$_DFF_P_/CLK,214.40,150,in_cfg,42.34,42.34,0.00
+func,TT,setup,u_config.g_word[2].part[38]$_DFF_P_/CLK,186.62,150,in_valid,232.91,232.91,0.00
+func,TT,hold,u_config.g_word[2].part[38]$_DFF_P_/CLK,157.13,150,in_data[16],27.13,27.13,0.00
+func,FF,setup,u_classify.sum_xy_q[3]$_DFF_P_/CLK,148.58,150,in_valid,296.69,296.69,0.00
+func,FF,hold,u_classify.sum_xy_q[3]$_DFF_P_/CLK,126.23,150,in_data[16],15.30,15.30,0.00
+shift,SS,setup,u_weights.g_active[0].shown_word_q[71]$_DFF_P_/CLK,250.95,150,in_valid,5586.03,5586.03,0.00
+shift,SS,hold,u_weights.g_active[0].shown_word_q[71]$_DFF_P_/CLK,214.40,150,in_cfg,42.34,42.34,0.00
+shift,TT,setup,u_config.g_word[2].part[38]$_DFF_P_/CLK,186.62,150,in_valid,5699.51,5699.51,0.00
+shift,TT,hold,u_config.g_word[2].part[38]$_DFF_P_/CLK,157.13,150,in_data[16],27.13,27.13,0.00
+shift,FF,setup,u_classify.sum_xy_q[3]$_DFF_P_/CLK,148.58,150,in_valid,5763.29,5763.29,0.00
+shift,FF,hold,u_classify.sum_xy_q[3]$_DFF_P_/CLK,126.23,150,in_data[16],15.30,15.30,0.00

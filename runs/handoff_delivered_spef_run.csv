@@ -1,2 +1,2 @@
 command,commit,sign-off layout (DEF sha256),port slacks,largest difference (ps),over 1 ps
-make handoff-spef,7349d0f,434574d79fd728ed,1800,8.12,1366
+make handoff-spef,8dd6ecf,d315c3d098a69e76,1800,0.00,0
