@@ -12,10 +12,12 @@ Views
 -----
 
 ``make views`` writes the views into ``build/koala_sr/views`` from the final
-layout, and builds the layout first if it is not current. The abstract, the
-timing models and the constraints come from sessions of the router on the
-final database and its extraction, one corner a session. The other files
-are copies of the final stage's outputs.
+layout, and builds the layout first if it is not current. The final DEF is
+extracted once more by the open extractor that the sign-off runs, with the
+same rules, and that SPEF is handed off. The abstract and the timing models
+come from sessions of the router on the final database and that SPEF, and
+the constraints from sessions of the open timer, one corner a session. The
+other files are copies of the final stage's outputs.
 
 ==================================  =================================================================
 File                                Content and origin
@@ -29,13 +31,14 @@ File                                Content and origin
 ``koala_sr_ss.lib``                 Timing model at SS (0.63 V, 100 C), written in the SS session
 ``koala_sr_ff.lib``                 Timing model at FF (0.77 V, 0 C), written in the FF session
 ``koala_sr.v``                      Final netlist, scan-inserted, with the SRAMs as instances
-``koala_sr.spef``                   Parasitics of the final layout, from the flow's extraction
+``koala_sr.spef``                   Parasitics of the final layout, from the sign-off's extractor
 ``koala_sr.scan_chains.tsv``        Scan chain file, written when the chains are stitched
 ``koala_sr.pins.tsv``               Signal pins from west to east with layer and position in um,
                                     written in the SS session
 ``koala_sr.func.ss.sdc`` and so on  Constraints of each mode (``func``, ``shift``) at each corner
                                     (``ss``, ``tt``, ``ff``), with the port delays as numbers and
-                                    nothing sourced, written in that corner's session
+                                    nothing sourced, written in that corner's session of the open
+                                    timer
 ==================================  =================================================================
 
 The LEF, the two timing models, the pin list and the chain file of the
@@ -65,28 +68,25 @@ The project's constraints count every port delay from the clock arrival at
 the register nearest the block's mean arrival, which the sign-off's port-budget
 script finds at run time. The handed-off files hold that arrival as a
 number, so a parent's timer reads them alone. In each corner's session the
-register nearest the mean is found with the ports' driving cells in place,
-and its late and early arrival of the rising clock edge, with the 5%
-derates, are read. Every input delay holds the arrival added and every
-output delay holds it subtracted, the late arrival in the ``-max`` delays
-and the early one in the ``-min`` delays. All other lines are the
-project's own. Each file opens with a comment that names its mode, corner,
-register and arrivals. ``make handoff-check`` writes the table below from
-the files.
+open timer reads the final DEF, the handed-off SPEF and the ``func``
+constraints with the ports' driving cells, the script chooses the register
+as in the sign-off, and that register's late and early arrival of the
+rising clock edge, with the 5% derates, are read. Every input delay holds
+the arrival added and every output delay holds it subtracted, the late
+arrival in the ``-max`` delays and the early one in the ``-min`` delays.
+All other lines are the project's own. Each file opens with a comment that
+names its mode, corner, register and arrivals. ``make handoff-check``
+writes the table below from the files.
 
 .. csv-table:: Arrivals folded into the handed-off constraints (``make handoff-check``)
    :file: handoff_arrivals.csv
    :header-rows: 1
 
 A file is only valid for the layout that it was written from and at its
-own corner. Timed on the final layout with the sign-off's extraction, the
-handed-off files give the sign-off's port slacks within 0.87 ps in both
-modes at all three corners. With the delivered SPEF, which is the flow's
-extraction, the port slacks come out up to 6.5 ps optimistic for setup and
-7.7 ps for hold at SS, and up to 3.5 ps at FF (run record "Handed-off
-constraints"). The parent must keep a margin of at
-least 8 ps for setup and hold on the paths through the block's ports when
-it times with the delivered views.
+own corner. Timed on the final layout, with the sign-off's extraction or
+with the delivered SPEF, the handed-off files give the sign-off's port
+slacks within 0.005 ps in both modes at all three corners, and the
+sign-off chose the same registers (run record "Handed-off constraints").
 
 Timing models
 -------------
@@ -112,7 +112,7 @@ The timing groups with an ``sdf_cond`` hold the early clock-to-output.
 timing at the same corner. The block is timed in the models' conditions
 (no driving cell, the clock and every input switching in 0 ps, 5 fF on each
 output, every port delay 0) once on the sign-off's layout, extraction and
-libraries, and once on the flow's database and extraction. The model's
+libraries, and once on the router's database with the delivered SPEF. The model's
 figure is read at that point of its tables, which is their first row and
 column for the inputs and the clock and an interpolation between the loads
 of 2.88 fF and 23.04 fF for the outputs.
@@ -125,19 +125,16 @@ of 2.88 fF and 23.04 fF for the outputs.
    :file: liberty_check.csv
    :header-rows: 1
 
-Every figure agrees with the flow's own timing within 0.8 ps, so the models
-represent the block as the router times it. Against the sign-off's
-extraction, the clock-to-output arcs and the insertion agree within 2 ps
-and 1%. The setup and hold of ``in_data[0]`` at both corners and of
-``in_valid`` at SS do not, and the check fails on these eleven figures.
-The cause is the extraction. The router's extraction gives the nets from
-these inputs more capacitance than the sign-off's (10.24 fF against
-9.06 fF on the net that drives ``in_data[0]``'s first hold buffer, on the
-layout that the sign-off read), so their data
-paths are slower in the models. The models' setup arcs are then up to
-5.3 ps pessimistic and their hold arcs up to 4.8 ps optimistic. The
-delivered SPEF is the same extraction, and the margin of 8 ps given under
-"Constraints" covers both.
+Every figure agrees with the block's timing within 0.85 ps and 0.2%, on
+both extractions. The largest differences are in the early clock-to-output
+of ``out_valid`` and ``out_data[0]`` at SS, which the model reads between
+two load points of its table.
+
+A first version of the models, written on the router's own extraction,
+missed the block's input setup and hold by up to 5.3 ps. That extraction
+gives the input nets more capacitance than the sign-off's (run record
+"Committed views", section "Liberty comparison"), so the models and the
+hand-off now use the sign-off's extractor.
 
 Outline and pins
 ----------------
@@ -316,6 +313,7 @@ random. Five draws were taken on the signed-off layout (seeds 1 to 5, run
 record "Sign-off of the routed layout"), and they may overlap. Which
 windows no draw took was not recorded, and those windows are unchecked.
 
-The timing models and the delivered SPEF come from the flow's extraction,
-which differs from the sign-off's on the input nets (see "Timing models").
-No model is written at TT, where only the constraints are handed off.
+The layout flow's own timing uses the router's extraction, which reads
+about 8% more wire capacitance than the sign-off's. The hand-off views use
+the sign-off's extractor instead. No model is written at TT, where only the
+constraints are handed off.

@@ -11,16 +11,19 @@ constraints once for each corner that the sign-off times
 (``koala_sr.MODE.CORNER.sdc``), with the arrivals as numbers and nothing
 sourced.
 
-Each corner's views session reads the final layout and its extraction
-with the flow constraints, asks that script for the register nearest the
-mean with the ports' driving cells in place, and reads that register's
-late and early arrival of the rising clock edge with the derates. The
-project's mode constraints and port budgets are then written out with
-``-clock clk`` in place of the script's words. Each input delay gets the
-arrival added and each output delay gets it subtracted, the late one on
-``-max`` and the early one on ``-min``. The file's opening comment names
-the corner, the register and both arrivals. The views session fails where
-a port delay or a ``source`` line is left that it cannot resolve.
+Each corner has a session of the open timer that the sign-off runs
+(``flow/handoff_constraints.tcl``). It reads the final DEF, the hand-off
+extraction (``6_final.handoff.spef``, written by the same open extractor and
+rules as the sign-off's) and the ``func`` constraints, so that the
+sign-off's port-budget script chooses the register nearest the mean exactly
+as in the sign-off. It then reads that register's late and early arrival of
+the rising clock edge with the derates. The project's mode constraints and
+port budgets are written out with ``-clock clk`` in place of the script's
+words. Each input delay gets the arrival added and each output delay gets
+it subtracted, the late one on ``-max`` and the early one on ``-min``. The
+file's opening comment names the corner, the register and both arrivals.
+The session fails where a port delay or a ``source`` line is left that it
+cannot resolve.
 
 Comparison with the sign-off
 ----------------------------
@@ -50,55 +53,59 @@ renews them.
    :file: handoff_constraints_summary.csv
    :header-rows: 1
 
-Every port slack agrees within 1 ps. The differences are the same for
-every port of a mode, corner and check, and equal the difference between
-the arrival folded in and the arrival that the sign-off counts from. An
-input's setup slack moves by the late arrival, an output's by the same
-amount in the other direction, and hold by the early arrival.
+Every port slack agrees within 0.005 ps, and the sign-off chose the same
+register at each corner.
 
-The views session and the sign-off pick different registers (the sign-off
-takes ``u_weights.pending_data_q[54]`` at SS, ``u_classify.sum_yy_q[4]``
-at TT and ``u_classify.sum_yy_q[7]`` at FF), because the views session
-times the router's own extraction and the flow's libraries, and hundreds
-of registers lie within a picosecond of the mean. On the layout of the run
-above, the mean itself differed by 0.7 ps at SS (231.0 ps in the views
-session against 231.7 ps in the sign-off), and SS hold kept about 0.1 ps of
-the 1 ps. A later layout
-can exceed it with no fault in the constraints, and the check must then be
-read as a warning on the extraction, not as a wrong delay.
+First version
+-------------
+
+The first version resolved the arrivals in the router's views sessions, on
+the router's own extraction. At commit 7349d0f, on the layout of run R5,
+the port slacks agreed within 0.87 ps. On the layout of run R7 the TT
+figures moved by 1.13 ps for every port, and 600 of the 1,800 slacks failed
+the check. The router's timer chose another register than the sign-off at
+every corner (``u_weights.pending_data_q[147]`` against
+``u_config.g_word[2].part[38]`` at TT), and the arrivals of the same
+register differed by up to a picosecond, since hundreds of registers lie
+within a picosecond of the mean.
+
+The router's extraction was also compared with the sign-off's on the
+final DEF of R7. Over the 39,476 nets, the router's total wire capacitance
+is 7.6% higher (median net 9.8%), while the open extractor with the
+platform's rules and via resistances gives the sign-off's SPEF line for
+line. The delivered SPEF, the timing models and the arrivals are now all
+taken from that extraction, and the arrivals from the open timer.
 
 With the delivered parasitics
 -----------------------------
 
-The parent gets the flow's extraction (``koala_sr.spef``), not the
-sign-off's. ``make handoff-spef`` times the handed-off files as above but
-with that SPEF, and writes ``handoff_delivered_spef.csv`` and the table
-below. It is a measurement and does not fail.
+``make handoff-spef`` times the handed-off files as above but with the
+delivered SPEF (``koala_sr.spef``) in place of the sign-off's. It is a
+measurement and does not fail. Before the change the delivered SPEF was
+the router's extraction, and the port slacks came out optimistic by up to
+6.5 ps for setup (``in_data[5]`` at SS) and 7.7 ps for hold
+(``out_data[18]`` at SS). The delivered SPEF is now the sign-off's
+extraction of the same layout, and the table equals the one above.
 
 .. csv-table:: Port slacks with the delivered SPEF against the sign-off's
    :file: handoff_delivered_spef_summary.csv
    :header-rows: 1
 
-Here the differences vary by port, because the two extractions differ on
-the port nets. In the run of the first table, on the layout that the sign-off
-read, the delivered SPEF was optimistic by up to 6.5 ps for setup
-(``in_data[5]`` at SS) and by up to 7.7 ps for hold (``out_data[18]`` at
-SS), and at FF by up to 3.3 ps and 3.5 ps. The integration notes give the
-margin that the parent keeps for this.
-
 Check on a bad input
 --------------------
 
-In ``build/koala_sr/views/koala_sr.func.ss.sdc`` the late arrival was raised
-by hand from 249.9717 to 251.9717 ps, and ``make handoff-check`` was run.
+In ``build/koala_sr/views/koala_sr.func.ss.sdc`` of the first version the
+late arrival was raised by hand from 249.9717 to 251.9717 ps, and ``make
+handoff-check`` was run.
 It failed with exit 2 and 150 lines like these::
 
   FAIL in_cfg func ss setup: 309.21 ps against 310.71 ps
   FAIL in_data[0] func ss setup: 315.61 ps against 317.11 ps
 
-The file was then restored and the check passed again. The guard in the
-views session was tried on a copy of the constraints in which one output
-delay carried ``-add_delay`` before ``-max``. The TT session stopped with
+The file was then restored and the check passed again. The guard that
+stops on an unresolved delay was tried on a copy of the constraints in
+which one output delay carried ``-add_delay`` before ``-max``. The TT
+session stopped with
 exit 1 and ``port budgets left unresolved: set_output_delay {*}$outside
 -add_delay -max $port_delay [get_ports in_ready]``.
 

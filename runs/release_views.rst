@@ -3,9 +3,10 @@ Committed views
 
 The LEF, the two timing models, the pin list and the scan chain file of the
 release are committed in ``views/``, copied there by ``make release-views``
-from the views that ``make views`` wrote with the scripts of commit
-bef4017, on the layout that the last whole sign-off read (final DEF with
-SHA-256 434574d7...). They were committed at aeeed19. The
+from the views that ``make views`` writes from the final layout. They were
+first committed at aeeed19 for the layout of run R5, and again at 52ba18d
+for the layout of run R7, with the models written on the sign-off's
+extraction. The
 sign-off configuration names each of them in a ``[[rebuilt]]`` entry against
 its file in ``build/koala_sr/views``.
 
@@ -47,12 +48,14 @@ Liberty comparison
 
 ``make liberty-check`` at commit 7349d0f compared 36 figures of the two
 models with the block's own timing and failed on 11 of them, the setup and
-hold of ``in_data[0]`` at SS and FF and of ``in_valid`` at SS. The same
-figures agree with the router's own timing within 0.8 ps, and the cause is
-the difference between the flow's extraction and the sign-off's. The
-integration notes, section "Timing models", give the table, the cause and
-the margin that the parent keeps. The check stays as it is and fails until
-the models are written from an extraction that agrees with the sign-off's.
+hold of ``in_data[0]`` at SS and FF and of ``in_valid`` at SS, by up to
+5.3 ps. The same figures agreed with the router's own timing within
+0.8 ps. The cause was the router's extraction, which gave the input nets
+more capacitance than the sign-off's (10.24 fF against 9.06 fF on the net
+that drives ``in_data[0]``'s first hold buffer). The models are now written
+on the open extractor's SPEF, which equals the sign-off's, and at commit
+8dd6ecf, on the layout of run R7, all 36 figures agree within 0.85 ps and
+0.2% (integration notes, section "Timing models").
 
 Renewing the views
 ------------------
