@@ -54,20 +54,21 @@ mutant 107 in the second reset cycle from the same unknown start. In a
 two-state run both show only after a reset that lands between a word's read
 and its write-back (91) or seven cycles after a row's column 1 (107).
 
-The same check holds each of the 35 gates outside the filter array open in
-turn in the idle run, holds four load-side gates closed, and plants three
-faults of the same kind (a late line-buffer write-back, a weight write on a
-fetch and a first-column gate without reset). All 48 cases fail on their
-own assertion::
+The same check holds each of the 40 gates open in turn in the idle run
+(the 35 outside the filter array and the five of ``ksr_conv``, whose
+assertions came with the operand isolation), holds four load-side gates
+closed, and plants three faults of the same kind (a late line-buffer
+write-back, a weight write on a fetch and a first-column gate without
+reset). At commit 8dd6ecf with the ``ksr_conv`` cases added, all 53 cases
+fail on their own assertion, in 27 s::
 
    gate check open_34_ksr_outq_u_out_cg: out_cg fails as it should
    gate check mutant_93_draw_2: out_cg fails as it should
    gate check mutant_107_draw_4: second_cg_reset fails as it should
-   gate checks: 48 of 48 fail on their bad input
+   gate checks: 53 of 53 fail on their bad input
 
 With the ``out_cg`` assertion renamed, the check reports two misses and
-exits 2, so a lost assertion is seen. The five gates of ``ksr_conv`` have
-their rules in the specification, but no assertion yet.
+exits 2, so a lost assertion is seen.
 
 End-of-frame hold
 -----------------

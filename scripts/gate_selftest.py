@@ -43,6 +43,11 @@ OPEN_GATES = [
     ("ksr_recon.sv", "u_cg", "quarter_enable[quarter]", "quarter_cg"),
     ("ksr_outq.sv", "u_cg", "entry_en[i]", "entry_cg"),
     ("ksr_outq.sv", "u_out_cg", "out_en", "out_cg"),
+    ("ksr_conv.sv", "u_pixel_cg", "valid & ~row", "pixel_gate"),
+    ("ksr_conv.sv", "u_weight_cg", "valid", "weight_gate"),
+    ("ksr_conv.sv", "u_first_cg", "stage_valid[0]", "first_gate"),
+    ("ksr_conv.sv", "u_second_cg", "stage_valid[1]", "second_gate"),
+    ("ksr_conv.sv", "u_final_cg", "stage_valid[2]", "final_gate"),
 ]
 
 # gates held closed, each with the assertion that asks for the load
