@@ -28,6 +28,9 @@ R5   commit 6b6714c       sign-off        +38.1    0     +10.0  0         0     
                                                                                             SIGNOFF PASS
 R6   clean clone of       sign-off and    +38.1    0     +10.0  0         0       5,490     this page; SIGNOFF PASS,
      commit e8b0ea9       own scripts                                                       same layout as R5
+R7   flow 7489346,        sign-off        +45.1    0     +9.9   1         0       5,540     sram_hold.rst; 55.9%,
+     RTL 4a846c2          --release,                                                        SIGNOFF PASS after
+                          --record                                                          --record
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -49,3 +52,22 @@ Every figure equals run R5: setup +38.1 ps at SS, hold +10.0 ps at FF and
 judged DRC markers and the same power figures from ``make own``. The flow
 and the own scripts took 8 min 39 s, and the sign-off and the own scripts
 again 13 min 24 s, on 8 threads.
+
+R7 is the layout of the flow constraints that hold every SRAM input to
+20 ps of hold at FF (review finding F3, run record "SRAM input hold"). The
+flow ran from synthesis to GDS in under two minutes on 8 threads, and a
+clean clone built the same final DEF on 4 threads. The first whole sign-off
+of it, ``signoff run signoff/koala_sr.toml --release -j 8``, passed every
+check but ``record``, because the wire length had grown 2.7% (337,739 um
+against 328,840 um), beyond the 2% that the record allows::
+
+  FAIL  record       16 of 17 items passed, 0 s
+        fail wire_length_um: 3.3774e+05, recorded as 3.2884e+05 (within 6.58e+03)
+
+The release bars added nothing else to fail. ``signoff run
+signoff/koala_sr.toml --record -j 8 --out build/signoff-full`` then
+renewed ``runs/signoff.csv`` on the same layout. The worst hold path at FF
+is now between two classifier flops (+9.9 ps), and the least SRAM input has
+26.7 ps. The global route's repair left one track of overflow on one gcell
+edge, which detailed routing resolved with no violation.
+

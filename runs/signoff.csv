@@ -2,15 +2,15 @@ name,figure,value
 koala_sr,bench_cycles_per_pixel,2
 koala_sr,bench_idle_end_ns,18991.7
 koala_sr,bench_idle_start_ns,1211.71
-koala_sr,cell_area_um2,5490.07
+koala_sr,cell_area_um2,5539.69
 koala_sr,core_area_um2,33828.3
 koala_sr,die_area_um2,34537.5
 koala_sr,excepted_endpoints,0
 koala_sr,exceptions,2
-koala_sr,hold_slack_ns,0.009961
+koala_sr,hold_slack_ns,0.009902
 koala_sr,period_ns,0.889
-koala_sr,power_mw,41.0437
-koala_sr,setup_slack_ns,0.038144
+koala_sr,power_mw,40.9777
+koala_sr,setup_slack_ns,0.045097
 koala_sr,synth_cells,27693
 koala_sr,timed_endpoints,30121
-koala_sr,wire_length_um,328838
+koala_sr,wire_length_um,337739
