@@ -174,12 +174,12 @@ figures below to hold.
 IR drop budget
 --------------
 
-The block's limit is a static drop of 3% of the supply on each rail. Run R5
-measured 1.64% on ``VDD`` and 2.42% on ``VSS`` with ideal sources at the
+The block's limit is a static drop of 3% of the supply on each rail. Run R7
+measured 1.69% on ``VDD`` and 2.51% on ``VSS`` with ideal sources at the
 bump points. In the chip the parent's own drop, from the bumps to the
 block's straps, adds to the block's, so the chip's limit is shared between
 the levels. With a chip limit of 3% per rail, the parent may lose at most
-1.36% on ``VDD`` and 0.58% on ``VSS`` at the block's feed points.
+1.31% on ``VDD`` and 0.49% on ``VSS`` at the block's feed points.
 
 Routing layers
 --------------
@@ -202,17 +202,17 @@ gives its arrivals on the final layout.
 ======  ===================  ==========  ======
 Corner  Arrival range (ps)   Mean (ps)   Skew
 ======  ===================  ==========  ======
-SS      226.2 to 248.7       237.9       22.5
-TT      165.4 to 186.4       175.1       21.0
-FF      129.8 to 151.5       139.4       21.7
+SS      228.1 to 252.5       239.3       24.4
+TT      167.2 to 188.6       176.3       21.4
+FF      129.5 to 151.9       140.5       22.5
 ======  ===================  ==========  ======
 
 The timing models give the insertion seen at ``clk``. In the run of
 ``make liberty-check`` named under "Timing models", at a clock slew of 0
-and without derates, it is 205.9 ps early and 239.6 ps late at SS, and 119.5 ps early
-and 147.3 ps late at FF (rows "clk insertion" of the table in "Timing
-models"). With the parent's 5% derates these become 195.6 to 251.6 ps at SS
-and 113.5 to 154.7 ps at FF.
+and without derates, it is 208.3 ps early and 243.6 ps late at SS, and
+119.4 ps early and 148.7 ps late at FF (rows "clk insertion" of the table
+in "Timing models"). With the parent's 5% derates these become 197.9 to
+255.8 ps at SS and 113.4 to 156.1 ps at FF.
 
 Input and output delays are 355 ps (40% of the period), minimum 0, and are
 counted from the block's mean clock arrival, because the switch abuts the
@@ -281,20 +281,20 @@ Power
 
 The standard-cell power (total less the SRAMs) was measured on the routed
 netlist of the final layout with its parasitics, TT views and the activity
-of three testbench runs. The run is ``make own-power`` at commit 595dbaf
-(run record "Standard-cell power").
+of three testbench runs. The run is ``make own-power`` at commit 8dd6ecf on
+the layout of run R7 (run record "Standard-cell power").
 
 ==========  ==========================================  =========  ===========  ========
 Workload    Traffic                                     Total mW   Cells mW     Of full
 ==========  ==========================================  =========  ===========  ========
-workload    Sustained stream, 128 x 96 picture          23.790     18.583       100%
-idle        Configured, clock running, no input for     2.117      0.957        5.1%
+workload    Sustained stream, 128 x 96 picture          23.723     18.515       100%
+idle        Configured, clock running, no input for     2.117      0.957        5.2%
             20,000 cycles
-hd1080      64 x 64 picture at one pixel per nine       7.304      5.211        28.0%
+hd1080      64 x 64 picture at one pixel per nine       7.286      5.193        28.0%
             cycles (1080p60 rate)
 ==========  ==========================================  =========  ===========  ========
 
-The sign-off run R5 gave 41.0 mW for the full workload, of which 22.7 mW
+The sign-off run R7 gave 41.0 mW for the full workload, of which 22.7 mW
 are the SRAMs with the specification's 1.5 mW per line-buffer SRAM and
 2.5 mW per weight bank added (run record "Sign-off of the routed layout").
 

@@ -13,17 +13,16 @@ output. ``scan_en`` is left out, because it is constant in every mode and
 reaches every flop. Each port register must lie within 30 ps of the mean
 arrival at every corner, as the sign-off rules ask on ASAP7.
 
-The run is ``make own-clock`` at commit 595dbaf, on the final layout built
-from commit 0df6864 with the power-grid and settings scripts of the working
-tree. It took 4 s. Times are in ps, and early and late give the port
+The run is ``make own-clock`` at commit 8dd6ecf, on the final layout of run R7
+(flow of commit 7489346, with the 20 ps hold margin at the SRAM inputs). It took 4 s. Times are in ps, and early and late give the port
 registers' range around the mean.
 
 ======  =====  =====  =====  =====  =====  ==========  =====  =====  =====  ========
 Corner  Flops  Min    Mean   Max    Skew   SRAMs       Ports  Early  Late   Outside
 ======  =====  =====  =====  =====  =====  ==========  =====  =====  =====  ========
-SS      6,705  226.2  237.9  248.7  22.5   230 to 243  202    -9.5   +7.2   0
-TT      6,705  165.4  175.1  186.4  21.0   171 to 179  202    -7.4   +5.9   0
-FF      6,705  129.8  139.4  151.5  21.7   136 to 142  202    -6.4   +5.1   0
+SS      6,705  228.1  239.3  252.5  24.4   232 to 243  202    -9.4   +7.3   0
+TT      6,705  167.2  176.3  188.6  21.4   173 to 179  202    -7.2   +5.7   0
+FF      6,705  129.5  140.5  151.9  22.5   137 to 143  202    -6.4   +4.8   0
 ======  =====  =====  =====  =====  =====  ==========  =====  =====  =====  ========
 
 Every port register is within the window at all three corners. ASAP7 has

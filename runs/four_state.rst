@@ -15,7 +15,7 @@ of 8 beats is sent. The weight banks were never written, so the output data
 are unknown, but the 16 output beats must arrive with known handshakes, and
 the block must return to ``in_ready`` high and ``out_valid`` low.
 
-The run is ``make own-four-state`` at commit 595dbaf. It took under 1 s.
+The run is ``make own-four-state`` at commit 8dd6ecf. It took under 1 s.
 
 =====================================  ===================================
 Figure                                 Value

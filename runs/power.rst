@@ -19,26 +19,25 @@ from an RTL run. Two netlist runs stop at those times, and
 the simulator's SAIF always counts from time 0. The netlist run must print
 the same ``idle_start_ns`` as the RTL run.
 
-The run is ``make own-power`` at commit 595dbaf, on the final layout built
-from commit 0df6864 with the power-grid and settings scripts of the working
-tree. It took 5 min 50 s with the four simulations side by side. The SRAM
+The run is ``make own-power`` at commit 8dd6ecf, on the final layout of run R7
+(flow of commit 7489346, with the 20 ps hold margin at the SRAM inputs). It took about 5 minutes with the four simulations side by side. The SRAM
 figures rest on the macros' typical-only views and are estimates.
 
 ==========  ===========  =========  ===========  ===========  ========
 Workload    Simulated    Total mW   SRAMs mW     Cells mW     Of full
 ==========  ===========  =========  ===========  ===========  ========
-workload    23,036 ns    23.790     5.207        18.583       100%
-idle        17,780 ns    2.117      1.160        0.957        5.1%
-hd1080      33,707 ns    7.304      2.093        5.211        28.0%
+workload    23,036 ns    23.723     5.208        18.515       100%
+idle        17,780 ns    2.117      1.160        0.957        5.2%
+hd1080      33,707 ns    7.286      2.093        5.193        28.0%
 ==========  ===========  =========  ===========  ===========  ========
 
 The limits are 15% for idle and 40% for hd1080, so both are met. The
-activity reached 135,430 of the 135,748 connected cell pins (99.8%). A
+activity reached 136,590 of the 136,908 connected cell pins (99.8%). A
 figure needs 95%.
 
 In the idle window the combinational cells do not switch at all. The
-standard-cell power is then the clock network (0.689 mW), the sequential
-cells (0.252 mW) and leakage.
+standard-cell power is then the clock network (0.691 mW), the sequential
+cells (0.250 mW) and leakage.
 
 ``make own-selftest`` fails the script twice. With the full-load activity
 read for the idle run, it prints
@@ -51,15 +50,16 @@ Placed and routed
 
 ``make own-power OWN_STAGE=place`` runs the same script on the placed
 netlist (``3_place.v``) with ideal clocks and placement estimates of the
-wires, at commit 539bb22 on the same build. The clock tree is most of the
+wires, at commit 539bb22 on the placement of run R5, and the routed column
+is run R7. The clock tree is most of the
 difference, and it weighs most in the idle figure.
 
 ==========  ===============  ===============
 Workload    Placed, mW       Routed, mW
 ==========  ===============  ===============
-workload    16.521           18.583
-idle        0.323 (2.0%)     0.957 (5.1%)
-hd1080      4.218 (25.5%)    5.211 (28.0%)
+workload    16.521           18.515
+idle        0.323 (2.0%)     0.957 (5.2%)
+hd1080      4.218 (25.5%)    5.193 (28.0%)
 ==========  ===============  ===============
 
 Sign-off comparison
@@ -70,10 +70,10 @@ and 2.5 mW per weight bank to the SRAMs' Liberty power, so only its
 standard-cell power (``power_mw`` less ``macro_power_mw``) compares with
 the table. The script prints that comparison when
 ``build/signoff-full/report.json`` exists, and says whether the sign-off run
-read the same DEF. The sign-off run on this layout gave 18.345 mW, and the
+read the same DEF. The sign-off run of R7 gave 18.278 mW, and the
 full-load figure here is 1.3% above it::
 
-  sign-off standard cells 18.345 mW on this layout, full load here 18.583 mW (+1.3%)
+  sign-off standard cells 18.278 mW on this layout, full load here 18.515 mW (+1.3%)
 
 That run simulated its own models of the cells and extracted its own
 parasitics, which can account for the gap.
@@ -98,7 +98,7 @@ from the first tree register to the D pins of the second (80 flops of
 ``g_level[8]``). Scan wires from a flop to the next one's scan input lie
 on no such path and are left out. The script also fails if a D input of
 either tree register depends on any register other than those before it.
-This gives 874 operand nets, 11,383 nets in the first stage and 1,440 in
+This gives 874 operand nets, 11,235 nets in the first stage and 1,432 in
 the second.
 
 The routed netlist runs the testbench's ``idle`` and ``hd1080`` runs in the
@@ -116,16 +116,17 @@ covers the cycles sampled between the testbench's ``idle_start_ns`` and
 ``idle_end_ns`` (1,211.707 and 18,991.707 ns), read from the RTL run as for
 the power figures, and the netlist run must print the same start.
 
-The run is ``make own-isolation`` at commit 837a1f9, on the routed netlist
-of the frozen RTL in the build folder (``6_final.v``, SHA-256 beginning
-a8b23381), and took 40 s. Changes are given as with a pixel / without.
+The run is ``make own-isolation`` at commit 8dd6ecf, on the routed netlist
+of run R7, and took under a minute. Changes are given as with a pixel /
+without. A first run at commit 837a1f9, on the netlist of run R5, gave the
+same cycle counts and no change without a pixel either.
 
 ==========  ===========  ========  ===========  =============  ===============  ==============
 Run         Window       With      Without      Operand nets   First stage      Second stage
 ==========  ===========  ========  ===========  =============  ===============  ==============
-idle        whole run    642       21,149       171,105 / 0    2,903,357 / 0    415,458 / 0
+idle        whole run    642       21,149       171,105 / 0    2,870,641 / 0    412,837 / 0
 idle        idle window  0         20,001       0 / 0          0 / 0            0 / 0
-hd1080      whole run    9,184     28,729       2,115,119 / 0  36,999,465 / 0   5,310,725 / 0
+hd1080      whole run    9,184     28,729       2,115,119 / 0  36,597,138 / 0   5,277,880 / 0
 ==========  ===========  ========  ===========  =============  ===============  ==============
 
 No net of either group changes in a cycle without a pixel, so nothing had

@@ -16,9 +16,8 @@ all shifts ``scan_out`` must stay unknown for as many edges as the chain is
 long and then repeat ``scan_in`` with the chain's parity. The nine SRAM
 enables (``ce_in``) must be low in both clock phases of every shift.
 
-The run is ``make own-scan`` at commit 595dbaf, on the final layout built
-from commit 0df6864 with the power-grid and settings scripts of the working
-tree. It took 3 s.
+The run is ``make own-scan`` at commit 8dd6ecf, on the final layout of run R7
+(flow of commit 7489346, with the 20 ps hold margin at the SRAM inputs). It took 3 s.
 
 =====================================  ===================================
 Figure                                 Value
