@@ -10,7 +10,8 @@ Its last line::
 
 .. image:: route.png
 
-The picture is ``make picture`` on the same layout: routed signal and clock
+The picture is ``make picture`` on the layout of run R7, which differs from
+this one by the hold buffers at the SRAM inputs: routed signal and clock
 wires over the cells, without the supply grid and the fill.
 
 Figures
