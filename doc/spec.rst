@@ -20,13 +20,16 @@ Size and RTL freeze
 -------------------
 
 The RTL is frozen at commit 4a846c2. Every later change of the RTL names its
-reason (a report, a review finding or a failing test) in its commit.
+reason (a report, a review finding or a failing test) in its commit. The
+only later changes are assertions for review findings F1 and F2 (design
+review), and synthesis of the RTL with them gives the same netlist.
 
 TAPS sets the size of the filter array and may lie between 21 and 25. At
 the first synthesis with TAPS = 25 the block had 28,065 cells, and the
 first placement 30,377 standard cells without taps (run record "Placement
 of the complete RTL"). The routed block of run R5 has 34,059 standard
-cells (run record "Sign-off of the routed layout"). This is below the
+cells (run record "Sign-off of the routed layout"), and that of run R7,
+with the hold buffers at the SRAM inputs, 34,642. This is below the
 planned 48,000 even at the largest value, so TAPS is 25. No logic was added
 to reach the planned count.
 
