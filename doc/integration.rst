@@ -54,8 +54,9 @@ layout gives the same files.
 
 The netlist, the SPEF and the GDS stay build products. ``make release-sums``
 writes their sizes and SHA-256 sums, with the commit that they were built
-at, into ``doc/release_sums.csv``. The table below is that file. It must
-be written again on the release run and committed with the release.
+at, into ``doc/release_sums.csv``. The table below is that file, written
+in the build of the release run of release 1.0 (run R8, commit ea0a505).
+The same layout built in another folder gave the same sums.
 
 .. csv-table:: Netlist, parasitics and layout (``make release-sums``)
    :file: release_sums.csv

@@ -31,6 +31,9 @@ R6   clean clone of       sign-off and    +38.1    0     +10.0  0         0     
 R7   flow 7489346,        sign-off        +45.1    0     +9.9   1         0       5,540     sram_hold.rst; 55.9%,
      RTL 4a846c2          --release,                                                        SIGNOFF PASS after
                           --record                                                          --record
+R8   clean clone of       sign-off,       +45.1    0     +9.9   1         0       5,540     release.rst; release 1.0,
+     commit ea0a505       --release and                                                     same layout as R7
+                          own scripts
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -70,4 +73,9 @@ renewed ``runs/signoff.csv`` on the same layout. The worst hold path at FF
 is now between two classifier flops (+9.9 ps), and the least SRAM input has
 26.7 ps. The global route's repair left one track of overflow on one gcell
 edge, which detailed routing resolved with no violation.
+
+R8 is the release run of release 1.0 (run record "Release 1.0"): ``make
+signoff`` in a fresh clone of commit ea0a505, then ``--release`` on the
+same build. Both gave ``SIGNOFF PASS`` with 30 checks passed, and the
+final DEF was the one of R7.
 
