@@ -310,13 +310,13 @@ specification's assumption on top of their Liberty figures. The GDS holds
 no SRAM layout.
 
 The DRC deck of the sign-off runs on 74 of the die's 368 windows, drawn at
-random. Six draws were taken on the layout of run R7, which is the release
-layout: the whole sign-off (seed 1) and ``signoff run signoff/koala_sr.toml
--j 4 --only drc --seed N`` for N = 2 to 6, about 10 minutes each. None found
-a marker outside the rules that stock blocks break. The draws overlap, and
-which windows no draw took was not recorded. If the draws are independent
-and uniform, about 270 of the 368 windows were checked at least once, and
-the others are unchecked.
+random. Eighteen draws were taken on the layout of run R7, which is the
+release layout: the whole sign-off (seed 1) and ``signoff run
+signoff/koala_sr.toml -j 4 --only drc --seed N`` for N = 2 to 18, 10 to 14
+minutes each. None found a marker outside the rules that stock blocks
+break. The draws overlap, and which windows no draw took was not recorded.
+If the draws are independent and uniform, about 362 of the 368 windows
+were checked at least once and about 6 were not, and those are unchecked.
 
 The layout flow's own timing uses the router's extraction, which reads
 about 8% more wire capacitance than the sign-off's. The hand-off views use

@@ -60,6 +60,6 @@ What was not checked
 --------------------
 
 The DRC deck took 74 of the 368 windows in each run. The release layout
-had six clean draws in all (integration notes, section "What is estimated
+had eighteen clean draws in all (integration notes, section "What is estimated
 or unchecked"). The SRAM figures rest on typical-only views and are
 estimates.
