@@ -204,6 +204,7 @@ Address  Name         Field     Default  Legal values
 0x03     STRENGTH     [25:0]    0        any
 0x04     COHERENCE    [7:0]     0        any
 0x05     WSET         [1:0]     0        any
+0x06     BILINEAR     [0]       0        0, 1 (from release 1.1)
 =======  ===========  ========  =======  ===================================
 
 WIDTH and HEIGHT are in input pixels. STRENGTH is the threshold on
@@ -218,8 +219,33 @@ value. During a frame the copy waits until the frame is over. A frame uses
 the active values that it found at its first pixel beat from start to end.
 
 A write of an illegal WIDTH or HEIGHT value is ignored, and the shadow keeps
-its old value. A write to an address above 0x05 is ignored. Its data beat is
-consumed.
+its old value. A write to an address above 0x06 is ignored. Its data beat is
+consumed. In release 1.0 the same holds above 0x05, and BILINEAR does not
+exist.
+
+Bilinear-only mode
+~~~~~~~~~~~~~~~~~~
+
+With the active BILINEAR at 1, every output pixel of a frame is the bilinear
+base of the KOALA-SR specification, section "Base and output". The residual
+is taken as 0, so no weight word affects the output and no clamp is needed.
+With BILINEAR at 0 the block behaves as in release 1.0. Bits ``[31:1]`` of
+the data beat are ignored, so a write of 8 clears BILINEAR and a write of 3
+sets it.
+
+BILINEAR is a frame setting like WSET. A frame uses the value of the active
+register at its first pixel beat for every one of its output pixels, the
+beats of the replicated rows and tail slots included. A write during a frame
+goes to the shadow and takes effect for the next frame.
+
+Class fetches and weight writes go on as usual in this mode, and weight
+words written while it is set are kept. Power in this mode stays near full
+load.
+
+After power-up and after a scan test the weight banks hold undefined words.
+Software must write BILINEAR = 1 before it writes ENABLE = 1, and must write
+BILINEAR = 0 once a weight set has been loaded. The first frame that starts
+after that write uses the weights.
 
 Writing ENABLE never stops, restarts or recounts a frame. A cleared ENABLE
 takes effect when the current frame is over, and a set ENABLE lets the next
@@ -371,6 +397,11 @@ resource.
    * - Control register write during a frame
      - It goes to the shadow. The frame keeps its active values to its last
        output beat. Of several writes to one register the last wins.
+   * - BILINEAR written during a frame
+     - It goes to the shadow. The frame keeps its value to its last output
+       beat, and the next frame takes the new one.
+   * - Weight write to a set used by a frame with BILINEAR set
+     - The frame's output is the bilinear base whatever the write changes.
    * - Shadow and active register
      - The copy is made at once when no frame is in progress, and when the
        frame is over otherwise. Beats behind the last pixel beat cannot write
