@@ -14,6 +14,12 @@ set views $::env(RESULTS_DIR)/views
 set design $::env(DESIGN_NAME)
 file mkdir $views
 
+# a later release writes its views under a name of its own, for the same cell
+set name $design
+if {[info exists ::env(VIEW_NAME)]} {
+  set name $::env(VIEW_NAME)
+}
+
 # constraints without the ports' driving cell, which the timing model would count into every arc
 set constraints [file dirname $::env(SDC_FILE)]
 set view_constraints $::env(RESULTS_DIR)/view_constraints/$corner
@@ -38,8 +44,8 @@ report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
 # one corner a session, or the fast model takes the slow clock-to-output
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-clean_view_file $views/${design}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $design $views/${name}_$corner.lib
+clean_view_file $views/${name}_$corner.lib
 
 # the abstract and the pin list are the same at every corner, so the slow session alone writes them
 if {$corner ne "ss"} {
@@ -48,8 +54,8 @@ if {$corner ne "ss"} {
 
 # every layer that the block uses is blocked over its whole area, so the parent routes nothing across it
 # and reaches the signal pins at the north edge and the supply pins on m8 and m9
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
-clean_view_file $views/$design.lef
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
+clean_view_file $views/$name.lef
 
 # signal pins from west to east, in um
 set block [ord::get_db_block]
@@ -62,7 +68,7 @@ foreach bterm [$block getBTerms] {
   set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
   lappend pins [list $x $y [$bterm getName] [$bterm getIoType] $layer]
 }
-set file [open $views/$design.pins.tsv w]
+set file [open $views/$name.pins.tsv w]
 puts $file "position\tpin\tdirection\tlayer\tx\ty"
 set position 0
 foreach pin [lsort -integer -index 0 $pins] {
