@@ -14,3 +14,18 @@ koala_sr,setup_slack_ns,0.045097
 koala_sr,synth_cells,27693
 koala_sr,timed_endpoints,30121
 koala_sr,wire_length_um,337739
+koala_sr_bilinear,bench_cycles_per_pixel,2
+koala_sr_bilinear,bench_idle_end_ns,18991.7
+koala_sr_bilinear,bench_idle_start_ns,1211.71
+koala_sr_bilinear,cell_area_um2,5546.84
+koala_sr_bilinear,core_area_um2,33828.3
+koala_sr_bilinear,die_area_um2,34537.5
+koala_sr_bilinear,excepted_endpoints,0
+koala_sr_bilinear,exceptions,2
+koala_sr_bilinear,hold_slack_ns,0.009902
+koala_sr_bilinear,period_ns,0.889
+koala_sr_bilinear,power_mw,41.0048
+koala_sr_bilinear,setup_slack_ns,0.045096
+koala_sr_bilinear,synth_cells,27922
+koala_sr_bilinear,timed_endpoints,30157
+koala_sr_bilinear,wire_length_um,338737
