@@ -8,6 +8,15 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/$(DESIGN).flow.sdc
 SDC := $(FLOW_SDC) constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).ports.sdc
 
+# release 1.1, the bilinear-only mode, as an ECO on the routed layout of release 1.0; the rtl, model and bench
+# changes are one patch, applied to a copy, so that the files of release 1.0 and its build stay as they are
+ECO := $(DESIGN)_bilinear
+EB := build/$(ECO)
+ECO_PATCH := eco/bilinear.patch
+ECO_SRC := $(EB)/src
+ECO_COPIED := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/macros/*.v tests/*.sv))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+
 # platform views at the slow corner, low and regular threshold first
 export ASAP7_USE_VT ?= LVT RVT
 FLOW_HOME ?= /opt/orfs/flow
@@ -40,7 +49,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: eco-proof eco-source eco-synth eco-layout eco-views eco-release-views all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -258,18 +267,131 @@ early: $(B)/3_place.def
 ci:
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
-	$(MAKE) place equiv early check check-selftest || status=1; \
+	$(MAKE) eco-source || status=1; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bilinear || status=1; \
+	$(MAKE) place equiv early check check-selftest eco-proof || status=1; \
 	exit $$status
 
-# the whole sign-off on the final layout, then the own measurements, which read its report; it fails at the end
-signoff: gds views
+# the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
+# at the end
+signoff: gds views eco-gds eco-views
 	@status=0; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
 	$(MAKE) own || status=1; \
+	signoff run signoff/$(ECO).toml -j $(THREADS) --out build/signoff-bilinear || status=1; \
+	$(MAKE) eco-own eco-proof || status=1; \
+	$(MAKE) eco-liberty-diff ECO_LIBERTY_DIFF=build/liberty_eco_diff/liberty_eco_diff.csv || status=1; \
 	exit $$status
 
+# release 1.1: the copy with the patch applied, its synthesis and the scripted edit of the final layout of release 1.0
+eco-source: $(ECO_SRC)/applied
+$(EB)/sums/source: $(ECO_PATCH) $(ECO_COPIED) FORCE
+	$(call sum,patch -p1)
+$(ECO_SRC)/applied: $(EB)/sums/source
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
+# a whole synthesis of the patched rtl, against which sign-off proves the edited netlist
+eco-synth: $(EB)/1_synth.v
+$(EB)/sums/synth: tools/synth.tcl $(ECO_RTL) $(SDC) FORCE
+	$(call sum,$(SYNTHESIS_VERSION) $(ASAP7_USE_VT) $(LIB_FILES))
+$(EB)/1_synth.v: $(EB)/sums/synth
+	@mkdir -p $(EB)/logs
+	$(SYNTH_RUN) $(DESIGN) $(EB) $(FLOW_SDC) $(ECO_RTL) > $(EB)/logs/synth.log 2>&1 || { tail -20 $(EB)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(EB)/logs/synth.log
+
+# the hand edit on the final layout of release 1.0, placed, stitched, routed and filled in one scripted stage
+eco-layout: $(EB)/6_final.def
+$(EB)/sums/eco: flow/eco_bilinear.tcl flow/settings.tcl flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/6_final.odb \
+  $(B)/3_2_scan_chains.tsv $(SDC) FORCE
+	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES))
+$(EB)/6_final.odb: $(EB)/sums/eco
+	@mkdir -p $(EB)/logs
+	ECO_START=$(B)/6_final.odb RESULTS_DIR=$(EB) $(PNR_RUN) flow/eco_bilinear.tcl > $(EB)/logs/eco.log 2>&1 \
+	  || { tail -20 $(EB)/logs/eco.log; exit 1; }
+	@$(call pnr_log_gate,$(EB)/logs/eco.log)
+$(EB)/6_final.def $(EB)/6_final.v $(EB)/3_2_scan_chains.tsv: $(EB)/6_final.odb ;
+
+# the edit's layout merged with the cells' drawn views, its timing on extracted routes at both corners, and a
+# picture of the changed region
+.PHONY: eco-gds eco-timing eco-picture
+eco-gds: $(EB)/6_final.gds
+$(EB)/6_final.gds: $(EB)/6_final.def flow/gds.py
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  GDS_DEF=$< GDS_CELLS="$(GDS_FILES)" GDS_ALLOW_EMPTY='fakeram.*' GDS_OUT=$@ \
+	  klayout -zz -r flow/gds.py > $(EB)/logs/gds.log 2>&1 || { tail -5 $(EB)/logs/gds.log; exit 1; }
+	@tail -1 $(EB)/logs/gds.log
+
+eco-timing: $(EB)/6_final.spef
+$(EB)/6_final.spef: $(EB)/6_final.odb flow/eco_bilinear_timing.tcl
+	RESULTS_DIR=$(EB) $(PNR_RUN) flow/eco_bilinear_timing.tcl > $(EB)/logs/timing.log 2>&1 \
+	  || { tail -20 $(EB)/logs/timing.log; exit 1; }
+	@$(call pnr_log_gate,$(EB)/logs/timing.log)
+	@grep '^corner' $(EB)/logs/timing.log
+
+eco-picture: $(EB)/eco_region.png
+$(EB)/eco_region.png: $(EB)/6_final.def flow/eco_bilinear_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/eco_bilinear_picture.tcl \
+	  > $(EB)/logs/picture.log 2>&1 || { tail -5 $(EB)/logs/picture.log; exit 1; }
+
+# views of release 1.1 under names of their own, for the same cell; the abstract must equal the one of release 1.0
+ECO_VIEWS := $(EB)/views
+ECO_RELEASED_VIEWS := $(ECO).lef $(ECO)_ss.lib $(ECO)_ff.lib $(ECO).pins.tsv $(ECO).scan_chains.tsv
+eco-views: $(addprefix $(ECO_VIEWS)/,$(ECO_RELEASED_VIEWS))
+$(EB)/6_final.handoff.spef: $(EB)/6_final.def flow/extract_handoff.tcl
+	@mkdir -p $(EB)/logs
+	RESULTS_DIR=$(EB) openroad -no_splash -threads $(THREADS) -exit flow/extract_handoff.tcl > $(EB)/logs/extract_handoff.log 2>&1 \
+	  || { tail -5 $(EB)/logs/extract_handoff.log; exit 1; }
+	sed -i 's/^\*DATE .*/*DATE ""/' $@
+$(EB)/sums/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(VIEW_HOOKS) $(EB)/6_final.odb $(EB)/6_final.handoff.spef $(SDC) FORCE
+	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES))
+$(ECO_VIEWS)/$(ECO)_ss.lib: $(EB)/sums/views
+	@mkdir -p $(EB)/logs
+	VIEW_CORNER=ss VIEW_NAME=$(ECO) RESULTS_DIR=$(EB) $(PNR_RUN) flow/views.tcl > $(EB)/logs/views_ss.log 2>&1 \
+	  || { tail -20 $(EB)/logs/views_ss.log; exit 1; }
+	@$(call pnr_log_gate,$(EB)/logs/views_ss.log)
+$(ECO_VIEWS)/$(ECO).lef $(ECO_VIEWS)/$(ECO).pins.tsv: $(ECO_VIEWS)/$(ECO)_ss.lib ;
+$(ECO_VIEWS)/$(ECO)_ff.lib: $(EB)/sums/views
+	@mkdir -p $(EB)/logs
+	VIEW_CORNER=ff VIEW_NAME=$(ECO) RESULTS_DIR=$(EB) LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(EB)/logs/views_ff.log 2>&1 \
+	  || { tail -20 $(EB)/logs/views_ff.log; exit 1; }
+	@$(call pnr_log_gate,$(EB)/logs/views_ff.log)
+$(ECO_VIEWS)/$(ECO).scan_chains.tsv: $(EB)/3_2_scan_chains.tsv
+	@mkdir -p $(@D)
+	cp $< $@
+eco-release-views: $(addprefix $(ECO_VIEWS)/,$(ECO_RELEASED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# the own measurements on the edited layout, with the patched sources, the edit's chains and its own whole sign-off,
+# under a folder of their own; every measurement runs, and the target fails at the end if one of them failed
+.PHONY: eco-own eco-liberty-diff eco-liberty-diff-selftest
+ECO_OWN := build/own-bilinear
+ECO_SIGNOFF := build/signoff-bilinear
+eco-own: $(ECO_SRC)/applied
+	$(MAKE) -k own own-floorplan OWN=$(ECO_OWN) OWN_BUILD=$(EB) OWN_RTL="$(ECO_RTL)" \
+	  OWN_MODEL=$(ECO_SRC)/model/ksr_model.sv OWN_BENCH=$(ECO_SRC)/tb/koala_sr_tb.sv OWN_TESTS=$(ECO_SRC)/tests \
+	  OWN_MACRO_MODELS="$(addprefix $(ECO_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)" \
+	  OWN_CHAINS=$(EB)/3_2_scan_chains.tsv OWN_SIGNOFF=$(ECO_SIGNOFF) OWN_EXTRA_WORKLOADS=bilinear
+
+# every arc and table value of the timing models of release 1.1 against the committed ones of release 1.0, with the
+# figures of the liberty check at its load, so that the notes can say whether the chip keeps the views of release 1.0
+ECO_LIBERTY_DIFF ?= doc/liberty_eco_diff.csv
+eco-liberty-diff: $(ECO_VIEWS)/$(ECO)_ss.lib $(ECO_VIEWS)/$(ECO)_ff.lib views/$(DESIGN)_ss.lib views/$(DESIGN)_ff.lib scripts/liberty_diff.py
+	@mkdir -p $(dir $(ECO_LIBERTY_DIFF))
+	python3 scripts/liberty_diff.py $(ECO_LIBERTY_DIFF) $(MODEL_LOAD) \
+	  SS views/$(DESIGN)_ss.lib $(ECO_VIEWS)/$(ECO)_ss.lib FF views/$(DESIGN)_ff.lib $(ECO_VIEWS)/$(ECO)_ff.lib
+
+# the comparison on a copy with one arc removed, one with a table cut short, a file cut in half and a missing file
+eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scripts/liberty_diff.py scripts/liberty_diff_selftest.py
+	python3 scripts/liberty_diff_selftest.py build/liberty_eco_diff $(MODEL_LOAD) SS views/$(DESIGN)_ss.lib $(ECO_VIEWS)/$(ECO)_ss.lib
+
 clean:
-	rm -rf $(B) build/signoff-ci build/signoff-early $(HANDOFF) $(LIBERTY_CHECK)
+	rm -rf $(B) $(EB) build/signoff-ci build/signoff-early $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:

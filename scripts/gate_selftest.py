@@ -94,10 +94,10 @@ def hold(text, instance, enable, value):
     return text[:block.start()] + held + text[block.end():]
 
 
-def prepare(folder, file, change):
+def prepare(folder, source_folder, file, change):
     if folder.exists():
         shutil.rmtree(folder)
-    shutil.copytree("rtl", folder / "rtl")
+    shutil.copytree(source_folder, folder / "rtl")
     source = folder / "rtl" / file
     changed = change(source.read_text())
     if changed is None:
@@ -121,8 +121,13 @@ def run(name, folder, plusargs, label, command):
 
 
 def main():
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: gate_selftest.py OUT COMMAND [RTL_FOLDER]")
     out = Path(sys.argv[1])
     command = sys.argv[2]
+    source_folder = Path(sys.argv[3] if len(sys.argv) == 4 else "rtl")
+    if not source_folder.is_dir():
+        sys.exit(f"gate check: no rtl folder {source_folder}")
     cases = []
     for gates, value, kind in ((OPEN_GATES, "1", "open"), (CLOSED_GATES, "0", "closed")):
         for index, (file, instance, enable, label) in enumerate(gates):
@@ -134,7 +139,7 @@ def main():
     def one(case):
         name, file, change, plusargs, label = case
         folder = out / name
-        if not prepare(folder, file, change):
+        if not prepare(folder, source_folder, file, change):
             return f"FAIL {name}: the bad input could not be made"
         return run(name, folder, plusargs, label, command)
 

@@ -1,23 +1,31 @@
-OWN := build/own
+OWN ?= build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
 
-.PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates
+.PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan
+
+# the design measured, its sources and its sign-off run; release 1.1 gives its own build and patched copy
+OWN_BUILD ?= $(B)
+OWN_RTL ?= $(RTL)
+OWN_MODEL ?= model/ksr_model.sv
+OWN_BENCH ?= tb/koala_sr_tb.sv
+OWN_TESTS ?= tests
+OWN_MACRO_MODELS ?= tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v
+OWN_SIGNOFF ?= build/signoff-full
 
 # the layout measured: the final one, or the placed one with placement parasitics (OWN_STAGE=place)
 OWN_STAGE ?= final
 ifeq ($(OWN_STAGE),place)
-OWN_DEF := $(B)/3_place.def
-OWN_NETLIST := $(B)/3_place.v
+OWN_DEF := $(OWN_BUILD)/3_place.def
+OWN_NETLIST := $(OWN_BUILD)/3_place.v
 OWN_SPEF :=
 else
-OWN_DEF := $(B)/6_final.def
-OWN_NETLIST := $(B)/6_final.v
-OWN_SPEF := $(B)/6_final.spef
+OWN_DEF := $(OWN_BUILD)/6_final.def
+OWN_NETLIST := $(OWN_BUILD)/6_final.v
+OWN_SPEF := $(OWN_BUILD)/6_final.spef
 endif
-OWN_CHAINS := $(B)/3_2_scan_chains.tsv
+OWN_CHAINS ?= $(OWN_BUILD)/3_2_scan_chains.tsv
 OWN_RUN := $(OWN)/$(OWN_STAGE)
-OWN_RTL := $(RTL)
 OWN_SDC := constraints/$(DESIGN).func.sdc
 
 # views of every threshold flavour at each corner, and the srams' one typical view
@@ -28,7 +36,6 @@ own: own-gates own-scan own-four-state own-power own-isolation own-clock own-fin
 
 # cell models for simulation, from the platform's, in every threshold flavour
 OWN_CELLS := $(OWN)/cells/kit_cells.v
-OWN_MACRO_MODELS := tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v
 $(OWN_CELLS): scripts/kit_cells.py
 	python3 scripts/kit_cells.py $(PLATFORM_DIR)/verilog/stdcell $@
 
@@ -42,25 +49,29 @@ own-scan: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_CHAINS) scripts/scan_bench.py
 	@grep -E '^scan (chain|shift)' $(OWN_RUN)/scan/sim.log
 
 # the rtl from an all-unknown start through reset and one small frame
-own-four-state: $(OWN_CELLS) $(OWN_RTL) tests/four_state_tb.sv
+own-four-state: $(OWN_CELLS) $(OWN_RTL) $(OWN_TESTS)/four_state_tb.sv
 	@mkdir -p $(OWN_RUN)/four_state
-	timeout 600 $(call own_four_state,four_state_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) tests/four_state_tb.sv) \
+	timeout 600 $(call own_four_state,four_state_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_TESTS)/four_state_tb.sv) \
 	  > $(OWN_RUN)/four_state/sim.log 2>&1 || { grep -E '^(FAIL|four-state)' $(OWN_RUN)/four_state/sim.log || tail -5 $(OWN_RUN)/four_state/sim.log; exit 1; }
 	@grep -q '^FOUR-STATE PASS' $(OWN_RUN)/four_state/sim.log || { echo "four-state: no verdict in $(OWN_RUN)/four_state/sim.log"; exit 1; }
 	@grep -E '^four-state' $(OWN_RUN)/four_state/sim.log
 
 # every gate held open, and each mutant that opens a gate more often, must fail the gate's enable assertion
-own-gates: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(RTL) model/ksr_model.sv tb/koala_sr_tb.sv scripts/gate_selftest.py
+own-gates: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_MODEL) $(OWN_BENCH) scripts/gate_selftest.py
 	python3 scripts/gate_selftest.py $(OWN)/gates \
-	  '$(call own_four_state,koala_sr_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) {rtl} model/ksr_model.sv tb/koala_sr_tb.sv)'
+	  '$(call own_four_state,koala_sr_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) {rtl} $(OWN_MODEL) $(OWN_BENCH))' \
+	  $(patsubst %/,%,$(sort $(dir $(OWN_RTL))))
 
 # activity of the three workloads on the netlist, then standard-cell power at the typical corner
 OWN_POWER := $(OWN_RUN)/power
 OWN_WORKLOADS := workload idle hd1080
-OWN_SIGNOFF_REPORT := build/signoff-full/report.json
+OWN_SIGNOFF_REPORT ?= $(OWN_SIGNOFF)/report.json
 OWN_POWER_SCOPE := power_tb/bench/dut
 OWN_POWER_PROGRAM := $(call own_activity_program,power_tb,$(OWN_POWER)/sim)
-OWN_POWER_BENCH := $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) model/ksr_model.sv tb/koala_sr_tb.sv tests/power_tb.sv
+OWN_POWER_BENCH := $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_MODEL) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv
+
+# workloads reported without a target; release 1.1 adds bilinear
+OWN_EXTRA_WORKLOADS ?=
 
 $(OWN_POWER_PROGRAM): $(OWN_POWER_BENCH)
 	@mkdir -p $(OWN_POWER)
@@ -72,8 +83,16 @@ $(OWN_POWER)/workload.saif $(OWN_POWER)/hd1080.saif: $(OWN_POWER)/%.saif: $(OWN_
 	@grep -q '^BENCH PASS' $(OWN_POWER)/$*.sim.log || { echo "power: the $* run fails on the netlist"; exit 1; }
 	@mv $@.part $@
 
+# full load with BILINEAR set, which only the patched testbench knows; a run that reports no bilinear frame fails
+$(OWN_POWER)/bilinear.saif: $(OWN_POWER_PROGRAM)
+	timeout 3600 $(OWN_POWER_PROGRAM) +test=workload +bilinear +activity=$@.part > $(OWN_POWER)/bilinear.sim.log 2>&1 \
+	  || { tail -5 $(OWN_POWER)/bilinear.sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(OWN_POWER)/bilinear.sim.log || { echo "power: the bilinear run fails on the netlist"; exit 1; }
+	@grep -q '^SUMMARY bilinear frames [1-9]' $(OWN_POWER)/bilinear.sim.log || { echo "power: the bilinear run shows no bilinear frame"; exit 1; }
+	@mv $@.part $@
+
 # the idle window comes from the rtl run, and the netlist run must print the same start
-$(OWN)/idle_window: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(RTL) model/ksr_model.sv tb/koala_sr_tb.sv
+$(OWN)/idle_window: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_MODEL) $(OWN_BENCH)
 	@mkdir -p $(OWN)
 	timeout 600 $(call own_four_state,koala_sr_tb,$^) +test=idle > $(OWN)/idle_rtl.log 2>&1 || { tail -5 $(OWN)/idle_rtl.log; exit 1; }
 	@grep -q '^BENCH PASS' $(OWN)/idle_rtl.log || { echo "power: the idle run fails on the rtl"; exit 1; }
@@ -102,15 +121,15 @@ own_power_session = POWER_WORKLOAD=$(1) POWER_SAIF=$(OWN_POWER)/$(1).saif POWER_
   || { grep -E '^FAIL' $(OWN_POWER)/$(1).power.log || tail -5 $(OWN_POWER)/$(1).power.log; exit 1; }
 
 own-power: $(OWN_DEF) $(OWN_SPEF) scripts/power.tcl scripts/power_report.py
-	@$(MAKE) --no-print-directory -j $(OWN_THREADS) $(foreach workload,$(OWN_WORKLOADS),$(OWN_POWER)/$(workload).saif)
-	$(foreach workload,$(OWN_WORKLOADS),$(call own_power_session,$(workload));)
-	@grep -h '^activity' $(foreach workload,$(OWN_WORKLOADS),$(OWN_POWER)/$(workload).power.log)
-	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF)
+	@$(MAKE) --no-print-directory -j $(OWN_THREADS) $(foreach workload,$(OWN_WORKLOADS) $(OWN_EXTRA_WORKLOADS),$(OWN_POWER)/$(workload).saif)
+	$(foreach workload,$(OWN_WORKLOADS) $(OWN_EXTRA_WORKLOADS),$(call own_power_session,$(workload));)
+	@grep -h '^activity' $(foreach workload,$(OWN_WORKLOADS) $(OWN_EXTRA_WORKLOADS),$(OWN_POWER)/$(workload).power.log)
+	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF) $(OWN_EXTRA_WORKLOADS)
 
 # power of a given activity folder, for the selftest
 own-power-sessions:
-	$(foreach workload,$(OWN_WORKLOADS),$(call own_power_session,$(workload));)
-	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF)
+	$(foreach workload,$(OWN_WORKLOADS) $(OWN_EXTRA_WORKLOADS),$(call own_power_session,$(workload));)
+	python3 scripts/power_report.py $(OWN_POWER) $(OWN_SIGNOFF_REPORT) $(OWN_DEF) $(OWN_EXTRA_WORKLOADS)
 
 # value changes on the lane operands and both carry-save tree stages in the idle and hd1080 runs, by clock cycle
 OWN_ISOLATION := $(OWN_RUN)/isolation
@@ -121,9 +140,9 @@ $(OWN_ISOLATION)/isolation_probe.sv $(OWN_ISOLATION)/nets.tsv &: $(OWN_NETLIST) 
 	@mkdir -p $(OWN_ISOLATION)
 	python3 scripts/isolation_probe.py $(OWN_NETLIST) $(OWN_CELLS) $(OWN_ISOLATION)/isolation_probe.sv $(OWN_ISOLATION)/nets.tsv
 
-$(OWN_ISOLATION_PROGRAM): $(OWN_POWER_BENCH) $(OWN_ISOLATION)/isolation_probe.sv tests/isolation_tb.sv
-	$(call own_activity_build,isolation_tb,$(OWN_ISOLATION)/sim,$(filter-out tests/power_tb.sv,$(OWN_POWER_BENCH)) \
-	  $(OWN_ISOLATION)/isolation_probe.sv tests/isolation_tb.sv) > $(OWN_ISOLATION)/build.log 2>&1 || { tail -20 $(OWN_ISOLATION)/build.log; exit 1; }
+$(OWN_ISOLATION_PROGRAM): $(OWN_POWER_BENCH) $(OWN_ISOLATION)/isolation_probe.sv $(OWN_TESTS)/isolation_tb.sv
+	$(call own_activity_build,isolation_tb,$(OWN_ISOLATION)/sim,$(filter-out $(OWN_TESTS)/power_tb.sv,$(OWN_POWER_BENCH)) \
+	  $(OWN_ISOLATION)/isolation_probe.sv $(OWN_TESTS)/isolation_tb.sv) > $(OWN_ISOLATION)/build.log 2>&1 || { tail -20 $(OWN_ISOLATION)/build.log; exit 1; }
 
 $(foreach run,$(OWN_ISOLATION_RUNS),$(OWN_ISOLATION)/$(run).cycles): $(OWN_ISOLATION)/%.cycles: $(OWN_ISOLATION_PROGRAM)
 	timeout 3600 $(OWN_ISOLATION_PROGRAM) +test=$* +activity=$@.part > $(OWN_ISOLATION)/$*.sim.log 2>&1 || { tail -5 $(OWN_ISOLATION)/$*.sim.log; exit 1; }
@@ -165,10 +184,17 @@ own-selftest: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_DEF)
 
 # hold at every sram input at FF against the flow's 20 ps margin, and setup at SS, on the sign-off's parasitics
 OWN_SRAM_HOLD_PS := 20
-OWN_SRAM_PARASITICS := build/signoff-full/parasitics
+OWN_SRAM_PARASITICS ?= $(OWN_SIGNOFF)/parasitics
 own-sram: $(OWN_DEF) scripts/sram_pins.tcl
 	@mkdir -p $(OWN_RUN)/sram
 	@status=0; $(foreach corner,FF SS,SRAM_CORNER=$(corner) SRAM_LIB_FILES="$(call OWN_VIEWS,$(corner))" SRAM_DEF=$(OWN_DEF) \
 	  SRAM_SPEF=$(OWN_SRAM_PARASITICS)/$(corner).spef SRAM_SDC=$(OWN_SDC) SRAM_HOLD_PS=$(OWN_SRAM_HOLD_PS) NUM_CORES=$(OWN_THREADS) \
 	  timeout 1200 $(OWN_LAYOUT_RUN) scripts/sram_pins.tcl > $(OWN_RUN)/sram/$(corner).log 2>&1 || status=1; \
 	  grep -E '^(sram $(corner) (hold|setup):|FAIL)' $(OWN_RUN)/sram/$(corner).log || status=1;) exit $$status
+
+# the floorplan and scan check of make check, on the measured layout and its chain file
+own-floorplan: $(OWN_DEF) $(OWN_CHAINS) scripts/floorplan_check.tcl
+	@mkdir -p $(OWN_RUN)
+	CHECK_DEF=$(OWN_DEF) CHECK_CHAINS=$(OWN_CHAINS) timeout 600 openroad -no_splash -threads $(OWN_THREADS) -exit scripts/floorplan_check.tcl \
+	  > $(OWN_RUN)/floorplan.log 2>&1 || { grep -E '^FAIL|check' $(OWN_RUN)/floorplan.log || tail -5 $(OWN_RUN)/floorplan.log; exit 1; }
+	@grep -E '^(die|utilization|scan chains|floorplan check)' $(OWN_RUN)/floorplan.log

@@ -11,12 +11,13 @@ FIGURE = re.compile(r"^power (\w+): total ([\d.]+) mW, macro ([\d.]+) mW, standa
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: power_report.py POWER_LOG_FOLDER SIGNOFF_REPORT DEF")
+    if len(sys.argv) < 4:
+        sys.exit("usage: power_report.py POWER_LOG_FOLDER SIGNOFF_REPORT DEF [WORKLOAD WITHOUT TARGET ...]")
     folder, signoff_report, layout = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
+    extra = [workload for workload in sys.argv[4:] if workload not in WORKLOADS]
 
     figures = {}
-    for workload in WORKLOADS:
+    for workload in WORKLOADS + extra:
         log = folder / f"{workload}.power.log"
         found = FIGURE.findall(log.read_text()) if log.is_file() else []
         if len(found) != 1 or found[0][0] != workload:
@@ -34,6 +35,10 @@ def main():
         if limit is not None and not ratio <= limit:
             print(f"FAIL {workload} standard-cell power {100 * ratio:.1f}% of full load, limit {100 * limit:.0f}%")
             failed = True
+    for workload in extra:
+        total, macro, cells = figures[workload]
+        ratio = cells / full if full > 0 else float("inf")
+        print(f"{workload:10} {total:10.3f} {macro:10.3f} {cells:10.3f} {100 * ratio:7.1f}%  no target")
 
     # the sign-off run's figure on the same workload, when there is one
     if signoff_report.is_file():
