@@ -50,3 +50,34 @@ $(EQUIV_DIR)/pass: $(B)/3_place.v $(B)/1_synth.v $(RTL) tools/tools.mk tools/dro
 	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIVALENCE) --config job.yaml > $(abspath $(LOGS))/equiv.log 2>&1 || { tail -20 $(abspath $(LOGS))/equiv.log; exit 1; }
 	tail -3 $(LOGS)/equiv.log
 	touch $@
+
+# release 1.1 with its active BILINEAR held at a constant, as the golden design, against the placed netlist of release
+# 1.0 that the equivalence target above proves against the release 1.0 rtl, from a reset of four cycles; held at 0 it
+# must be proved equal, and held at 1 it must not be. Held at 1 the checker finds no trace, because a difference needs
+# a configured frame, and ends without an answer (exit 2) once its budget is spent, so that case gets a short budget
+ECO_PROOF = $(EB)/proof
+$(ECO_PROOF)/hold%/exit: $(EQUIV_DIR)/pass $(ECO_RTL) tools/tools.mk
+	rm -rf $(ECO_PROOF)/hold$*
+	mkdir -p $(ECO_PROOF)/hold$*/in/rtl
+	cp $(ECO_RTL) $(ECO_PROOF)/hold$*/in/rtl/
+	sed -i "s/^      bilinear <= .*;/      bilinear <= 1'b$*;/" $(ECO_PROOF)/hold$*/in/rtl/ksr_config.sv
+	test "$$(grep -c "^      bilinear <= 1'b$*;" $(ECO_PROOF)/hold$*/in/rtl/ksr_config.sv)" = 2
+	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(ECO_PROOF)/hold$*/in/ref.v $(ECO_PROOF)/hold$*/in/rtl/*.sv \
+	  > $(ECO_PROOF)/hold$*/ref.log 2>&1 || { tail $(ECO_PROOF)/hold$*/ref.log; exit 1; }
+	rm -rf $(ECO_PROOF)/hold$*/in/rtl
+	cp $(EQUIV_DIR)/in/net.v $(ECO_PROOF)/hold$*/in/net.v
+	cp -r $(B)/stages $(ECO_PROOF)/hold$*/in/stages
+	{ sed -e 's/^threads: .*/threads: $(ECO_PROOF_THREADS)/' -e 's/^budget_wall_s: .*/budget_wall_s: $(ECO_PROOF_BUDGET_$*)/' \
+	    $(EQUIV_DIR)/job.yaml; echo "reset: {rst_n: 0}"; echo "reset_cycles: 4"; } > $(ECO_PROOF)/hold$*/job.yaml
+	cd "$$(realpath $(ECO_PROOF)/hold$*)" && { $(EQUIVALENCE) --config job.yaml > proof.log 2>&1; echo $$? > exit.new; }
+	tail -1 $(ECO_PROOF)/hold$*/proof.log | cut -c1-160
+	mv $(ECO_PROOF)/hold$*/exit.new $@
+
+ECO_PROOF_THREADS ?= 4
+ECO_PROOF_BUDGET_0 := 1800
+ECO_PROOF_BUDGET_1 := 300
+eco-proof: $(ECO_PROOF)/hold0/exit $(ECO_PROOF)/hold1/exit
+	@test "$$(cat $(ECO_PROOF)/hold0/exit)" = 0 || { echo "eco proof: held at 0, exit $$(cat $(ECO_PROOF)/hold0/exit), not proved equal"; exit 1; }
+	@case "$$(cat $(ECO_PROOF)/hold1/exit)" in 1|2) ;; *) echo "eco proof: held at 1, exit $$(cat $(ECO_PROOF)/hold1/exit), proved equal or refused"; exit 1;; esac
+	@echo "eco proof: held at 0 proved equal to release 1.0 (exit 0), held at 1 not proved (exit $$(cat $(ECO_PROOF)/hold1/exit))"
