@@ -8,7 +8,9 @@ was written. Findings R1 to R11 come from the review of the first plan, and
 S1 to S4 from a second review of the corrected plan. A later change of the
 architecture is reviewed in the same way and added here. Findings F1 to F3
 come from a review of the files, reports and pictures of the first full
-pass (run R5), for which no flow was run.
+pass (run R5), for which no flow was run. Findings E1 to E5 come from the
+review of the plan of release 1.1, the bilinear-only mode built as an ECO on
+the routed layout of release 1.0.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -232,3 +234,75 @@ stand in runs/.
      - ``make own-sram`` on the sign-off's parasitics: every SRAM input at
        least 20 ps of hold at FF (worst 26.7 ps) and setup met at SS (worst
        302.7 ps), run record "SRAM input hold"
+   * - E1
+     - The new cases needed a thirteenth bench run (``test=bilinear``), and
+       the sign-off allows twelve, which release 1.0 already has. Leaving the
+       cases out left the forcing logic untested and its mutants alive.
+     - serious
+     - The cases go into existing runs. ``test=frames`` alternates BILINEAR
+       over ten back-to-back frames, with changes written during a frame,
+       and requires the weights to change the last beat before and the
+       first beat after each change of mode. ``test=reset`` checks the
+       default after a reset in a bilinear frame, and ``test=config`` writes
+       0x06 and 0x07. ``+bilinear`` on ``test=workload`` runs the workload
+       with BILINEAR set, and only the power script passes it.
+     - The release 1.1 sign-off's bench, coverage and mutant draws on the
+       patched copy (run record "Release 1.1 ECO"). Six planted faults
+       (no forcing, 0x07 decoded, wrong default, no reset, wrong bit, the
+       flag taken from the active register instead of the data) each fail
+       at least one run.
+   * - E2
+     - Synthesizing the changed units and applying the difference renames
+       every gate of the unit, so the difference removes tens to hundreds
+       of start cells, and the ``[frozen]`` placement check fails.
+     - serious
+     - The netlist edit is written by hand from the patched RTL (specification,
+       section "Release 1.1"): 9 flops and 36 gates and a buffer, with one
+       AND gate at the existing D pin of each of the 22 residual flops. No
+       start cell is removed, resized or moved. ``files.synth`` of the ECO
+       sign-off is a whole synthesis of the patched RTL.
+     - The release 1.1 sign-off's ``frozen``, ``equiv``, ``rtl`` and
+       ``goals`` (cells added at most 45, none removed, resized or moved).
+       The ECO script also checks each new flop's next-state function
+       against its RTL expression before placement.
+   * - E3
+     - About 16 new flops stitched into one chain made it 575 flops against
+       558 and 559, which fails the balance of the floorplan and scan check.
+       Non-scan flops break full scan, and renewing the committed chain file
+       of release 1.0 breaks its ``[[rebuilt]]`` check.
+     - serious
+     - Every added flop is an SDFH scan flop. The nine go one each into the
+       three chains of 558 and six of the chains of 559, after the chain
+       flop nearest to each, so the chains hold 559 or 560. The views of
+       release 1.1 are written under their own names, with ``[[rebuilt]]``
+       entries in its own configuration.
+     - The scan shift simulation through all twelve chains of the ECO
+       netlist and the floorplan and scan check on the ECO layout (run
+       record "Release 1.1 ECO"). ``make signoff`` still passes release
+       1.0's ``rebuilt`` on views/.
+   * - E4
+     - Nothing checked that the views already in the chip still hold. The
+       incremental route can move neighbouring wires and the clock wires
+       near the port registers, which shifts the Liberty arcs, while the
+       ``[frozen]`` clock tree (cells, places and sinks) still passes.
+     - serious
+     - The ECO's LEF must equal release 1.0's, as a ``[[rebuilt]]`` entry
+       of the ECO configuration. The SS and FF Liberty arcs of both
+       releases are compared, and the integration notes say which views
+       the chip needs.
+     - The ECO sign-off's ``rebuilt`` (LEF equal), the Liberty comparison
+       of ``make eco-liberty-diff``, and the clock and SRAM-input scripts
+       on the ECO layout (run record "Release 1.1 ECO").
+   * - E5
+     - Address 0x06 was unused in release 1.0, and its runs write there
+       (``test=config`` writes 8, ``test=stress`` random values to 0x06 to
+       0xFF). The release 1.0 runs therefore set BILINEAR on the patched
+       design, and passing them no longer shows that the design with
+       BILINEAR clear is release 1.0.
+     - serious
+     - The patched model follows the writes. A proof shows that the patched
+       RTL with its active BILINEAR held at 0 is equal to release 1.0.
+     - ``make eco-proof``: the patched RTL with the active BILINEAR held at
+       0 and the release 1.0 RTL are both proved equal to the synthesized
+       netlist of release 1.0. With the register held at 1 the checker
+       finds no proof (exit 2, no trace), run record "Release 1.1 ECO".

@@ -299,6 +299,49 @@ The sign-off run R7 gave 41.0 mW for the full workload, of which 22.7 mW
 are the SRAMs with the specification's 1.5 mW per line-buffer SRAM and
 2.5 mW per weight bank added (run record "Sign-off of the routed layout").
 
+Release 1.1
+-----------
+
+Release 1.1 adds the bilinear-only mode (control register BILINEAR at 0x06,
+interface document, section "Bilinear-only mode"). Software writes
+BILINEAR = 1 before ENABLE after power-up or a scan test, and BILINEAR = 0
+once a weight set is loaded. Nothing else changes at the ports.
+
+The mode was added as an ECO on the final layout of release 1.0, with 45
+cells: nine SDFH scan flops that carry the flag from the control register
+to the residual register, 35 gates and one buffer, listed in the KOALA-SR
+specification, section "Release 1.1". No cell of release 1.0 was removed,
+resized or moved, and the clock tree keeps its cells and places. The nine
+flops join nine scan chains, which now hold 560 flops (chains 2 to 7) or
+559 (the others).
+
+``make eco-views`` writes the views of release 1.1 under the name
+``koala_sr_bilinear``, for the same cell ``koala_sr``, and they are committed
+in ``views/``.
+
+=======================================  ==================================================
+View of release 1.1                      Against release 1.0
+=======================================  ==================================================
+``koala_sr_bilinear.lef``                Equal to ``koala_sr.lef``, checked by the sign-off
+``koala_sr_bilinear.pins.tsv``           Equal to ``koala_sr.pins.tsv``
+``koala_sr_bilinear_ss.lib``,            Libraries ``koala_sr_bilinear_ss`` and
+``koala_sr_bilinear_ff.lib``             ``koala_sr_bilinear_ff``, arcs moved (see below)
+``koala_sr_bilinear.scan_chains.tsv``    Nine flops added
+Netlist, SPEF, GDS                       New, built in ``build/koala_sr_bilinear`` by
+                                         ``make signoff``
+=======================================  ==================================================
+
+``make eco-liberty-diff`` compares every arc of the two releases' timing
+models (``doc/liberty_eco_diff.csv``). The 36 figures of the Liberty check
+above moved by at most 0.92 ps and 0.69%. Of 56,755 table values, 145 moved
+by more than 0.5 ps and 1%: the ``scan_en`` hold tables at SS by up to
+1.61 ps, and some ``in_valid`` setup and hold values at the corners of their
+tables by up to 0.92 ps. A hold requirement of release 1.1 that is higher
+than release 1.0's would make a check with the old model optimistic, so the
+chip needs the timing models, netlist, SPEF, chain file and GDS of release
+1.1. It can keep the LEF and the pin list, and its floorplan and routing
+need no change.
+
 What is estimated or unchecked
 ------------------------------
 

@@ -12,9 +12,11 @@ output rows.
 
 The block is hardened flat on ASAP7 as one level, ``koala_sr``, with one
 clock at 1.125 GHz (889 ps at SS, 0.63 V, 100 C). It contains five 256x128
-line-buffer SRAMs, four 64x256 weight-bank SRAMs and 34,059 standard cells
-as routed, against about 48,000 in the plan. Its ports, packets, registers and the outcome of colliding
-requests are specified in the KOALA-SR interface document.
+line-buffer SRAMs, four 64x256 weight-bank SRAMs and 34,642 standard cells
+as routed in release 1.0, against about 48,000 in the plan. Release 1.1 adds
+a bilinear-only mode as an ECO of 45 cells on that layout (section "Release
+1.1"). Its ports, packets, registers and the outcome of colliding requests
+are specified in the KOALA-SR interface document.
 
 Size and RTL freeze
 -------------------
@@ -22,7 +24,9 @@ Size and RTL freeze
 The RTL is frozen at commit 4a846c2. Every later change of the RTL names its
 reason (a report, a review finding or a failing test) in its commit. The
 only later changes are assertions for review findings F1 and F2 (design
-review), and synthesis of the RTL with them gives the same netlist.
+review), and synthesis of the RTL with them gives the same netlist. The
+RTL of release 1.1 is this RTL with the patch of section "Release 1.1",
+which is applied to a copy, so the frozen files stay as they are.
 
 TAPS sets the size of the filter array and may lie between 21 and 25. At
 the first synthesis with TAPS = 25 the block had 28,065 cells, and the
@@ -467,6 +471,9 @@ HEIGHT              Input unit (rows per frame), control unit   none
 STRENGTH            Classifier                                  classifier
 COHERENCE           Classifier                                  classifier
 WSET                Classifier (fetch address)                  classifier
+BILINEAR            Residual register (release 1.1)             classifier,
+                                                                then with
+                                                                each fetch
 ==================  ==========================================  =============
 
 Reset
@@ -949,7 +956,9 @@ beat. A watchdog ends a run that stops.
    * - ``test=workload``
      - Sustained 128 x 96 stream, ``out_ready`` high. Prints
        ``FIGURE cycles_per_pixel N`` over input rows 2 to H-3, which must be
-       at most 2.0. Gives the full-load activity.
+       at most 2.0. Gives the full-load activity. In release 1.1,
+       ``+bilinear`` sets BILINEAR before ENABLE, and only the power script
+       passes it.
    * - ``test=idle``
      - A 32 x 8 frame, then 20,000 cycles without input between
        ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, then a 16 x 4
@@ -965,17 +974,25 @@ beat. A watchdog ends a run that stops.
      - Five back-to-back frames, each with new thresholds and weight set.
        Settings written during a frame, the set in use rewritten right
        behind a frame's last pixel beat, a new size written during a frame.
+       In release 1.1, ten frames with BILINEAR set in frames 0, 5 and 8,
+       changed during frames in both directions, and the weights must
+       change the last beat before and the first beat after each change of
+       mode.
    * - ``test=config``
      - Pixel beats while ENABLE is 0, unknown targets, illegal values and
        addresses, packets cut by pixel beats inside and at the start of a
        frame, ENABLE cleared during a frame and set again, upper bits of
-       values ignored
+       values ignored. In release 1.1, writes of 3, 8, 1 and 0xFFFFFFFE to
+       0x06 and of 1, 0xFFFFFFFF, 0 and 0xFFFFFFFE to 0x07, each followed by
+       a frame.
    * - ``test=reset``
      - Reset in mid-traffic with the shortest pulse, inside a weight packet,
        during the end-of-frame hold, right after a weight word and with a
        beat waiting at ``out_ready`` low. Defaults after reset, the discard
        of configuration beats before the first pixel beat, the default
-       HEIGHT at the narrowest WIDTH.
+       HEIGHT at the narrowest WIDTH. In release 1.1, a bilinear frame before
+       any weight is written, and a reset in a bilinear frame after which
+       the default BILINEAR = 0 must hold.
    * - ``test=wide``
      - 3,840-pixel rows with ``out_ready`` low across rows 0 to 2 and across
        the frame end
@@ -1052,3 +1069,104 @@ its datapath activity is 2/9 (22%) of full load. The remaining 18 points of
 the 40% limit cover the clock tree and the ungated flops. In the idle
 workload only the clock tree up to the gates and the ungated flops toggle.
 The results of every run stand in runs/.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the bilinear-only mode of the interface document (control
+register BILINEAR at 0x06). It is built as an ECO on the routed layout of
+release 1.0, so the RTL, bench and scripts of release 1.0 stay as they are,
+and make rebuilds its final layout exactly. The RTL, model and bench
+changes are one patch (``eco/bilinear.patch``), which make applies to a copy
+(``make eco-source``).
+
+Flag path
+~~~~~~~~~
+
+BILINEAR travels with the data like WSET. Each copy below is loaded at the
+end of the cycle named, and every copy but the shadow and the active
+register is reset to 0, so that no flag from before a reset reaches a patch
+after it.
+
+==================================  ===================================  ==============
+Register                            Loaded                               Clock
+==================================  ===================================  ==============
+``u_config.shadow_bilinear``        Control write to 0x06, bit 0         shadow gate
+``u_config.bilinear``               As the other active registers        active gate
+``u_classify.bilinear_q``           ``col_valid`` and ``col_first``      free
+``u_weights.fetched_bilinear_q``    Class fetch (T+5), never a write     free
+``u_weights.next_bilinear_q``       ``arrive_q`` (T+7)                   free
+``u_weights.shown_bilinear_q``      ``wgt_load`` (T+8)                   free
+``u_conv.first_bilinear``           Every cycle, beside the operands     free
+``u_conv.second_bilinear``          Every cycle                          free
+``u_conv.ahead_bilinear``           Every cycle                          free
+==================================  ===================================  ==============
+
+The filter array's copies need no enable, because ``stage_valid`` is a plain
+three-cycle delay of ``valid``, so ``ahead_bilinear`` holds the flag of the
+pixel whose residual the residual register takes. With it set, each of the
+22 residual bits is loaded with 0, and the output is the base. The fetched
+flag must hold until the next registers take the word, which the assertion
+``fetch_spacing`` in ``ksr_weights`` checks (no fetch while ``read_q`` or
+``arrive_q`` is set). The seven reset copies stand on the free clock because
+their gates in release 1.0 do not open during reset. They add seven ungated
+flops to 6,705.
+
+The netlist edit
+~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, and a new synthesis of the changed
+units would rename every gate of them, so the netlist edit is written by
+hand from the patched RTL (``flow/eco_bilinear.tcl``). It finds every
+existing net from register names and pin directions, and takes a decoded
+signal as the nearby net whose Liberty function of the registers is the
+RTL's expression. Before placement it checks each new flop's next-state
+function against its RTL expression over every input.
+
+=========================================  ===========  =====================================
+Cells                                      Master       Function
+=========================================  ===========  =====================================
+The nine flag registers                    SDFHx1       The registers of the table above
+``bilinear_write``, ``bilinear_write_n``   AND5, OR5    Control write to 0x06, both polarities
+``bilinear_shadow_mux``                    AOI221       Shadow next value with reset
+``bilinear_active_hold``,                  NOR3, AO21   Active next value
+``bilinear_active_mux``
+``bilinear_classify_keep``,                AO32,        Classifier copy at the first column
+``bilinear_classify_mux``                  AOI211
+``bilinear_fetched_mux``,                  AOI221 (3)   Fetched, next and shown copies
+``bilinear_next_mux``,
+``bilinear_shown_mux``
+``bilinear_first_reset`` to                NOR2 (3)     Array copies with reset
+``bilinear_ahead_reset``
+``bilinear_ahead_buffer``                  BUFx4        Drives the 22 clear gates
+``bilinear_clear_P_B`` (22)                AND2x2       At the D pin of residual bit B of
+                                                        phase P, old D and not the flag
+=========================================  ===========  =====================================
+
+That is 45 cells. No start cell is removed, resized or moved. The buffer is
+needed because the residual registers of the two phases stand about 60 um
+apart, and the flag flop alone drove the 22 gates at 368 ps of slew against
+the 320 ps limit.
+
+Each new flop is an SDFH scan flop that joins the chain whose flop is
+nearest to it, right after that flop, and the nine are spread so that the
+three chains of 558 flops get one each and six chains of 559 get one each.
+The chains then hold 559 or 560 flops. Each flop's scan enable is that of
+the flop before it. The chain file of release 1.1 is a view of its own
+(``views/koala_sr_bilinear.scan_chains.tsv``).
+
+The new cells are placed on free sites next to their connections, with
+fill taken out only under them and put back in the gaps, while every start
+cell is locked. Only nets whose pins changed are routed again, in an
+incremental global route and a detailed route. The router also changed the
+wires of 11 neighbouring signal nets. New clock sinks go only on leaves that
+clock no port register, and the Liberty arcs of both releases are compared
+(integration notes, "Release 1.1").
+
+Left unchanged
+~~~~~~~~~~~~~~
+
+Ports, pins, pin order, outline, every start cell and its place, the clock
+tree's cells and places, the power grid, the constraints and the release
+1.0 views. Class fetches and weight writes go on in the bilinear mode as in
+release 1.0, so the power in that mode stays near full load.

@@ -34,6 +34,8 @@ R7   flow 7489346,        sign-off        +45.1    0     +9.9   1         0     
 R8   clean clone of       sign-off,       +45.1    0     +9.9   1         0       5,540     release.rst; release 1.0,
      commit ea0a505       --release and                                                     same layout as R7
                           own scripts
+R9   ECO stage 2471d5f    sign-off and    +45.1    0     +9.9   n/a       0       5,547     eco_bilinear.rst; release
+     on the R8 layout     own scripts                                                       1.1, SIGNOFF PASS
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -79,3 +81,8 @@ signoff`` in a fresh clone of commit ea0a505, then ``--release`` on the
 same build. Both gave ``SIGNOFF PASS`` with 30 checks passed, and the
 final DEF was the one of R7.
 
+R9 is the ECO of release 1.1 on the final layout of R8 (run record
+"Release 1.1 ECO"): 45 cells added by the scripted ECO stage, no start cell
+moved, removed or resized, 125 nets with changed wires, and ``SIGNOFF
+PASS`` with 31 checks in its own configuration, ``[frozen]`` included. The
+stage routes incrementally, so no global-route overflow is reported.
