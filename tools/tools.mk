@@ -51,33 +51,50 @@ $(EQUIV_DIR)/pass: $(B)/3_place.v $(B)/1_synth.v $(RTL) tools/tools.mk tools/dro
 	tail -3 $(LOGS)/equiv.log
 	touch $@
 
-# release 1.1 with its active BILINEAR held at a constant, as the golden design, against the placed netlist of release
-# 1.0 that the equivalence target above proves against the release 1.0 rtl, from a reset of four cycles; held at 0 it
-# must be proved equal, and held at 1 it must not be. Held at 1 the checker finds no trace, because a difference needs
-# a configured frame, and ends without an answer (exit 2) once its budget is spent, so that case gets a short budget
+# release 1.1 with its active BILINEAR held at a constant, against the synthesized netlist of release 1.0, from a
+# reset of four cycles, with the synthesis stages as hints; the release 1.0 rtl is proved against the same netlist, so
+# held at 0 both must be proved equal, and held at 1 the proof must not pass. Held at 1 the checker finds no trace,
+# because a difference needs a configured frame, and ends without an answer (exit 2) once its budget is spent, so that
+# case gets a short budget
 ECO_PROOF = $(EB)/proof
-$(ECO_PROOF)/hold%/exit: $(EQUIV_DIR)/pass $(ECO_RTL) tools/tools.mk
-	rm -rf $(ECO_PROOF)/hold$*
-	mkdir -p $(ECO_PROOF)/hold$*/in/rtl
-	cp $(ECO_RTL) $(ECO_PROOF)/hold$*/in/rtl/
-	sed -i "s/^      bilinear <= .*;/      bilinear <= 1'b$*;/" $(ECO_PROOF)/hold$*/in/rtl/ksr_config.sv
-	test "$$(grep -c "^      bilinear <= 1'b$*;" $(ECO_PROOF)/hold$*/in/rtl/ksr_config.sv)" = 2
-	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	  -o $(ECO_PROOF)/hold$*/in/ref.v $(ECO_PROOF)/hold$*/in/rtl/*.sv \
-	  > $(ECO_PROOF)/hold$*/ref.log 2>&1 || { tail $(ECO_PROOF)/hold$*/ref.log; exit 1; }
-	rm -rf $(ECO_PROOF)/hold$*/in/rtl
-	cp $(EQUIV_DIR)/in/net.v $(ECO_PROOF)/hold$*/in/net.v
-	cp -r $(B)/stages $(ECO_PROOF)/hold$*/in/stages
-	{ sed -e 's/^threads: .*/threads: $(ECO_PROOF_THREADS)/' -e 's/^budget_wall_s: .*/budget_wall_s: $(ECO_PROOF_BUDGET_$*)/' \
-	    $(EQUIV_DIR)/job.yaml; echo "reset: {rst_n: 0}"; echo "reset_cycles: 4"; } > $(ECO_PROOF)/hold$*/job.yaml
-	cd "$$(realpath $(ECO_PROOF)/hold$*)" && { $(EQUIVALENCE) --config job.yaml > proof.log 2>&1; echo $$? > exit.new; }
-	tail -1 $(ECO_PROOF)/hold$*/proof.log | cut -c1-160
-	mv $(ECO_PROOF)/hold$*/exit.new $@
-
 ECO_PROOF_THREADS ?= 4
-ECO_PROOF_BUDGET_0 := 1800
-ECO_PROOF_BUDGET_1 := 300
-eco-proof: $(ECO_PROOF)/hold0/exit $(ECO_PROOF)/hold1/exit
+ECO_PROOF_BUDGET_base := 1800
+ECO_PROOF_BUDGET_hold0 := 1800
+ECO_PROOF_BUDGET_hold1 := 300
+eco_proof_sources = $(if $(filter base,$(1)),$(RTL),$(ECO_RTL))
+$(ECO_PROOF)/%/exit: $(B)/1_synth.v $(RTL) $(ECO_RTL) tools/tools.mk tools/drop_ports.py
+	rm -rf $(ECO_PROOF)/$*
+	mkdir -p $(ECO_PROOF)/$*/in/rtl $(ECO_PROOF)/$*/in/net
+	cp $(call eco_proof_sources,$*) $(ECO_PROOF)/$*/in/rtl/
+	$(if $(filter hold%,$*),sed -i "s/^      bilinear <= .*;/      bilinear <= 1'b$(patsubst hold%,%,$*);/" $(ECO_PROOF)/$*/in/rtl/ksr_config.sv)
+	$(if $(filter hold%,$*),test "$$(grep -c "^      bilinear <= 1'b$(patsubst hold%,%,$*);" $(ECO_PROOF)/$*/in/rtl/ksr_config.sv)" = 2)
+	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(ECO_PROOF)/$*/in/ref.v $(ECO_PROOF)/$*/in/rtl/*.sv > $(ECO_PROOF)/$*/ref.log 2>&1 || { tail $(ECO_PROOF)/$*/ref.log; exit 1; }
+	rm -rf $(ECO_PROOF)/$*/in/rtl
+	python3 tools/drop_ports.py scan_out < $(B)/1_synth.v > $(ECO_PROOF)/$*/in/net.v
+	cp -r $(B)/stages $(ECO_PROOF)/$*/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(realpath $(lib))')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(ECO_PROOF_THREADS)"; \
+	  echo "budget_wall_s: $(ECO_PROOF_BUDGET_$*)"; } > $(ECO_PROOF)/$*/job.yaml
+	cd "$$(realpath $(ECO_PROOF)/$*)" && { $(EQUIVALENCE) --config job.yaml > proof.log 2>&1; echo $$? > exit.new; }
+	tail -1 $(ECO_PROOF)/$*/proof.log | cut -c1-160
+	mv $(ECO_PROOF)/$*/exit.new $@
+
+eco-proof: $(ECO_PROOF)/base/exit $(ECO_PROOF)/hold0/exit $(ECO_PROOF)/hold1/exit
+	@test "$$(cat $(ECO_PROOF)/base/exit)" = 0 || { echo "eco proof: release 1.0, exit $$(cat $(ECO_PROOF)/base/exit), not proved equal"; exit 1; }
 	@test "$$(cat $(ECO_PROOF)/hold0/exit)" = 0 || { echo "eco proof: held at 0, exit $$(cat $(ECO_PROOF)/hold0/exit), not proved equal"; exit 1; }
 	@case "$$(cat $(ECO_PROOF)/hold1/exit)" in 1|2) ;; *) echo "eco proof: held at 1, exit $$(cat $(ECO_PROOF)/hold1/exit), proved equal or refused"; exit 1;; esac
-	@echo "eco proof: held at 0 proved equal to release 1.0 (exit 0), held at 1 not proved (exit $$(cat $(ECO_PROOF)/hold1/exit))"
+	@echo "eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit $$(cat $(ECO_PROOF)/hold1/exit))"
