@@ -121,3 +121,38 @@ which the sign-off's mutant runs do not carry, so they stay survivors in
 its verdict while its bars pass. The comparison scripts that traced the
 ports of the other survivors were run once and are not kept in the
 repository.
+
+Release 1.1
+-----------
+
+The same four draws were taken over the patched copy of release 1.1
+(``signoff run signoff/koala_sr_bilinear.toml``, the whole run for the
+default draw and ``--only mutants --seed N -j 4`` for the others, on the
+layout of run R9). The patched copy has more mutation points, so a draw
+does not pick the same mutants as before, but it found the same survivors
+but one.
+
+======  ========  ========  =====================  ==============================
+Draw    All       Control   Survivors              Mutants in the new logic
+======  ========  ========  =====================  ==============================
+first   29 of 30  18 of 20  27, 91, 94             none
+second  29 of 30  17 of 20  2, 93, 98, 105         ``next_bilinear_q`` inverted,
+                                                   caught
+third   30 of 30  19 of 20  101                    ``shadow_bilinear`` stuck,
+                                                   ``first_bilinear`` stuck at 0,
+                                                   both caught
+fourth  29 of 30  16 of 20  18, 94, 100, 106, 107  ``fetched_bilinear_q`` stuck
+                                                   at 0, caught
+======  ========  ========  =====================  ==============================
+
+Survivors 91, 93, 105, 100, 107 and 101 are those of release 1.0, and
+``make eco-own`` ran the gate check on the patched copy, 53 of 53 cases
+failing on their assertions. Survivors 27, 94, 2, 98 and 106 are those of
+release 1.0's table above. Mutant 98 of the second draw also reloads the
+classifier's BILINEAR copy in every column of a frame's first row, with the
+same value, because the active register is held during a frame.
+
+Mutant 18 of the fourth draw is new. It inverts bit 0 of A in the angle
+rule ``A >= |B|``. B = 2 Sxy is always even, so for every A the values A and
+A with its lowest bit inverted lie on the same side of \|B\|, and the rule
+gives the same angle. No input shows it, and no test can.
