@@ -76,15 +76,10 @@ nets_rerouted 125. Setup is +45.1 ps at SS and hold +9.9 ps at FF and
 with ``--record`` on the layout before the clock-leaf change (SIGNOFF PASS
 there too), and the run above passes ``record`` against them.
 
-The mutant draws over the patched copy (``--only mutants``, default draw
-and ``--seed 2`` and ``3``, 4 jobs) gave the same results as release 1.0's
-draws, with the same survivors (run record "Mutant survivors"): 29 of 30
-and 18 of 20 (27, 91, 94), 29 of 30 and 17 of 20 (2, 93, 98, 105), and 30
-of 30 and 19 of 20 (101). Three mutants fell in the new logic, an inverted
-``next_bilinear_q``, a stuck ``shadow_bilinear`` and a stuck
-``first_bilinear``, and all three were caught. Mutant 98 of the second
-draw reloads the classifier's flag copy too, with the same value, since
-the active BILINEAR is held during a frame. Six faults planted by hand in
+The four mutant draws over the patched copy gave the same survivors as
+release 1.0's and one more, mutant 18 of the fourth draw, which no input
+can show (run record "Mutant survivors", section "Release 1.1"). The four
+mutants that fell in the new logic were all caught. Six faults planted by hand in
 the new logic each fail at least one run: no forcing of the residual, 0x07
 decoded as 0x06, a default of 1, no reset, bit 3 taken for bit 0, and the
 flag taken from the active register instead of travelling with the data
