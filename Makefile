@@ -274,7 +274,7 @@ ci:
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
-signoff: gds views eco-gds eco-views eco-picture
+signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture
 	@status=0; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
