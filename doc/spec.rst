@@ -1005,7 +1005,8 @@ beat. A watchdog ends a run that stops.
    * - ``test=stress``
      - Random frames, packets, input gaps, withdrawn beats and
        ``out_ready``, with resets between frames and in mid-frame, at seeds
-       1 and 2
+       1 and 2. In release 1.1 a random write to 0x06 sets or clears
+       BILINEAR, and about a quarter of the frames are bilinear.
 
 The latency from a patch's last column to its weights cannot be seen from
 the ports. It is covered by the assertion ``weight_latency`` in
@@ -1110,7 +1111,9 @@ flag must hold until the next registers take the word, which the assertion
 ``fetch_spacing`` in ``ksr_weights`` checks (no fetch while ``read_q`` or
 ``arrive_q`` is set). The seven reset copies stand on the free clock because
 their gates in release 1.0 do not open during reset. They add seven ungated
-flops to 6,705.
+flops to 6,705. No clock gate was added. The shadow and active flags load
+under the existing gates of their groups, whose rules and assertions in
+section "Clock-gate enables" cover them.
 
 The netlist edit
 ~~~~~~~~~~~~~~~~
