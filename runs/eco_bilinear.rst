@@ -164,5 +164,8 @@ What was not done
 
 The ``scan_en`` arcs were not held to release 1.0's, which would need the
 new flops' scan enable taken from nets whose delay sets no arc. The DRC deck
-ran on 74 of 368 windows, one draw. The SRAM figures rest on typical-only
-views and are estimates.
+runs on 74 of 368 windows a draw. Four draws on the ECO layout (the whole
+sign-off, and ``--only drc --seed N -j 4`` for N = 2 to 4, 12 to 13 minutes
+each) found nothing outside the rules that stock blocks break, and which
+windows they left out was not recorded. The SRAM figures rest on
+typical-only views and are estimates.
