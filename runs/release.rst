@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ea0a505. Its RTL is the frozen RTL of commit 4a846c2
 with the assertions of review findings F1 and F2 (last merged at 8dd6ecf),
@@ -8,7 +11,7 @@ which synthesize to the same netlist. Its layout flow is that of commit
 hand-off views come from the scripts of commit 10d8eaf.
 
 Run R8
-------
+~~~~~~
 
 The release run is ``make signoff`` in a fresh clone of commit ea0a505,
 with an empty build folder and only ``PATH``, an empty ``HOME`` and
@@ -47,7 +50,7 @@ flops, 0% SLVT, utilization 55.9%, and SRAM inputs at 26.7 ps of hold or
 more at FF.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 The first ``--release`` run, on the layout of R7 before its figures were
 recorded (run record "Runs", R7), failed only ``record``, on a wire length
@@ -57,9 +60,74 @@ no item was open, tb/pending was empty, and the mutant bars held. After
 open.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The DRC deck took 74 of the 368 windows in each run. The release layout
 had eighteen clean draws in all (integration notes, section "What is estimated
 or unchecked"). The SRAM figures rest on typical-only views and are
 estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 1d788de. Its RTL, model and bench are release 1.0's
+with ``eco/bilinear.patch`` (commit 88f290c), applied to a copy. Its layout
+is the ECO stage of commit 2471d5f on the final layout of release 1.0, and
+its views are committed as ``views/koala_sr_bilinear*``.
+
+Run R10
+~~~~~~~
+
+The release run is ``make signoff`` in a fresh clone of commit 1d788de,
+with an empty ``HOME`` and build folder, followed by ``signoff run
+--release`` on each configuration on the same build, all on 8 threads.
+DRC draws on 4 threads ran beside the first 25 minutes, and the release
+1.0 ``--release`` run beside the last 10 minutes of ``make signoff``. The
+clone sat next to a link to the locked files, so the lock check ran in
+every sign-off. The run started at 02:41 UTC and ended at 03:53 UTC.
+
+==========================================  ===========  ====  ===============================
+Step                                        Time         Exit  Verdict
+==========================================  ===========  ====  ===============================
+``make signoff`` (both releases: flow,      54 min 5 s   0     ``SIGNOFF PASS`` 30 (1.0) and
+views, check, sign-offs, own scripts,                          31 (1.1)
+proof, Liberty comparison)
+``--release``, release 1.0                  14 min 0 s   0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1                  14 min 13 s  0     ``SIGNOFF PASS``, 31 passed
+==========================================  ===========  ====  ===============================
+
+The last lines of the four sign-off runs::
+
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+
+The flow rebuilt release 1.0's final DEF with the SHA-256 of run R8
+(d315c3d0...) and the ECO's with that of run R9 (56d1d75b...), and every
+figure of both sign-offs and own scripts equals R8's and R9's. In the same
+run ``make eco-proof`` printed::
+
+  eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+
+and the Liberty comparison found 145 table values and none of the 36
+figures of the Liberty check beyond 0.5 ps and 1%. The own scripts on the
+ECO layout gave 18.543 mW at full load, idle 5.2%, hd1080 28.1%, 18.438 mW
+with BILINEAR set (99.4%), 97.8% gated flops, 0% SLVT, utilization 55.9%,
+scan shift through 12 chains of 559 and 560 flops with 0 faults, four-state
+run with 0 faults, gate check 53 of 53, no operand change without a pixel,
+port registers within 9.5 ps of the mean at SS, SRAM inputs at 26.7 ps of
+hold or more at FF, and the floorplan and scan check passed.
+
+A first release run, on commit 656b2f8, failed the release 1.1 sign-off
+with 18 checks passed: ``make signoff`` built the ECO layout but neither
+the patched copy nor its synthesis, which the sign-off reads::
+
+  FAIL  design       2 of 4 items passed, 0 s
+          fail files: 2 named files do not exist: build/koala_sr_bilinear/src/rtl/*.sv, build/koala_sr_bilinear/src/model/ksr_model.sv
+  ERROR size         0 of 1 items passed, 0 s
+          error run: files.synth: there is no file build/koala_sr_bilinear/1_synth.v
+
+Commit 1d788de makes ``make signoff`` build both first. The working build
+had them from earlier targets, which is why runs R9 and the CI run did not
+show it.

@@ -36,6 +36,9 @@ R8   clean clone of       sign-off,       +45.1    0     +9.9   1         0     
                           own scripts
 R9   ECO stage 2471d5f    sign-off and    +45.1    0     +9.9   n/a       0       5,547     eco_bilinear.rst; release
      on the R8 layout     own scripts                                                       1.1, SIGNOFF PASS
+R10  clean clone of       sign-off,       +45.1    0     +9.9   n/a       0       5,547     release.rst; releases 1.0
+     commit 1d788de       --release and                                                     and 1.1, same layouts as
+                          own scripts                                                       R8 and R9
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -76,7 +79,7 @@ is now between two classifier flops (+9.9 ps), and the least SRAM input has
 26.7 ps. The global route's repair left one track of overflow on one gcell
 edge, which detailed routing resolved with no violation.
 
-R8 is the release run of release 1.0 (run record "Release 1.0"): ``make
+R8 is the release run of release 1.0 (run record "Releases"): ``make
 signoff`` in a fresh clone of commit ea0a505, then ``--release`` on the
 same build. Both gave ``SIGNOFF PASS`` with 30 checks passed, and the
 final DEF was the one of R7.
@@ -86,3 +89,9 @@ R9 is the ECO of release 1.1 on the final layout of R8 (run record
 moved, removed or resized, 125 nets with changed wires, and ``SIGNOFF
 PASS`` with 31 checks in its own configuration, ``[frozen]`` included. The
 stage routes incrementally, so no global-route overflow is reported.
+
+R10 is the release run of release 1.1 (run record "Releases"): ``make
+signoff`` in a fresh clone of commit 1d788de, which rebuilt and signed off
+both releases, then ``--release`` on each configuration. Every check gave
+``SIGNOFF PASS`` (30 checks for release 1.0, 31 for release 1.1), on the
+final DEFs of R8 and R9. The row gives the release 1.1 figures.
