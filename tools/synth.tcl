@@ -13,6 +13,11 @@ foreach lib $::env(LIB_FILES) {
 # DFFHQx4 has no scan twin, and the rest are kept for repair or have no use here
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
+# a speed grade may keep further cells out
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+  set_dont_use $::env(SYNTH_DONT_USE)
+}
+
 # registers keep their source names so that the netlist pairs with the rtl by name
 set_register_policy keep
 set_keep_registers
@@ -25,7 +30,12 @@ read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $results/stages
+# a speed grade adds its own options
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set options $::env(SYNTH_OPTIONS)
+}
+synthesize -stages $results/stages {*}$options
 report_results
 report_cell_usage -flat
 write_netlist $results/1_synth.v
