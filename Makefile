@@ -17,8 +17,57 @@ ECO_SRC := $(EB)/src
 ECO_COPIED := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/macros/*.v tests/*.sv))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
+# release 1.2, the speed grade at 1.25 GHz: release 1.1's patched copy laid out anew in a build folder of its own,
+# with its own threshold voltages, synthesis options, constraints at 800 ps and settings, read after the common ones.
+# A make call with GRADE=1g25 builds it; a stage of release 1.0 or 1.1 reads none of these, so their sums stay as
+# they were
+GRADE ?=
+GRADE_NAME := $(DESIGN)_1g25
+GB ?= build/$(GRADE_NAME)
+SYNTH_RTL := $(RTL)
+SYNTH_OPTIONS :=
+SYNTH_DONT_USE :=
+GRADE_SETTINGS :=
+VIEW_NAME := $(DESIGN)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+EARLY_OUT := build/signoff-early
+RELEASE_SUMS_CSV := doc/release_sums.csv
+HANDOFF_CSV := runs/handoff_constraints.csv
+HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals.csv
+HANDOFF_SPEF_CSV := runs/handoff_delivered_spef.csv
+LIBERTY_CSV := doc/liberty_check.csv
+ifeq ($(GRADE),1g25)
+B := $(GB)
+LOGS := $(B)/logs
+SUMS := $(B)/sums
+SYNTH_RTL := $(ECO_RTL)
+FLOW_SDC := constraints/$(GRADE_NAME).flow.sdc
+SDC := $(FLOW_SDC) constraints/$(GRADE_NAME).func.sdc constraints/$(GRADE_NAME).shift.sdc constraints/$(DESIGN).ports.sdc
+ASAP7_USE_VT := LVT RVT
+SYNTH_VT := LVT RVT
+export SYNTH_OPTIONS := -effort high
+# the carry-save trees of the convolution map to gates, not to the kit's full adder, whose sum output took 35 to 70 ps
+# a stage on the worst path at SS; the first placement at 800 ps went from -55.9 to +42.1 ps with it
+export SYNTH_DONT_USE := FAx1*
+export GRADE_SETTINGS := flow/settings_1g25.tcl
+VIEW_NAME := $(GRADE_NAME)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+EARLY_OUT := build/signoff-early-1g25
+SIGNOFF_RUN := build/signoff-1g25
+HANDOFF := build/handoff-1g25
+LIBERTY_CHECK := build/liberty_check-1g25
+RELEASE_SUMS_CSV := doc/release_sums_1g25.csv
+HANDOFF_CSV := runs/handoff_constraints_1g25.csv
+HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_1g25.csv
+HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_1g25.csv
+LIBERTY_CSV := doc/liberty_check_1g25.csv
+else ifneq ($(GRADE),)
+$(error GRADE=$(GRADE): the only speed grade is 1g25)
+endif
+
 # platform views at the slow corner, low and regular threshold first
 export ASAP7_USE_VT ?= LVT RVT
+SYNTH_VT ?= $(ASAP7_USE_VT)
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAG = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
@@ -38,6 +87,10 @@ export FAST_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFO
 TYP_LIB_FILES := $(foreach vt,$(ASAP7_USE_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2[12]*.lib*))) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
+# synthesis maps to its own list of threshold voltages, which layout repair may widen
+SYNTH_LIB_FILES := $(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
 export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(B)
 export NUM_CORES := $(THREADS)
@@ -49,7 +102,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: eco-proof eco-source eco-synth eco-layout eco-views eco-release-views all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest run-script equiv early ci signoff clean FORCE
+.PHONY: eco-proof eco-source eco-synth eco-layout eco-views eco-release-views all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest stage-report run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -61,16 +114,16 @@ endef
 
 # synthesis
 synth: $(B)/1_synth.v
-$(SUMS)/synth: tools/synth.tcl $(RTL) $(SDC) FORCE
-	$(call sum,$(SYNTHESIS_VERSION) $(ASAP7_USE_VT) $(LIB_FILES))
+$(SUMS)/synth: tools/synth.tcl $(SYNTH_RTL) $(SDC) FORCE
+	$(call sum,$(SYNTHESIS_VERSION) $(SYNTH_VT) $(SYNTH_LIB_FILES)$(if $(SYNTH_OPTIONS), $(SYNTH_OPTIONS))$(if $(SYNTH_DONT_USE), $(SYNTH_DONT_USE)))
 $(B)/1_synth.v: $(SUMS)/synth
 	@mkdir -p $(LOGS)
-	$(SYNTH_RUN) $(DESIGN) $(B) $(FLOW_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	LIB_FILES="$(SYNTH_LIB_FILES)" $(SYNTH_RUN) $(DESIGN) $(B) $(FLOW_SDC) $(SYNTH_RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LOGS)/synth.log
 
 # layout stages: name, input checkpoint, further inputs, output checkpoint
 define stage
-$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
+$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
 	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES) $$(FAST_LIB_FILES))
 $(B)/$(4): $(SUMS)/$(1)
 	@mkdir -p $(LOGS)
@@ -130,21 +183,21 @@ $(B)/6_final.handoff.spef: $(B)/6_final.def flow/extract_handoff.tcl
 	  || { tail -5 $(LOGS)/extract_handoff.log; exit 1; }
 	sed -i 's/^\*DATE .*/*DATE ""/' $@
 
-VIEW_COPIES := $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds $(DESIGN).scan_chains.tsv)
+VIEW_COPIES := $(addprefix $(VIEWS)/,$(VIEW_NAME).v $(VIEW_NAME).spef $(VIEW_NAME).gds $(VIEW_NAME).scan_chains.tsv)
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
-VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN).$(mode).$(corner).sdc))
-views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(VIEW_SDC) $(VIEW_COPIES)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME).$(mode).$(corner).sdc))
+views: $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).pins.tsv $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib $(VIEW_SDC) $(VIEW_COPIES)
 $(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(VIEW_HOOKS) $(B)/6_final.odb $(B)/6_final.handoff.spef $(SDC) FORCE
 	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES))
-$(VIEWS)/$(DESIGN)_ss.lib: $(SUMS)/views
+$(VIEWS)/$(VIEW_NAME)_ss.lib: $(SUMS)/views
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=ss $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -20 $(LOGS)/views_ss.log; exit 1; }
+	VIEW_CORNER=ss VIEW_NAME=$(VIEW_NAME) $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ss.log 2>&1 || { tail -20 $(LOGS)/views_ss.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/views_ss.log)
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).pins.tsv: $(VIEWS)/$(DESIGN)_ss.lib ;
-$(VIEWS)/$(DESIGN)_ff.lib: $(SUMS)/views
+$(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).pins.tsv: $(VIEWS)/$(VIEW_NAME)_ss.lib ;
+$(VIEWS)/$(VIEW_NAME)_ff.lib: $(SUMS)/views
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=ff LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -20 $(LOGS)/views_ff.log; exit 1; }
+	VIEW_CORNER=ff VIEW_NAME=$(VIEW_NAME) LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) flow/views.tcl > $(LOGS)/views_ff.log 2>&1 || { tail -20 $(LOGS)/views_ff.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/views_ff.log)
 
 # the handed-off constraints are resolved in the open timer that sign-off runs, whose choice of reference register and
@@ -154,67 +207,67 @@ HANDOFF_LIBS_tt = $(TYP_LIB_FILES)
 HANDOFF_LIBS_ff = $(FAST_LIB_FILES)
 $(SUMS)/handoff_constraints: flow/handoff_constraints.tcl $(B)/6_final.def $(B)/6_final.handoff.spef $(SDC) FORCE
 	$(call sum,$(ASAP7_USE_VT) $(LIB_FILES) $(TYP_LIB_FILES) $(FAST_LIB_FILES))
-$(VIEWS)/$(DESIGN).func.%.sdc: $(SUMS)/handoff_constraints
+$(VIEWS)/$(VIEW_NAME).func.%.sdc: $(SUMS)/handoff_constraints
 	@mkdir -p $(LOGS)
-	VIEW_CORNER=$* LIB_FILES="$(HANDOFF_LIBS_$*)" openroad -no_splash -threads 1 -exit flow/handoff_constraints.tcl \
+	VIEW_CORNER=$* VIEW_NAME=$(VIEW_NAME) LIB_FILES="$(HANDOFF_LIBS_$*)" openroad -no_splash -threads 1 -exit flow/handoff_constraints.tcl \
 	  > $(LOGS)/handoff_constraints_$*.log 2>&1 || { tail -20 $(LOGS)/handoff_constraints_$*.log; exit 1; }
 	@$(call pnr_log_gate,$(LOGS)/handoff_constraints_$*.log)
-$(VIEWS)/$(DESIGN).shift.%.sdc: $(VIEWS)/$(DESIGN).func.%.sdc ;
-$(VIEWS)/$(DESIGN).v: $(B)/6_final.v
+$(VIEWS)/$(VIEW_NAME).shift.%.sdc: $(VIEWS)/$(VIEW_NAME).func.%.sdc ;
+$(VIEWS)/$(VIEW_NAME).v: $(B)/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(DESIGN).spef: $(B)/6_final.handoff.spef
+$(VIEWS)/$(VIEW_NAME).spef: $(B)/6_final.handoff.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(DESIGN).gds: $(B)/6_final.gds
+$(VIEWS)/$(VIEW_NAME).gds: $(B)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(DESIGN).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
+$(VIEWS)/$(VIEW_NAME).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the released views that are no netlist, parasitics or layout are committed, and sign-off compares them with the built ones
-RELEASED_VIEWS := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib $(DESIGN).pins.tsv $(DESIGN).scan_chains.tsv
+RELEASED_VIEWS := $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib $(VIEW_NAME).pins.tsv $(VIEW_NAME).scan_chains.tsv
 release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
 	@mkdir -p views
 	cp $^ views/
 
 # checksums of the built netlist, parasitics and layout, as the integration notes list them
-release-sums: $(addprefix $(VIEWS)/,$(DESIGN).v $(DESIGN).spef $(DESIGN).gds)
-	python3 scripts/release_sums.py $^ > doc/release_sums.csv
+release-sums: $(addprefix $(VIEWS)/,$(VIEW_NAME).v $(VIEW_NAME).spef $(VIEW_NAME).gds)
+	python3 scripts/release_sums.py $^ > $(RELEASE_SUMS_CSV)
 
 # port slacks of the handed-off constraints against the last whole sign-off, on its layout and parasitics and with its
 # run-time copies of the libraries
-SIGNOFF_RUN := build/signoff-full
-HANDOFF := build/handoff
+SIGNOFF_RUN ?= build/signoff-full
+HANDOFF ?= build/handoff
 handoff_corner = $(word 2,$(subst ., ,$(1)))
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 signoff_lib = $(if $(wildcard $(SIGNOFF_RUN)/liberty$(1)),$(SIGNOFF_RUN)/liberty$(1),$(1))
-$(HANDOFF)/%.tsv: $(VIEWS)/$(DESIGN).%.sdc scripts/handoff_timing.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json
+$(HANDOFF)/%.tsv: $(VIEWS)/$(VIEW_NAME).%.sdc scripts/handoff_timing.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json
 	@mkdir -p $(@D)
 	HANDOFF_SDC=$< HANDOFF_ODB=$(SIGNOFF_RUN)/layout/final.odb \
 	  HANDOFF_SPEF=$(SIGNOFF_RUN)/parasitics/$(call upper_corner,$(call handoff_corner,$*)).spef \
 	  HANDOFF_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call handoff_corner,$*)),$(call signoff_lib,$(lib)))" HANDOFF_OUT=$@.new \
 	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
 	mv $@.new $@
-$(HANDOFF)/delivered/%.tsv: $(VIEWS)/$(DESIGN).%.sdc $(VIEWS)/$(DESIGN).spef scripts/handoff_timing.tcl $(SIGNOFF_RUN)/layout/final.odb
+$(HANDOFF)/delivered/%.tsv: $(VIEWS)/$(VIEW_NAME).%.sdc $(VIEWS)/$(VIEW_NAME).spef scripts/handoff_timing.tcl $(SIGNOFF_RUN)/layout/final.odb
 	@mkdir -p $(@D)
-	HANDOFF_SDC=$< HANDOFF_ODB=$(SIGNOFF_RUN)/layout/final.odb HANDOFF_SPEF=$(VIEWS)/$(DESIGN).spef \
+	HANDOFF_SDC=$< HANDOFF_ODB=$(SIGNOFF_RUN)/layout/final.odb HANDOFF_SPEF=$(VIEWS)/$(VIEW_NAME).spef \
 	  HANDOFF_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call handoff_corner,$*)),$(call signoff_lib,$(lib)))" HANDOFF_OUT=$@.new \
 	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/delivered/$*.log 2>&1 || { tail -5 $(HANDOFF)/delivered/$*.log; exit 1; }
 	mv $@.new $@
 handoff-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode).$(corner).tsv))
-	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) runs/handoff_constraints.csv "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
-	  doc/handoff_arrivals.csv
+	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) $(HANDOFF_CSV) "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
+	  $(HANDOFF_ARRIVALS_CSV)
 
 # the same with the delivered parasitics, the flow's extraction, as a measurement of what the parent sees
 handoff-spef: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/delivered/$(mode).$(corner).tsv))
-	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF)/delivered runs/handoff_delivered_spef.csv \
+	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF)/delivered $(HANDOFF_SPEF_CSV) \
 	  "$(VIEW_MODES)" "$(VIEW_CORNERS)" $(HANDOFF)/delivered/arrivals.csv measure
 
 # arcs of the timing models against the block's own timing at the same corner, on the sign-off's layout, extraction
 # and libraries, and on the flow's own final database and extraction
-LIBERTY_CHECK := build/liberty_check
+LIBERTY_CHECK ?= build/liberty_check
 MODEL_LOAD := 5
 $(LIBERTY_CHECK)/signoff.%.tsv: scripts/liberty_check.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json $(SDC)
 	@mkdir -p $(@D)
@@ -230,10 +283,10 @@ $(LIBERTY_CHECK)/flow.%.tsv: scripts/liberty_check.tcl $(B)/6_final.odb $(B)/6_f
 	  CHECK_OUT=$@.new $(PNR_RUN) scripts/liberty_check.tcl > $(LIBERTY_CHECK)/flow.$*.log 2>&1 \
 	  || { tail -5 $(LIBERTY_CHECK)/flow.$*.log; exit 1; }
 	mv $@.new $@
-liberty-check: $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib $(foreach corner,ss ff,$(LIBERTY_CHECK)/signoff.$(corner).tsv $(LIBERTY_CHECK)/flow.$(corner).tsv)
-	python3 scripts/liberty_compare.py doc/liberty_check.csv $(MODEL_LOAD) \
-	  SS $(VIEWS)/$(DESIGN)_ss.lib $(LIBERTY_CHECK)/signoff.ss.tsv $(LIBERTY_CHECK)/flow.ss.tsv \
-	  FF $(VIEWS)/$(DESIGN)_ff.lib $(LIBERTY_CHECK)/signoff.ff.tsv $(LIBERTY_CHECK)/flow.ff.tsv
+liberty-check: $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib $(foreach corner,ss ff,$(LIBERTY_CHECK)/signoff.$(corner).tsv $(LIBERTY_CHECK)/flow.$(corner).tsv)
+	python3 scripts/liberty_compare.py $(LIBERTY_CSV) $(MODEL_LOAD) \
+	  SS $(VIEWS)/$(VIEW_NAME)_ss.lib $(LIBERTY_CHECK)/signoff.ss.tsv $(LIBERTY_CHECK)/flow.ss.tsv \
+	  FF $(VIEWS)/$(VIEW_NAME)_ff.lib $(LIBERTY_CHECK)/signoff.ff.tsv $(LIBERTY_CHECK)/flow.ff.tsv
 
 # placement and routing pictures, drawn by the open tools
 picture: $(B)/3_place.png $(B)/6_route.png
@@ -251,6 +304,15 @@ check: $(B)/3_place.def
 check-selftest: $(B)/3_place.def
 	python3 scripts/selftest.py
 
+# the worst slack of each path group and the threshold voltage mix at placement, after the tree, at global route and
+# on the final layout
+STAGE_REPORTS := place cts global_route final
+stage-report: $(B)/6_final.odb $(B)/6_final.spef flow/stage_report.tcl
+	@mkdir -p $(B)/reports
+	@$(foreach stage,$(STAGE_REPORTS),REPORT_STAGE=$(stage) $(PNR_RUN) flow/stage_report.tcl > $(LOGS)/stage_report_$(stage).log 2>&1 \
+	  || { tail -5 $(LOGS)/stage_report_$(stage).log; exit 1; };)
+	@{ $(foreach stage,$(STAGE_REPORTS),echo "$(stage)"; grep -E '^(group|cells) ' $(LOGS)/stage_report_$(stage).log;) } | tee $(B)/reports/stages.txt
+
 # one flow script on its own, for the selftest
 run-script:
 	$(PNR_RUN) $(SCRIPT) > $(LOG) 2>&1 || { tail -5 $(LOG); exit 1; }
@@ -261,7 +323,7 @@ equiv: $(B)/equiv/pass
 
 # constraints and taps of the placed design before routing
 early: $(B)/3_place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(B)/3_place.def --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(B)/3_place.def --out $(EARLY_OUT)
 
 # every step runs, and ci fails at the end if any of them failed
 ci:
@@ -269,12 +331,14 @@ ci:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
 	$(MAKE) eco-source || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bilinear || status=1; \
+	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g25 || status=1; \
 	$(MAKE) place equiv early check check-selftest eco-proof || status=1; \
+	$(MAKE) GRADE=1g25 place early check || status=1; \
 	exit $$status
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
-signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture
+signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture
 	@status=0; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
@@ -282,6 +346,9 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture
 	signoff run signoff/$(ECO).toml -j $(THREADS) --out build/signoff-bilinear || status=1; \
 	$(MAKE) eco-own eco-proof || status=1; \
 	$(MAKE) eco-liberty-diff ECO_LIBERTY_DIFF=build/liberty_eco_diff/liberty_eco_diff.csv || status=1; \
+	$(MAKE) GRADE=1g25 check || status=1; \
+	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --out build/signoff-1g25 || status=1; \
+	$(MAKE) own-1g25 || status=1; \
 	exit $$status
 
 # release 1.1: the copy with the patch applied, its synthesis and the scripted edit of the final layout of release 1.0
@@ -391,7 +458,13 @@ eco-liberty-diff: $(ECO_VIEWS)/$(ECO)_ss.lib $(ECO_VIEWS)/$(ECO)_ff.lib views/$(
 eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scripts/liberty_diff.py scripts/liberty_diff_selftest.py
 	python3 scripts/liberty_diff_selftest.py build/liberty_eco_diff $(MODEL_LOAD) SS views/$(DESIGN)_ss.lib $(ECO_VIEWS)/$(ECO)_ss.lib
 
+# the speed grade's targets from a plain make call: make 1g25-gds builds build/koala_sr_1g25/6_final.gds
+ifeq ($(GRADE),)
+1g25-%: eco-source
+	$(MAKE) GRADE=1g25 $*
+endif
+
 clean:
-	rm -rf $(B) $(EB) build/signoff-ci build/signoff-early $(HANDOFF) $(LIBERTY_CHECK)
+	rm -rf $(B) $(EB) $(GB) build/signoff-ci build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:

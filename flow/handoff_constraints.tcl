@@ -2,6 +2,12 @@ set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
 set views $::env(RESULTS_DIR)/views
 set design $::env(DESIGN_NAME)
+
+# a later release reads its own mode constraints, which source the common port constraints, and writes under its name
+set name $design
+if {[info exists ::env(VIEW_NAME)]} {
+  set name $::env(VIEW_NAME)
+}
 set constraints [file dirname $::env(SDC_FILE)]
 file mkdir $views
 
@@ -16,7 +22,7 @@ read_spef $::env(RESULTS_DIR)/6_final.handoff.spef
 
 # the functional constraints as the sign-off reads them, with the port-budget script choosing the reference register
 set ::clock_tree_built 1
-read_sdc $constraints/$design.func.sdc
+read_sdc $constraints/$name.func.sdc
 
 # the arrival that the port budgets count from
 set reference [lindex [at_mean_arrival clk] 3]
@@ -45,14 +51,14 @@ if {[regexp -line {^.*(outside|at_mean_arrival).*$|^source .*$} $ports_text line
   error "port budgets left unresolved: $line"
 }
 foreach mode {func shift} {
-  set file [open $constraints/$design.$mode.sdc]
+  set file [open $constraints/$name.$mode.sdc]
   set text [read $file]
   close $file
   regsub -line {^source .*ports\.sdc.*\n} $text {} text
   if {[regexp -line {^source } $text line]} {
     error "$mode constraints source another file: $line"
   }
-  set file [open $views/$design.$mode.$corner.sdc w]
+  set file [open $views/$name.$mode.$corner.sdc w]
   puts $file "# $mode mode at [string toupper $corner], written by make views from the final layout"
   puts $file "# every port delay counts from the edge of clk at its port, and holds the arrival of that edge at"
   puts $file "# $reference_name, the register nearest the mean arrival:"

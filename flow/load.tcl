@@ -23,6 +23,11 @@ if {[info exists both_corners]} {
 # DFFHQx4 has no scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
 
+# a speed grade's own settings, read after the common ones and only for its build folder
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
+
 # options that only some routers offer come from the make include's hook file, and are left out without it
 proc clock_tree_bounds {skew slew} {
   return {}

@@ -32,6 +32,51 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# a speed grade may widen the m6 straps of the logic band, which lie wholly above the macros and so away from the
+# weight banks' pin channel; each strap grows away from its pair's other rail, so the gap between them stays
+if {[info exists m6_band_width]} {
+  set block [ord::get_db_block]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set band_bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax] + [ord::microns_to_dbu $macro_halo])}]
+    }
+  }
+  set grow [ord::microns_to_dbu [expr {$m6_band_width - $m6_strap_width}]]
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box getWireShapeType] ne "STRIPE"} continue
+        if {[$box yMin] < $band_bottom} continue
+        lappend straps [list $net $swire $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set widened 0
+  foreach strap $straps {
+    lassign $strap net swire box x0 y0 x1 y1
+    # the other rail's strap of the pair lies within the pair's spacing, above or below
+    set below 0
+    foreach other $straps {
+      lassign $other other_net - - - other_y0 - other_y1
+      if {$other_net ne $net && $other_y1 <= $y0 && $y0 - $other_y1 < [ord::microns_to_dbu 1.0]} {
+        set below 1
+      }
+    }
+    if {$below} {
+      set y1 [expr {$y1 + $grow}]
+    } else {
+      set y0 [expr {$y0 - $grow}]
+    }
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $swire $m6 $x0 $y0 $x1 $y1 STRIPE
+    incr widened
+  }
+  puts [format "m6 band: %d straps widened to %.3f um above y = %.2f um" $widened $m6_band_width [ord::dbu_to_microns $band_bottom]]
+}
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
