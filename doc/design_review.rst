@@ -1,16 +1,16 @@
 KOALA-SR design review
 ======================
 
-The plan of KOALA-SR was reviewed before design work by reviewers who had
-no part in it and who worked concrete cases through it. Each finding below
-was shown with its failing case, and the plan was corrected before the RTL
-was written. Findings R1 to R11 come from the review of the first plan, and
+The plan of KOALA-SR was read against the requirements before design work,
+with concrete cases worked through it. Each finding below was shown with
+its failing case, and the plan was corrected before the RTL was written. Findings R1 to R11 come from the review of the first plan, and
 S1 to S4 from a second review of the corrected plan. A later change of the
 architecture is reviewed in the same way and added here. Findings F1 to F3
 come from a review of the files, reports and pictures of the first full
 pass (run R5), for which no flow was run. Findings E1 to E5 come from the
 review of the plan of release 1.1, the bilinear-only mode built as an ECO on
-the routed layout of release 1.0.
+the routed layout of release 1.0. Findings G1 to G4 come from the review of
+the plan of release 1.2, the speed grade at 1.25 GHz.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -306,3 +306,66 @@ stand in runs/.
        0 and the release 1.0 RTL are both proved equal to the synthesized
        netlist of release 1.0. With the register held at 1 the checker
        finds no proof (exit 2, no trace), run record "Release 1.1 ECO".
+   * - G1
+     - Faster cells, synthesis options or new straps for the speed grade
+       would rerun release 1.0 from synthesis, since one threshold list, one
+       synthesis script, the common settings and the constraints at 889 ps
+       feed every stage's sums. Release 1.0's final DEF would then differ
+       from R8's, which fails its ``[[rebuilt]]`` views and ``record`` and
+       breaks the release 1.1 ECO, a hand edit by instance name on that DEF.
+     - serious
+     - The speed grade is built by ``make GRADE=1g25`` (or ``make
+       1g25-TARGET``) in build/koala_sr_1g25. Its threshold list, synthesis
+       options and cells kept out, its constraints at 800 ps (which source
+       the common port constraints) and its settings file (read after the
+       common one) are set only in that call, and no stage of release 1.0
+       or 1.1 sums or reads them. The hooks that read them are empty for
+       release 1.0.
+     - Release run R15 (run record "Releases"): the final DEFs of release
+       1.0 and 1.1 keep the SHA-256 of R8 and R9, and both sign-offs give
+       ``SIGNOFF PASS``. The rebuild after the hooks went in (run record
+       "Release 1.2 speed grade") gave the same two DEFs.
+   * - G2
+     - The own power, SRAM and port scripts ran the netlist bench without
+       ``+period_ns`` (the bench defaults to 0.889 ns) and read the 889 ps
+       constraints, so the speed grade's full-load, idle and 1080p60
+       figures would come out about 10% low and the SRAM setup check 89 ps
+       optimistic. Idle and full load agree with each other, so nothing
+       shows it.
+     - serious
+     - Every RTL and netlist run of the own scripts takes the period of the
+       release it measures (``+period_ns=0.8`` for the speed grade) and its
+       own constraints, and the power script fails unless the idle window
+       is 20,000 periods (16,000 ns at 800 ps).
+     - ``make own-1g25``: the power record gives the window in ns and the
+       period. The window check was seen to fail on a run at the wrong
+       period (run record "Own scripts of the speed grade").
+   * - G3
+     - The new lock holds files that the release 1.0 and 1.1 commits lack,
+       so those commits no longer pass ``lock`` on their own, and the locked
+       pending row ``*`` would let a broken 1.0 or 1.1 rebuild pass as
+       ``SIGNOFF OPEN`` with exit 0.
+     - serious
+     - Every release is signed off again from the head of main, whose ``make
+       signoff`` builds and signs off all three. Pending rows may be written
+       only under the speed grade's name, and releases 1.0 and 1.1 must
+       give ``SIGNOFF PASS``.
+     - Release run R15 from a clean clone: three configurations, releases
+       1.0 and 1.1 at ``SIGNOFF PASS`` with tb/pending empty.
+   * - G4
+     - The drop was 2.51% on VSS at 1.125 GHz; at 1.25 GHz about 2.79%
+       before faster cells, upsizing and hold buffers, and the late remedies
+       are closed: M8, M9 and the bumps are fixed by the LEF, every M6 and
+       M9 crossing has a stack, wider stacks broke M7.W.2, and the VSS hot
+       spot near (142, 15) um lies in the west weight-bank channel, where
+       M6 tracks are already short.
+     - serious
+     - The grid was settled before the speed grade's first layout, in its
+       own settings: M5 straps 0.216 um wide in place of 0.12, and the M6
+       straps of the logic band, above the macros and away from that
+       channel, 0.544 um in place of 0.288. The speed grade uses no SLVT
+       cell, so none adds leakage near the hot spot.
+     - The sign-off's ``ir`` on the speed grade (run R14): VSS 2.51% and VDD
+       1.57%, under the working budget of 2.8% and the limit of 3%, with the
+       worst point recorded; the grid options tried, with their drops and
+       track cost, in run record "Release 1.2 speed grade".
