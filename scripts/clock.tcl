@@ -12,6 +12,8 @@ if {[file extension $::env(CLOCK_LAYOUT)] eq ".odb"} {
   read_def $::env(CLOCK_LAYOUT)
 }
 read_sdc $::env(CLOCK_SDC)
+source [file join [file dirname [info script]] clock_period.tcl]
+check_clock_period $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)

@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 OUT = Path("build/own/selftest")
+PORTS_SDC = Path("constraints/koala_sr.ports.sdc")
 
 
 def expect_failure(name, says, target, **variables):
@@ -85,10 +86,28 @@ def idle_toggle(text):
     return text
 
 
+def other_clock(text):
+    # the functional constraints of the other release: 889 ps for the speed grade, 800 ps for the others
+    return re.sub(r"^set period (\d+)$", lambda match: "set period " + ("800" if match[1] == "889" else "889"), text,
+                  count=1, flags=re.M)
+
+
+def idle_longer(text):
+    # the idle run one nanosecond longer than its 20,000 periods
+    return re.sub(r"^FIGURE idle_end_ns (\d+)\.(\d+)$", lambda match: f"FIGURE idle_end_ns {int(match[1]) + 1}.{match[2]}",
+                  text, count=1, flags=re.M)
+
+
+def saif_longer(text):
+    return re.sub(r"^\(DURATION (\d+)\)$", lambda match: f"(DURATION {int(match[1]) + 1000})", text, count=1, flags=re.M)
+
+
 def main():
-    if len(sys.argv) != 6:
-        sys.exit("usage: own_selftest.py NETLIST DEF CHAINS POWER_FOLDER ISOLATION_FOLDER")
-    netlist, layout, chains, power, isolation = sys.argv[1:]
+    global OUT
+    if len(sys.argv) != 10:
+        sys.exit("usage: own_selftest.py OUT RTL_FOLDER NETLIST DEF CHAINS POWER_FOLDER ISOLATION_FOLDER SDC IDLE_RTL_LOG")
+    OUT = Path(sys.argv[1])
+    rtl_folder, netlist, layout, chains, power, isolation, sdc, idle_log = sys.argv[2:]
     shutil.rmtree(OUT, ignore_errors=True)
     OUT.mkdir(parents=True)
 
@@ -100,7 +119,7 @@ def main():
 
     # four-state: the skid buffer's count loses its reset
     rtl = OUT / "rtl"
-    shutil.copytree("rtl", rtl)
+    shutil.copytree(rtl_folder, rtl)
     source = rtl / "ksr_input.sv"
     text = source.read_text()
     source.write_text(text.replace("      skid_count <= '0;\n", "", 1))
@@ -109,7 +128,8 @@ def main():
     expect_failure("four_state", r"FAIL cycle \d+: in_ready unknown", "own-four-state",
                    OWN_RTL=" ".join(str(path) for path in sorted(rtl.glob("*.sv"))), OWN_RUN=OUT / "four_state")
 
-    # power: idle with full-load activity, and the bench's activity in place of the design's
+    # power: idle with full-load activity, and the bench's activity in place of the design's; the workloads without a
+    # target are left out
     for name in ("power_ratio", "power_scope"):
         folder = OUT / name
         folder.mkdir()
@@ -119,9 +139,32 @@ def main():
             if not activity.is_file():
                 sys.exit(f"selftest {name}: {activity} is missing; run make own-power first")
             os.symlink(activity.resolve(), folder / f"{workload}.saif")
-    expect_failure("power_ratio", r"FAIL idle standard-cell power", "own-power-sessions", OWN_POWER=OUT / "power_ratio")
+    expect_failure("power_ratio", r"FAIL idle standard-cell power", "own-power-sessions", OWN_POWER=OUT / "power_ratio",
+                   OWN_EXTRA_WORKLOADS="")
     expect_failure("power_scope", r"FAIL activity workload: under 95%", "own-power-sessions", OWN_POWER=OUT / "power_scope",
-                   OWN_POWER_SCOPE="power_tb/bench")
+                   OWN_POWER_SCOPE="power_tb/bench", OWN_EXTRA_WORKLOADS="")
+
+    # the idle window: an rtl run and an idle activity that last longer than 20,000 periods
+    expect_failure("idle_window", r"FAIL idle window .* not 20000", "own-idle-window",
+                   OWN_IDLE_LOG=planted("idle_rtl", idle_log, idle_longer), OWN_IDLE_WINDOW=OUT / "idle_window.window")
+    folder = OUT / "power_window"
+    folder.mkdir()
+    for workload in ("workload", "hd1080"):
+        os.symlink((Path(power) / f"{workload}.saif").resolve(), folder / f"{workload}.saif")
+    planted("power_window", Path(power) / "idle.saif", saif_longer).rename(folder / "idle.saif")
+    expect_failure("power_window", r"FAIL idle activity lasts", "own-power-sessions", OWN_POWER=folder, OWN_EXTRA_WORKLOADS="")
+
+    # the other release's clock period in the constraints that power, clock and sram checks read
+    wrong = OUT / "wrong_period"
+    wrong.mkdir()
+    shutil.copy(PORTS_SDC, wrong)
+    wrong_sdc = planted("wrong_period", sdc, other_clock).rename(wrong / Path(sdc).name)
+    (OUT / "power_period").mkdir()
+    says = r"FAIL clock clk period \d+\.\d ps in \S+, the bench runs at"
+    expect_failure("power_period", says, "own-power-sessions", OWN_SDC=wrong_sdc, OWN_POWER=OUT / "power_period",
+                   OWN_EXTRA_WORKLOADS="")
+    expect_failure("clock_period", says, "own-clock", OWN_SDC=wrong_sdc, OWN_RUN=OUT / "clock_period")
+    expect_failure("sram_period", says, "own-sram", OWN_SDC=wrong_sdc, OWN_RUN=OUT / "sram_period")
 
     # isolation: a tree register fed from outside the lanes, and a change in a cycle of the idle window
     expect_failure("isolation_probe", r"FAIL stage 1 register inputs depend on u_conv\.first_row",

@@ -10,6 +10,8 @@ foreach lib $::env(POWER_LIB_FILES) {
 }
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
+source [file join [file dirname [info script]] clock_period.tcl]
+check_clock_period $::env(POWER_SDC)
 
 # extracted parasitics of the routed layout, or placement estimates before the clock tree
 if {$::env(POWER_SPEF) ne ""} {
@@ -48,5 +50,6 @@ report_power -digits 6
 set groups [sta::design_power [sta::cmd_scene]]
 set total [expr {1e3 * [lindex $groups 3]}]
 set macro [expr {1e3 * [lindex $groups 19]}]
-puts [format "power %s: total %.4f mW, macro %.4f mW, standard cells %.4f mW" $::env(POWER_WORKLOAD) \
-        $total $macro [expr {$total - $macro}]]
+set leakage [expr {1e3 * ([lindex $groups 2] - [lindex $groups 18])}]
+puts [format "power %s: total %.4f mW, macro %.4f mW, standard cells %.4f mW, standard-cell leakage %.4f mW" \
+        $::env(POWER_WORKLOAD) $total $macro [expr {$total - $macro}] $leakage]

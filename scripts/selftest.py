@@ -5,9 +5,11 @@ import shutil
 import subprocess
 import sys
 
+# release 1.0 unless a build, its flow constraints and a thread count are given
 OUT = "build/selftest"
-PLACED = "build/koala_sr/3_place.def"
-CHAINS = "build/koala_sr/3_2_scan_chains.tsv"
+BUILD = "build/koala_sr"
+FLOW_SDC = "constraints/koala_sr.flow.sdc"
+THREADS = None
 
 
 def expect_failure(name, says, command, env=None):
@@ -37,7 +39,7 @@ def netlist(name, flops, gated, slvt):
 
 
 def placed(name, change):
-    text = open(PLACED).read()
+    text = open(os.path.join(BUILD, "3_place.def")).read()
     changed = change(text)
     if changed == text:
         sys.exit(f"selftest {name}: the bad input could not be made")
@@ -70,20 +72,21 @@ def loose_supply(text):
 def flow_gate(name, says, script, sdc_change=None):
     folder = os.path.join(OUT, name)
     os.makedirs(folder)
-    shutil.copy("build/koala_sr/3_1_global_place.odb", folder)
-    sdc = "constraints/koala_sr.flow.sdc"
+    shutil.copy(os.path.join(BUILD, "3_1_global_place.odb"), folder)
+    sdc = FLOW_SDC
     if sdc_change:
-        for file in ("koala_sr.flow.sdc", "koala_sr.ports.sdc"):
-            shutil.copy(os.path.join("constraints", file), folder)
+        # the flow constraints source the port constraints from their own folder
+        for file in (FLOW_SDC, "constraints/koala_sr.ports.sdc"):
+            shutil.copy(file, folder)
         ports = os.path.join(folder, "koala_sr.ports.sdc")
         text = open(ports).read()
         changed = sdc_change(text)
         if changed == text:
             sys.exit(f"selftest {name}: the bad constraints could not be made")
         open(ports, "w").write(changed)
-        sdc = os.path.join(folder, "koala_sr.flow.sdc")
+        sdc = os.path.join(folder, os.path.basename(FLOW_SDC))
     command = ["make", "-s", "run-script", f"SCRIPT={script}", f"LOG={folder}/run.log",
-               f"RESULTS_DIR={folder}", f"SDC_FILE={sdc}"]
+               f"RESULTS_DIR={folder}", f"SDC_FILE={sdc}"] + ([f"THREADS={THREADS}"] if THREADS else [])
     expect_failure(name, says, command)
 
 
@@ -93,13 +96,20 @@ def loose_supply_script():
         "source flow/settings.tcl\n"
         "source flow/load.tcl\n"
         "source flow/checks.tcl\n"
-        "read_db build/koala_sr/3_4_detail_place.odb\n"
+        f"read_db {BUILD}/3_4_detail_place.odb\n"
         "[[lindex [[ord::get_db_block] getInsts] 0] findITerm VDD] disconnect\n"
         "check_supplies\n")
     return path
 
 
 def main():
+    global OUT, BUILD, FLOW_SDC, THREADS
+    if len(sys.argv) == 5:
+        OUT, BUILD, FLOW_SDC, THREADS = sys.argv[1:]
+    elif len(sys.argv) != 1:
+        sys.exit("usage: selftest.py [OUT BUILD FLOW_SDC THREADS]")
+    chains_file = os.path.join(BUILD, "3_2_scan_chains.tsv")
+    placed_file = os.path.join(BUILD, "3_place.def")
     shutil.rmtree(OUT, ignore_errors=True)
     os.makedirs(OUT)
 
@@ -107,14 +117,14 @@ def main():
     expect_failure("slvt", "FAIL SLVT cells", ["python3", "scripts/netlist_check.py", netlist("slvt", 10, 10, 4)])
 
     bad_chains = os.path.join(OUT, "chains.tsv")
-    lines = open(CHAINS).read().splitlines()
+    lines = open(chains_file).read().splitlines()
     open(bad_chains, "w").write("\n".join(lines[:1] + lines[2:]) + "\n")
     cases = [
-        ("turned", "is turned to R90", placed("turned", turn_macro), CHAINS),
-        ("order", "out of order", placed("order", swap_pins), CHAINS),
-        ("halo", "inside the halo", placed("halo", into_halo), CHAINS),
-        ("supply", "on no POWER net", placed("supply", loose_supply), CHAINS),
-        ("chain", "chain 0 broken", PLACED, bad_chains),
+        ("turned", "is turned to R90", placed("turned", turn_macro), chains_file),
+        ("order", "out of order", placed("order", swap_pins), chains_file),
+        ("halo", "inside the halo", placed("halo", into_halo), chains_file),
+        ("supply", "on no POWER net", placed("supply", loose_supply), chains_file),
+        ("chain", "chain 0 broken", placed_file, bad_chains),
     ]
     for name, says, layout, chains in cases:
         env = dict(os.environ, CHECK_DEF=layout, CHECK_CHAINS=chains)

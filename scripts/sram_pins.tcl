@@ -9,6 +9,8 @@ foreach lib $::env(SRAM_LIB_FILES) {
 read_def $::env(SRAM_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SRAM_SDC)
+source [file join [file dirname [info script]] clock_period.tcl]
+check_clock_period $::env(SRAM_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(SRAM_SPEF)
 set_cmd_units -time ps
