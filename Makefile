@@ -257,12 +257,12 @@ $(HANDOFF)/delivered/%.tsv: $(VIEWS)/$(VIEW_NAME).%.sdc $(VIEWS)/$(VIEW_NAME).sp
 	  openroad -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(HANDOFF)/delivered/$*.log 2>&1 || { tail -5 $(HANDOFF)/delivered/$*.log; exit 1; }
 	mv $@.new $@
 handoff-check: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode).$(corner).tsv))
-	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) $(HANDOFF_CSV) "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
+	python3 scripts/handoff_compare.py --view-name $(VIEW_NAME) $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF) $(HANDOFF_CSV) "$(VIEW_MODES)" "$(VIEW_CORNERS)" \
 	  $(HANDOFF_ARRIVALS_CSV)
 
 # the same with the delivered parasitics, the flow's extraction, as a measurement of what the parent sees
 handoff-spef: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/delivered/$(mode).$(corner).tsv))
-	python3 scripts/handoff_compare.py $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF)/delivered $(HANDOFF_SPEF_CSV) \
+	python3 scripts/handoff_compare.py --view-name $(VIEW_NAME) $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF)/delivered $(HANDOFF_SPEF_CSV) \
 	  "$(VIEW_MODES)" "$(VIEW_CORNERS)" $(HANDOFF)/delivered/arrivals.csv measure
 
 # arcs of the timing models against the block's own timing at the same corner, on the sign-off's layout, extraction

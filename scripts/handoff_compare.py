@@ -66,6 +66,12 @@ def write_table(path, header, rows):
 
 
 def main():
+    # the views' name, for a later release whose views stand under a name of their own
+    global view_name
+    view_name = "koala_sr"
+    if len(sys.argv) > 2 and sys.argv[1] == "--view-name":
+        view_name = sys.argv[2]
+        del sys.argv[1:3]
     signoff_dir, views_dir, handoff_dir, table = (Path(word) for word in sys.argv[1:5])
     modes, corners = sys.argv[5].split(), sys.argv[6].split()
     measure_only = len(sys.argv) > 8 and sys.argv[8] == "measure"
@@ -75,7 +81,7 @@ def main():
         for corner in corners:
             signoff, ports = signoff_rows(signoff_dir / "timing" / mode / corner.upper() / "sta.tsv")
             handoff = handoff_rows(handoff_dir / f"{mode}.{corner}.tsv")
-            register, late, early = folded_arrivals(views_dir / f"koala_sr.{mode}.{corner}.sdc")
+            register, late, early = folded_arrivals(views_dir / f"{view_name}.{mode}.{corner}.sdc")
             if mode == modes[0]:
                 arrivals.append([corner.upper(), register, f"{late:.2f}", f"{early:.2f}"])
             expected = port_slacks(signoff, ports)
@@ -108,7 +114,12 @@ def main():
                  "least slack at", "sign-off (ps)", "handed-off (ps)", "largest difference (ps)"], summary)
     write_table(Path(sys.argv[7]), ["corner", "reference register", "late arrival (ps)", "early arrival (ps)"], arrivals)
     commit = source_commit()
-    layout = json.loads((signoff_dir / "report.json").read_text())["inputs"]["build/koala_sr/6_final.def"]
+    inputs = json.loads((signoff_dir / "report.json").read_text())["inputs"]
+    # the final DEF of the build whose views are compared
+    final_def = str(views_dir.parent / "6_final.def")
+    if final_def not in inputs:
+        sys.exit(f"{signoff_dir}/report.json: {final_def} is not among its inputs")
+    layout = inputs[final_def]
     largest = max(float(row[-1]) for row in summary)
     write_table(table.with_name(table.stem + "_run.csv"),
                 ["command", "commit", "sign-off layout (DEF sha256)", "port slacks", "largest difference (ps)", "over 1 ps"],
