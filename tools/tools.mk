@@ -8,6 +8,8 @@ SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null | tail -1)
 PLACE_ROUTE_VERSION := $(shell $(PLACE_ROUTE) -version 2>/dev/null)
 
 # synthesis runs tools/synth.tcl with the top, the output folder, the SDC and the sources
+# the speed grade's synthesis searches longer for delay
+GRADE_SYNTH_OPTIONS := -effort high
 SYNTH_RUN = TMPDIR=/tmp NUM_CORES=$(THREADS) $(SYNTHESIS) tools/synth.tcl
 
 # one flow script a stage, with the steps that only this router offers in its hook file
