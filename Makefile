@@ -45,7 +45,8 @@ FLOW_SDC := constraints/$(GRADE_NAME).flow.sdc
 SDC := $(FLOW_SDC) constraints/$(GRADE_NAME).func.sdc constraints/$(GRADE_NAME).shift.sdc constraints/$(DESIGN).ports.sdc
 ASAP7_USE_VT := LVT RVT
 SYNTH_VT := LVT RVT
-export SYNTH_OPTIONS := -effort high
+# synthesis for delay at its own effort, from the tools' include
+export SYNTH_OPTIONS = $(GRADE_SYNTH_OPTIONS)
 # the carry-save trees of the convolution map to gates, not to the kit's full adder, whose sum output took 35 to 70 ps
 # a stage on the worst path at SS; the first placement at 800 ps went from -55.9 to +42.1 ps with it
 export SYNTH_DONT_USE := FAx1*
