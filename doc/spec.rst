@@ -1173,3 +1173,40 @@ Ports, pins, pin order, outline, every start cell and its place, the clock
 tree's cells and places, the power grid, the constraints and the release
 1.0 views. Class fetches and weight writes go on in the bilinear mode as in
 release 1.0, so the power in that mode stays near full load.
+
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1: the same RTL (release 1.0
+with ``eco/bilinear.patch``), the same function and bilinear-only mode, the
+same outline, pins, pin order, memories and scan, closed at 1.25 GHz. Its
+throughput is 625 Mpixel/s at two cycles per input pixel. It is laid out
+anew in a build of its own (``make GRADE=1g25``), so releases 1.0 and 1.1
+keep their layouts.
+
+==============================  ===================================
+Item                            Value in release 1.2
+==============================  ===================================
+Clock in ``func``               0.800 ns
+Clock in ``shift``              10 ns
+Setup and hold uncertainty      27 ps and 8 ps
+Derate, cells and nets; SRAMs   5%; 10%
+Input and output delay          320 ps (40%), minimum 0
+Port-register window            30 ps from the mean clock arrival
+SLVT share                      at most 28% of cells
+SRAM power for the drop         1.667 mW a line buffer, 2.778 mW a
+                                weight bank
+==============================  ===================================
+
+A port path keeps 800 - 320 - 27 = 453 ps for the block's own logic, before
+derate. 1080p60's 124.4 Mpixel/s is one pixel per ten cycles at 1.25 GHz;
+the partial-load workload keeps release 1.0's one pixel per nine cycles,
+which is the busier of the two.
+
+No RTL change was needed. The carry-save trees of the convolution are
+synthesized from gates rather than from the kit's full adder, whose sum
+output took 35 to 70 ps a level at SS; with the full adder eight levels of
+the tree in one cycle missed 800 ps by 56 ps at placement. The speed grade
+uses LVT and RVT cells only. Its power grid has M5 straps 0.216 um wide and,
+above the macros, M6 straps 0.544 um wide; the rails, M8 and M9 straps,
+pins and bumps are release 1.0's.

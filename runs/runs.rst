@@ -39,6 +39,20 @@ R9   ECO stage 2471d5f    sign-off and    +45.1    0     +9.9   n/a       0     
 R10  clean clone of       sign-off,       +45.1    0     +9.9   n/a       0       5,547     release.rst; releases 1.0
      commit 1d788de       --release and                                                     and 1.1, same layouts as
                           own scripts                                                       R8 and R9
+P2   speed grade trials   detailed place  -55.9    n/a   n/a    n/a       n/a     n/a       speed_grade.rst; four
+     at 800 ps            and tree        to                                                synthesis and threshold
+                                          +42.1                                             trials
+R11  speed grade flow     sign-off        +27.2    0     +7.6   n/a       0       6,334     speed_grade.rst; release
+     before 6a4ea03,                                                                        1.0's grid, VSS 2.67%;
+     release 1.0's grid                                                                     all passed but rebuilt
+                                                                                            and record
+R12  R11 with wider M6    sign-off, ir    n/a      n/a   n/a    n/a       n/a     n/a       speed_grade.rst; VSS 2.66%
+     in the logic band    only
+R13  R12 with wider M5    sign-off, ir    n/a      n/a   n/a    n/a       n/a     n/a       speed_grade.rst; VSS 2.51%
+                          only
+R14  commit 6a4ea03,      sign-off,       +41.8    0     +10.5  0         0       6,357     speed_grade.rst; release
+     grid of R13          --record and                                                      1.2 at 800 ps, SIGNOFF
+                          own scripts                                                       PASS
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -95,3 +109,18 @@ signoff`` in a fresh clone of commit 1d788de, which rebuilt and signed off
 both releases, then ``--release`` on each configuration. Every check gave
 ``SIGNOFF PASS`` (30 checks for release 1.0, 31 for release 1.1), on the
 final DEFs of R8 and R9. The row gives the release 1.1 figures.
+
+P2 are the trials of the speed grade at 800 ps (run record "Release 1.2
+speed grade"): the synthesis of release 1.0 placed at -55.9 ps, LVT alone
+at -15.8 ps, LVT with SLVT open to repair at +7.6 ps (9.3% SLVT after the
+tree), and synthesis with the full adder kept out at +42.1 ps with no SLVT,
+which was kept. The figures are at detailed placement with ideal clocks.
+
+R11 is the first complete layout of the speed grade, with release 1.0's
+grid, signed off in full with ``-D build=build/try_B``: every check passed
+but ``rebuilt`` (no views committed yet) and ``record``. R12 and R13 are
+``--only ir`` on layouts rebuilt with wider M6 straps in the logic band and
+then wider M5 straps too. R14 is the speed grade's layout with the grid of
+R13, at commit 6a4ea03: ``SIGNOFF PASS`` with 30 checks, once more with
+``--record``, which wrote its rows of ``runs/signoff.csv``, and the own
+scripts (``make own-1g25``).
