@@ -342,6 +342,92 @@ chip needs the timing models, netlist, SPEF, chain file and GDS of release
 1.1. It can keep the LEF and the pin list, and its floorplan and routing
 need no change.
 
+Release 1.2
+-----------
+
+Release 1.2 is the speed grade at 1.25 GHz (800 ps at SS, 0.63 V, 100 C) of
+release 1.1: the same function, the bilinear-only mode included, the same
+cell ``koala_sr`` in the same slot, laid out anew and closed at the faster
+clock (run R14, run record "Release 1.2 speed grade"). Throughput is 625
+Mpixel/s at two cycles per input pixel.
+
+``make 1g25-views`` writes its views under the name ``koala_sr_1g25`` in
+``build/koala_sr_1g25/views``, and the LEF, timing models, pin list and
+chain file are committed in ``views/``.
+
+=======================================  ==================================================
+View of release 1.2                      Against release 1.0 and 1.1
+=======================================  ==================================================
+``koala_sr_1g25.lef``                    Equal to ``koala_sr.lef``, checked by the sign-off
+``koala_sr_1g25.pins.tsv``               Equal to ``koala_sr.pins.tsv``
+``koala_sr_1g25_ss.lib``,                New: libraries ``koala_sr_1g25_ss`` and
+``koala_sr_1g25_ff.lib``                 ``koala_sr_1g25_ff``, timed at 800 ps
+``koala_sr_1g25.scan_chains.tsv``        New: 12 chains of 559 or 560 flops
+``koala_sr_1g25.func.ss.sdc`` and so on  New: the clock at 800 ps, port budgets of 320 ps
+Netlist, SPEF, GDS                       New, sums in ``doc/release_sums_1g25.csv``
+=======================================  ==================================================
+
+The chip keeps the slot: the outline, the 152 signal pins on M7 in the same
+order and positions, the supply straps on M8 and M9 and the bump points of
+the sign-off configuration, so its floorplan and top routing need no
+change. The sign-off's ``[frozen]`` table checks the ports, pins, pin order
+and outline against the final DEF of release 1.0.
+
+It needs anew everything that depends on the cells: the timing models, the
+constraints, the netlist, SPEF, chain file and GDS, the power and the drop.
+The port budgets are 40% of 800 ps, 320 ps in and out, from the block's
+mean clock arrival, which the handed-off constraints hold as numbers:
+
+======  ==================================================  ===========  ===========
+Corner  Reference register                                  Late (ps)    Early (ps)
+======  ==================================================  ===========  ===========
+SS      ``u_classify.strength_q[20]$_DFFE_PP_``             288.91       244.12
+TT      ``u_linebuf.g_write[0].part[35]$_DFF_P_``           212.44       185.30
+FF      ``u_conv.digit_operand[0][10][5]$_DFF_P_``          171.93       148.36
+======  ==================================================  ===========  ===========
+
+``make GRADE=1g25 handoff-check`` timed the 1,800 port slacks of the
+handed-off constraints (both modes, three corners) on the sign-off's layout
+and extraction: all equal the sign-off's within 0.00 ps
+(``runs/handoff_constraints_1g25.csv``). ``make GRADE=1g25 liberty-check``
+compared the 36 figures of the timing models with the block's own timing:
+none differs by more than 2 ps and 1% (``doc/liberty_check_1g25.csv``).
+
+The clock tree of the final layout (own clock script on the flow's own
+extraction of run R14's layout):
+
+======  ====================  ===========  ======  ============================
+Corner  Arrival range (ps)    Mean (ps)    Skew    Port registers from the mean
+======  ====================  ===========  ======  ============================
+SS      261.3 to 304.8        274.6        43.4    -9.5 to +4.8 ps
+TT      193.7 to 230.3        204.1        36.6    -5.7 to +2.8 ps
+FF      155.0 to 187.9        163.8        32.9    -5.6 to +1.8 ps
+======  ====================  ===========  ======  ============================
+
+The static drop at 1.25 GHz, with the SRAM power scaled with the clock
+(1.667 mW a line buffer, 2.778 mW a weight bank), is 1.57% on ``VDD`` and
+2.51% on ``VSS`` with ideal sources at the bump points (run R14), against
+1.70% and 2.51% for release 1.1. The grid inside the block has wider M5
+straps and wider M6 straps above the macros than release 1.0's; the pins
+and the mesh that the parent meets are the same.
+
+The standard-cell power at 1.25 GHz (``make own-1g25``, TT views, activity
+of the netlist bench at 0.8 ns, run R14's layout with its parasitics):
+
+==========  =========================================  =========  ========  =======
+Workload    Traffic                                    Total mW   Cells mW  Of full
+==========  =========================================  =========  ========  =======
+workload    Sustained stream, 128 x 96 picture         29.551     23.900    100%
+idle        Configured, clock running, no input for    2.383      1.223     5.1%
+            20,000 cycles (16,000 ns)
+hd1080      64 x 64 at one pixel per nine cycles       8.864      6.668     27.9%
+bilinear    The workload with BILINEAR set             29.448     23.798    99.6%
+==========  =========================================  =========  ========  =======
+
+The SRAMs' share in these totals is their Liberty figure alone. The
+sign-off's power check, with the SRAM power of the specification, gives
+48.69 mW for the workload at TT, of which 25.09 mW are the SRAMs.
+
 What is estimated or unchecked
 ------------------------------
 

@@ -176,3 +176,67 @@ Mutants                                    29 of 30 and 18 of 20 (survivors 27, 
 
 Run R13 judged the same layout (the same DEF SHA-256) and gave the same
 drop at the same points.
+
+Own figures (run R14, ``make own-1g25``)
+----------------------------------------
+
+``make own-1g25`` measured the layout of R14 at 800 ps, with its
+constraints (``constraints/koala_sr_1g25.func.sdc``) and ``+period_ns=0.8``
+on every functional RTL and netlist run, against R14's sign-off folder. It
+passed in 11 min 17 s on 4 threads, from an empty measurement folder.
+
+==========================================  ======================================  ===========
+Figure                                      Value                                   Limit
+==========================================  ======================================  ===========
+SLVT cells                                  0 of 40,639 (0.0%)                      28%
+Flops behind clock gates                    6,568 of 6,714 (97.8%)                  90%
+Full load, standard cells at TT             23.900 mW (leakage 0.1%)
+Idle, 20,000 cycles (16,000 ns)             1.223 mW, 5.1% of full (leakage 1.8%)   15%
+hd1080, 64 x 64 at one pixel per nine       6.668 mW, 27.9% (leakage 0.3%)          40%
+cycles
+Full load with BILINEAR set                 23.798 mW, 99.6%                        none
+Port registers from the mean arrival        -9.5 to +4.8 ps at SS, 201 registers    30 ps
+Clock skew at SS, TT, FF                    43.4, 36.6, 32.9 ps
+SRAM input hold at FF                       34.9 ps, 0 of 1,482 pins under 20 ps    20 ps
+SRAM input setup at SS                      +165.6 ps
+Scan shift                                  12 chains of 559 or 560, 6,714 flops,
+                                            0 faults
+Four-state run                              258 cycles, 16 beats, 0 faults
+Gate check                                  53 of 53 fail on their bad input
+Operand isolation                           no change without a pixel
+Floorplan and scan check                    pass, utilization 58.3%
+==========================================  ======================================  ===========
+
+The power report states the period and the window: ``period 0.800 ns on
+the bench, clk 800.0 ps in constraints/koala_sr_1g25.func.sdc`` and ``idle
+window 1090.400 to 17090.400 ns: 16000.000 ns, 20000.0 periods of 0.800
+ns; idle activity 16000.000 ns``. The check was seen to fail on a run at
+the wrong period (record "Idle window check of the speed grade"). The
+full-load figure is 1.3% above the sign-off's own standard-cell figure on
+the same layout (23.602 mW). The clock skew here spans every flop, gated
+ones included; the port registers are the ones that the 30 ps window
+binds. The sign-off's mutant draw on the patched copy gave the survivors of
+release 1.0's and 1.1's first draw (27, 91 and 94, record "Mutant
+survivors").
+
+``make own-1g25-selftest`` ran the own checks on their planted faults on
+this build: all 24 failed as they should (1 min 34 s).
+
+The four-state bench clocks its own 10 ns and the scan bench shifts at
+10 ns, as in every release, so neither takes the speed grade's period.
+Only the idle runs are tied to the RTL's window; the netlist workload and
+hd1080 runs have no period check of their own, and were given 0.8 ns by
+the same variable.
+
+Views
+-----
+
+``make 1g25-views`` wrote the speed grade's views, and ``make GRADE=1g25
+release-views`` committed the LEF, the two timing models, the pin list and
+the chain file under the name ``koala_sr_1g25``. The LEF and the pin list
+equal release 1.0's byte for byte, and the sign-off's ``rebuilt`` checks
+the LEF against release 1.0's committed one. ``make GRADE=1g25
+handoff-check`` found the 1,800 port slacks of the handed-off constraints
+(both modes at SS, TT and FF) equal to the sign-off's within 0.00 ps, and
+``make GRADE=1g25 liberty-check`` found the 36 model figures within 2 ps
+and 1% of the block's timing (``doc/liberty_check_1g25.csv``).
