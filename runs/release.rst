@@ -131,3 +131,68 @@ the patched copy nor its synthesis, which the sign-off reads::
 Commit 1d788de makes ``make signoff`` build both first. The working build
 had them from earlier targets, which is why runs R9 and the CI run did not
 show it.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 558dd5e. Its RTL, model and bench are release 1.1's
+(release 1.0 with ``eco/bilinear.patch``), and its layout is the speed
+grade's flow of commit 6a4ea03 at 800 ps, built by ``make GRADE=1g25`` in
+``build/koala_sr_1g25``. Its views are committed as
+``views/koala_sr_1g25*``. From this release on, the locked files include
+some that the commits of releases 1.0 and 1.1 lack, so every release is
+signed off again from the head of main, whose ``make signoff`` builds all
+three.
+
+Run R15
+~~~~~~~
+
+The release run is ``make signoff`` in a fresh clone of commit 558dd5e,
+with an empty ``HOME`` and build folder (only ``PATH``, ``HOME``, ``TERM``,
+``FLOW_HOME`` and ``PDK_ROOT`` set), followed by ``signoff run
+--release`` on each of the three configurations on the same build, each
+with its own ``--out``, all on 8 threads. Three DRC draws of the speed
+grade (``--only drc --seed 2`` to ``4``, 4 threads, in the working build)
+ran beside the first 38 minutes of ``make signoff``. The clone sat next to
+the locked files, so the lock check ran in every sign-off. The run started
+at 06:07 UTC and ended at 08:05 UTC.
+
+==========================================  ===========  ====  ===============================
+Step                                        Time         Exit  Verdict
+==========================================  ===========  ====  ===============================
+``make signoff`` (three releases: flow,     81 min 21 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+views, checks, sign-offs, own scripts,                         (1.1) and 31 (1.2)
+proof, Liberty comparison)
+``--release``, release 1.0                  13 min 33 s  0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1                  11 min 43 s  0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.2                  10 min 47 s  0     ``SIGNOFF PASS``, 31 passed
+==========================================  ===========  ====  ===============================
+
+The last lines of the six sign-off runs::
+
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+
+The flow rebuilt the three final DEFs with the SHA-256 sums of runs R8
+(d315c3d0...), R9 (56d1d75b...) and R14 (e81b58c3...), and every figure of
+the sign-offs and own scripts equals theirs. tb/pending was empty, so
+releases 1.0 and 1.1 passed with no open item, and the speed grade's
+``record`` check found its figures within 2% of those recorded in R14. In
+the same run ``make eco-proof`` printed::
+
+  eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+
+and the Liberty comparison of releases 1.0 and 1.1 again found 145 table
+values and none of the 36 figures of the Liberty check beyond 0.5 ps and
+1%. The own scripts gave, for release 1.0: 18.515 mW at full load, idle
+5.2%, hd1080 28.0%, SRAM input hold 26.7 ps; for release 1.1: 18.543 mW,
+5.2%, 28.1%, 18.438 mW with BILINEAR set, 26.7 ps; and for release 1.2 at
+800 ps: 23.900 mW, idle 5.1% over 16,000 ns (20,000 periods of 0.800 ns),
+hd1080 27.9%, 23.798 mW with BILINEAR set, SRAM input hold 34.9 ps, port
+registers -9.5 to +4.8 ps from the mean at SS, 97.8% gated flops and 0%
+SLVT. Each release's gate check (53 of 53), scan shift and four-state run
+(0 faults), operand isolation and floorplan and scan check passed.

@@ -53,6 +53,9 @@ R13  R12 with wider M5    sign-off, ir    n/a      n/a   n/a    n/a       n/a   
 R14  commit 6a4ea03,      sign-off,       +41.8    0     +10.5  0         0       6,357     speed_grade.rst; release
      grid of R13          --record and                                                      1.2 at 800 ps, SIGNOFF
                           own scripts                                                       PASS
+R15  clean clone of       sign-off,       +41.8    0     +10.5  0         0       6,357     release.rst; releases 1.0,
+     commit 558dd5e       --release and                                                     1.1 and 1.2, same layouts
+                          own scripts                                                       as R8, R9 and R14
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -124,3 +127,9 @@ then wider M5 straps too. R14 is the speed grade's layout with the grid of
 R13, at commit 6a4ea03: ``SIGNOFF PASS`` with 30 checks, once more with
 ``--record``, which wrote its rows of ``runs/signoff.csv``, and the own
 scripts (``make own-1g25``).
+
+R15 is the release run of release 1.2 (run record "Releases"): ``make
+signoff`` in a fresh clone of commit 558dd5e, which rebuilt and signed off
+all three releases, then ``--release`` on each configuration. Every
+sign-off gave ``SIGNOFF PASS`` on the final DEFs of R8, R9 and R14. The row
+gives the release 1.2 figures.

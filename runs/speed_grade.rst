@@ -33,8 +33,9 @@ the groups are the classifier's registers, the convolution's registers,
 SRAM reads (from ``rd_out``), SRAM inputs, paths from inputs (``scan_en``
 included, which the flow leaves free), outputs and clock-gate enables.
 
-The first synthesis at 800 ps, with the options of release 1.0, placed at
--55.9 ps. The worst path ran in the convolution's carry-save tree from
+The first synthesis at 800 ps, with release 1.0's cells (the full adder
+allowed, LVT and RVT), placed at -55.9 ps. Every trial synthesized with the
+speed grade's longer search for delay. The worst path ran in the convolution's carry-save tree from
 level 2 to level 8: eight full adders (FAx1) in a row, each 35 to 72 ps
 from input to sum at SS, 792 ps of arrival against 736 ps required. The
 classifier kept +9.1 ps, SRAM inputs +71.0 ps, SRAM reads +154.1 ps, inputs
@@ -57,13 +58,14 @@ synthesis (LVT and RVT)                                 78.4% RVT       ``scan_e
 ==============================  ==========  ==========  ==============  ====================================
 
 The first two levers close the clock after the tree, but only with every
-cell LVT, or with 9.3% SLVT, and their placements have 8 to 16 ps against
-the 50 ps that the tree took from placed timing in release 1.0. Synthesis
+cell LVT, or with 9.3% SLVT, and only through repair after the tree: their
+placements stand at -15.8 and +7.6 ps, where release 1.0 lost 50 ps from
+placed timing to the tree. Synthesis
 for delay alone, with the full adder kept out so that the carry-save trees
-map to gates (``SYNTH_DONT_USE = FAx1*`` and ``SYNTH_OPTIONS = -effort
-high`` in the speed grade's make variables), placed at +42.1 ps with no
-SLVT cell and 21.6% LVT after the tree. It was kept, and no
-threshold swap, placement constraint, useful skew or RTL change was needed.
+map to gates (``SYNTH_DONT_USE = FAx1*`` among the speed grade's make
+variables), placed at +42.1 ps with no SLVT cell and 21.6% LVT after the
+tree. It was kept, and no threshold swap, placement constraint, useful skew
+or RTL change was needed.
 A fourth trial, with the full adder and RVT both kept out of synthesis,
 placed at +16.2 ps and was dropped. Synthesis with LVT alone does not run,
 because the RTL instantiates the RVT clock gate.
@@ -176,6 +178,14 @@ Mutants                                    29 of 30 and 18 of 20 (survivors 27, 
 
 Run R13 judged the same layout (the same DEF SHA-256) and gave the same
 drop at the same points.
+
+The sign-off's DRC deck runs on 74 of the die's 368 windows a draw. Besides
+the whole sign-off's draw (seed 1), ``signoff run
+signoff/koala_sr_1g25.toml -j 4 --only drc --seed N`` ran for N = 2, 3 and
+4 on the same layout (13, 13 and 12 minutes): each passed, with no marker
+outside the rules that stock blocks break. Which windows no draw took was
+not recorded; if the draws are independent and uniform, about 150 of the
+368 windows were left out by all four.
 
 Own figures (run R14, ``make own-1g25``)
 ----------------------------------------
