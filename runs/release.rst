@@ -196,3 +196,14 @@ hd1080 27.9%, 23.798 mW with BILINEAR set, SRAM input hold 34.9 ps, port
 registers -9.5 to +4.8 ps from the mean at SS, 97.8% gated flops and 0%
 SLVT. Each release's gate check (53 of 53), scan shift and four-state run
 (0 faults), operand isolation and floorplan and scan check passed.
+
+CI
+~~
+
+``.ci/run`` (``make ci``), in a fresh clone with only ``PATH``, an empty
+``HOME`` and ``TERM`` set, passed in 11 min 11 s at commit ffd345b, the
+commit that records run R15, with nothing else running on the machine. It
+now also runs the speed grade's lock, design and bench checks and its flow
+through placement with ``--early`` and the floorplan and scan check. At
+commit 3e40e2c, beside the speed grade's own scripts, it had passed in
+12 min 36 s.
