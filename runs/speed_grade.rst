@@ -39,8 +39,9 @@ speed grade's longer search for delay. The worst path ran in the convolution's c
 level 2 to level 8: eight full adders (FAx1) in a row, each 35 to 72 ps
 from input to sum at SS, 792 ps of arrival against 736 ps required. The
 classifier kept +9.1 ps, SRAM inputs +71.0 ps, SRAM reads +154.1 ps, inputs
-+50.1 ps and outputs +208.0 ps. The levers of the plan were then tried in
-its order:
++50.1 ps and outputs +208.0 ps. Each lever of the plan was then tried
+(synthesis first, the threshold trials after it); the table lists them in
+the plan's order:
 
 ==============================  ==========  ==========  ==============  ====================================
 Trial                           Placed      After tree  Threshold mix   Worst group after the tree
