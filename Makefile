@@ -62,8 +62,37 @@ HANDOFF_CSV := runs/handoff_constraints_1g25.csv
 HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_1g25.csv
 HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_1g25.csv
 LIBERTY_CSV := doc/liberty_check_1g25.csv
+else ifeq ($(GRADE),compact)
+# release 1.3, the compact derivative: release 1.1's patched copy at 889 ps, laid out anew in 80% of release 1.0's
+# area with spare cells. Its constraints are release 1.0's; its outline, macro rows, pins, grid and spares stand in
+# its own settings and in its own stage scripts under flow/compact, which take the place of the common ones by name
+COMPACT_NAME := $(DESIGN)_compact
+B := build/$(COMPACT_NAME)
+LOGS := $(B)/logs
+SUMS := $(B)/sums
+SYNTH_RTL := $(ECO_RTL)
+export GRADE_SETTINGS := flow/settings_compact.tcl
+GRADE_STAGE_FILES := flow/compact/checks.tcl
+STAGE_SCRIPT_macros := flow/compact/macros.tcl
+STAGE_SCRIPT_pdn := flow/compact/pdn.tcl
+STAGE_SCRIPT_repair := flow/compact/repair.tcl
+STAGE_SCRIPT_spares := flow/compact/spares.tcl
+STAGE_SCRIPT_detail_place := flow/compact/detail_place.tcl
+STAGE_SCRIPT_final := flow/compact/final.tcl
+SPARE_STAGE := 1
+VIEW_NAME := $(COMPACT_NAME)
+SIGNOFF_CONFIG := signoff/$(COMPACT_NAME).toml
+EARLY_OUT := build/signoff-early-compact
+SIGNOFF_RUN := build/signoff-compact
+HANDOFF := build/handoff-compact
+LIBERTY_CHECK := build/liberty_check-compact
+RELEASE_SUMS_CSV := doc/release_sums_compact.csv
+HANDOFF_CSV := runs/handoff_constraints_compact.csv
+HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_compact.csv
+HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_compact.csv
+LIBERTY_CSV := doc/liberty_check_compact.csv
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the only speed grade is 1g25)
+$(error GRADE=$(GRADE): the derived builds are 1g25 and compact)
 endif
 
 # platform views at the slow corner, low and regular threshold first
@@ -122,13 +151,15 @@ $(B)/1_synth.v: $(SUMS)/synth
 	LIB_FILES="$(SYNTH_LIB_FILES)" $(SYNTH_RUN) $(DESIGN) $(B) $(FLOW_SDC) $(SYNTH_RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LOGS)/synth.log
 
-# layout stages: name, input checkpoint, further inputs, output checkpoint
+# layout stages: name, input checkpoint, further inputs, output checkpoint; a derived build may run a stage script of
+# its own in place of flow/NAME.tcl
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
 define stage
-$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
+$(SUMS)/$(1): $(call stage_script,$(1)) flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_STAGE_FILES) flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
 	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES) $$(FAST_LIB_FILES))
 $(B)/$(4): $(SUMS)/$(1)
 	@mkdir -p $(LOGS)
-	$$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	$$(PNR_RUN) $(call stage_script,$(1)) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@$$(call pnr_log_gate,$(LOGS)/$(1).log)
 endef
 $(eval $(call stage,floorplan,1_synth.v,,2_1_floorplan.odb))
@@ -139,7 +170,13 @@ $(eval $(call stage,pdn,2_4_tapcell.odb,,2_5_pdn.odb))
 $(eval $(call stage,pins,2_5_pdn.odb,,2_6_pins.odb))
 $(eval $(call stage,global_place,2_6_pins.odb,$(SDC),3_1_global_place.odb))
 $(eval $(call stage,scan_stitch,3_1_global_place.odb,,3_2_scan_stitch.odb))
+# the compact derivative places its spare cells in a stage of its own between scan stitching and repair
+ifeq ($(SPARE_STAGE),1)
+$(eval $(call stage,spares,3_2_scan_stitch.odb,,3_2_spares.odb))
+$(eval $(call stage,repair,3_2_spares.odb,$(SDC),3_3_repair.odb))
+else
 $(eval $(call stage,repair,3_2_scan_stitch.odb,$(SDC),3_3_repair.odb))
+endif
 $(eval $(call stage,detail_place,3_3_repair.odb,$(SDC),3_4_detail_place.odb))
 $(B)/3_place.def $(B)/3_place.v $(B)/3_2_scan_chains.tsv: $(B)/3_4_detail_place.odb ;
 $(eval $(call stage,cts,3_4_detail_place.odb,$(SDC),4_1_cts.odb))
@@ -463,9 +500,12 @@ eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scr
 ifeq ($(GRADE),)
 1g25-%: eco-source
 	$(MAKE) GRADE=1g25 $*
+# and the compact derivative's: make compact-place builds build/koala_sr_compact/3_place.def
+compact-%: eco-source
+	$(MAKE) GRADE=compact $*
 endif
 
 clean:
-	rm -rf $(B) $(EB) $(GB) build/signoff-ci build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 $(HANDOFF) $(LIBERTY_CHECK)
+	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/signoff-ci build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:

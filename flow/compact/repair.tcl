@@ -1,0 +1,18 @@
+# the compact derivative's repair: release 1.0's, from the database with the spare cells, which are dont_touch
+source [file join [file dirname [info script]] .. settings.tcl]
+source [file join [file dirname [info script]] .. load.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+read_db $::env(RESULTS_DIR)/3_2_spares.odb
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+buffer_ports
+repair_design
+repair_timing -setup
+
+global_connect
+report_design_area
+check_supplies -floorplanning
+write_db $::env(RESULTS_DIR)/3_3_repair.odb
