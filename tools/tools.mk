@@ -28,11 +28,11 @@ pnr_log_gate = if grep -E '$(PNR_LOG_FAULTS)' $(1); then echo '$(1): a constrain
 EQUIV_DIR = $(B)/equiv
 comma := ,
 space := $(subst ,, )
-$(EQUIV_DIR)/pass: $(B)/3_place.v $(B)/1_synth.v $(RTL) tools/tools.mk tools/drop_ports.py
+$(EQUIV_DIR)/pass: $(B)/3_place.v $(B)/1_synth.v $(SYNTH_RTL) tools/tools.mk tools/drop_ports.py
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in $(LOGS)
 	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(LOGS)/equiv_ref.log 2>&1 || { tail $(LOGS)/equiv_ref.log; exit 1; }
+	  -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(LOGS)/equiv_ref.log 2>&1 || { tail $(LOGS)/equiv_ref.log; exit 1; }
 	python3 tools/drop_ports.py scan_out < $(B)/3_place.v > $(EQUIV_DIR)/in/net.v
 	cp -r $(B)/stages $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
