@@ -225,7 +225,9 @@ VIEW_COPIES := $(addprefix $(VIEWS)/,$(VIEW_NAME).v $(VIEW_NAME).spef $(VIEW_NAM
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
 VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME).$(mode).$(corner).sdc))
-views: $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).pins.tsv $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib $(VIEW_SDC) $(VIEW_COPIES)
+# the compact derivative hands off a map of its spare cells for a later metal-only fix
+SPARE_MAP := $(if $(filter 1,$(SPARE_STAGE)),$(VIEWS)/$(VIEW_NAME).spares.tsv)
+views: $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME).pins.tsv $(VIEWS)/$(VIEW_NAME)_ss.lib $(VIEWS)/$(VIEW_NAME)_ff.lib $(VIEW_SDC) $(VIEW_COPIES) $(SPARE_MAP)
 $(SUMS)/views: flow/views.tcl flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(VIEW_HOOKS) $(B)/6_final.odb $(B)/6_final.handoff.spef $(SDC) FORCE
 	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES) $(TYP_LIB_FILES))
 $(VIEWS)/$(VIEW_NAME)_ss.lib: $(SUMS)/views
@@ -263,9 +265,12 @@ $(VIEWS)/$(VIEW_NAME).gds: $(B)/6_final.gds
 $(VIEWS)/$(VIEW_NAME).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
+$(VIEWS)/$(VIEW_NAME).spares.tsv: $(B)/6_final.def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
 
 # the released views that are no netlist, parasitics or layout are committed, and sign-off compares them with the built ones
-RELEASED_VIEWS := $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib $(VIEW_NAME).pins.tsv $(VIEW_NAME).scan_chains.tsv
+RELEASED_VIEWS := $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib $(VIEW_NAME).pins.tsv $(VIEW_NAME).scan_chains.tsv$(if $(SPARE_MAP), $(VIEW_NAME).spares.tsv)
 release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
 	@mkdir -p views
 	cp $^ views/

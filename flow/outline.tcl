@@ -35,6 +35,22 @@ for {set rows 2} {$rows * $row_height < 2 * sqrt($core_area)} {incr rows 2} {
 }
 lassign $best error rows sites
 
+# a derived level whose slot is given by a largest die area takes the largest such die in place of the starting
+# utilization
+if {[info exists max_die_area]} {
+  set best {}
+  for {set rows 2} {$rows * $row_height < 2 * sqrt($max_die_area)} {incr rows 2} {
+    set die_sites [expr {$die_aspect * ($rows + 2 * $margin_rows) * $row_height / $site_width}]
+    if {abs($die_sites - round($die_sites)) > 1e-6} continue
+    set area [expr {($rows + 2 * $margin_rows) * $row_height * round($die_sites) * $site_width}]
+    if {$area <= $max_die_area} {
+      set best [list $rows [expr {round($die_sites) - 2 * $margin_sites}] $area]
+    }
+  }
+  lassign $best rows sites area
+  set rule [format "die area rule         at most %.1f um^2, largest 1.5:1 die taken" $max_die_area]
+}
+
 set core_w [expr {$sites * $site_width}]
 set core_h [expr {$rows * $row_height}]
 set die_w [expr {$core_w + 2 * $margin_sites * $site_width}]
@@ -42,9 +58,14 @@ set die_h [expr {$core_h + 2 * $margin_rows * $row_height}]
 puts [format "standard cells        %d" $cells]
 puts [format "cell area             %.1f um^2" $cell_area]
 puts [format "macro area            %.1f um^2" $macro_area]
-puts [format "core area at %.0f%%     %.1f um^2" [expr {100 * $start_utilization}] $core_area]
+if {![info exists max_die_area]} {
+  puts [format "core area at %.0f%%     %.1f um^2" [expr {100 * $start_utilization}] $core_area]
+}
 puts [format "core                  %.3f x %.3f um, %d rows of %d sites, %.1f um^2" $core_w $core_h $rows $sites [expr {$core_w * $core_h}]]
 puts [format "die                   %.3f x %.3f um, %.1f um^2" $die_w $die_h [expr {$die_w * $die_h}]]
+if {[info exists rule]} {
+  puts $rule
+}
 puts [format "starting utilization  %.2f%%" [expr {100 * ($cell_area + $macro_area) / ($core_w * $core_h)}]]
 puts "settings              core_rows $rows core_sites $sites"
 if {$rows != $core_rows || $sites != $core_sites} {
