@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set max_utilization 0.60
+
+# a derived build is held to its own settings, read after the common ones as in every stage
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
@@ -42,8 +47,39 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
 puts "utilization [format %.1f [expr {100 * $utilization}]]%"
-if {$utilization > $max_utilization} {
+if {![info exists max_die_area] && $utilization > $max_utilization} {
   fail "utilization [format %.3f $utilization] over $max_utilization"
+}
+
+# a build with a die area limit is held to its own rows, sites, margins and area in place of the utilization cap
+if {[info exists max_die_area]} {
+  set row [lindex [$block getRows] 0]
+  if {$row eq ""} {
+    fail "no rows in the layout"
+  } else {
+    set site_width [[$row getSite] getWidth]
+    set row_height [[$row getSite] getHeight]
+    if {[$core dx] % $site_width || [$core dy] % $row_height} {
+      fail "core [um [$core dx]] x [um [$core dy]] um not on whole sites and rows"
+    }
+    set rows [expr {[$core dy] / $row_height}]
+    set sites [expr {[$core dx] / $site_width}]
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    puts "die area [format %.1f $die_area] um2 of at most $max_die_area, core $rows rows by $sites sites"
+    if {$rows != $core_rows || $sites != $core_sites} {
+      fail "core of $rows rows by $sites sites, not $core_rows by $core_sites"
+    }
+    set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$die xMax] - [$core xMax]}] \
+      [expr {[$core yMin] - [$die yMin]}] [expr {[$die yMax] - [$core yMax]}]]
+    set expected [list [expr {$margin_sites * $site_width}] [expr {$margin_sites * $site_width}] \
+      [expr {$margin_rows * $row_height}] [expr {$margin_rows * $row_height}]]
+    if {$margins != $expected} {
+      fail "core margins [lmap margin $margins { um $margin }] um, not $margin_sites sites and $margin_rows rows a side"
+    }
+    if {$die_area > $max_die_area} {
+      fail "die area [format %.1f $die_area] um2 over $max_die_area"
+    }
+  }
 }
 
 # macros: count, orientation, grid, south edge and halves
@@ -84,11 +120,23 @@ foreach inst $macros {
   if {[$box yMin] - [$core yMin] > $m4_step && !$stacked} {
     fail "$name neither on the south edge nor on another macro"
   }
-  if {$master eq "fakeram_256x128" && [$box xMax] > $half} {
-    fail "$name line buffer beyond the west half"
-  }
-  if {$master eq "fakeram7_64x256" && [$box xMin] < $half} {
-    fail "$name weight bank beyond the east half"
+  if {[info exists macro_zones]} {
+    if {![dict exists $macro_zones $master]} {
+      fail "$name has no zone for $master"
+    } else {
+      lassign [lmap value [dict get $macro_zones $master] { ord::microns_to_dbu $value }] zx0 zy0 zx1 zy1
+      if {[$box xMin] < $zx0 || [$box yMin] < $zy0 || [$box xMax] > $zx1 || [$box yMax] > $zy1} {
+        set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }]
+        fail "$name at $corners outside its zone [dict get $macro_zones $master] um"
+      }
+    }
+  } else {
+    if {$master eq "fakeram_256x128" && [$box xMax] > $half} {
+      fail "$name line buffer beyond the west half"
+    }
+    if {$master eq "fakeram7_64x256" && [$box xMin] < $half} {
+      fail "$name weight bank beyond the east half"
+    }
   }
 
   # the pin edge faces a free channel of the macro's width
@@ -228,15 +276,99 @@ if {$signals != [llength $order]} {
   fail "$signals signal ports, not [llength $order]"
 }
 
-# scan: every flop a scan flop, in balanced chains from scan_in to scan_out
+# scan: every flop a scan flop, in balanced chains from scan_in to scan_out, with the spare cells set apart by name
 set scan_flops {}
+set spare_flops {}
+set spare_gates {}
+set spare_ties 0
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
-    dict set scan_flops [$inst getName] 0
-  } elseif {[string match DFF* $master]} {
-    fail "[$inst getName] is a $master, not a scan flop"
+  if {[string match DFF* $master]} {
+    fail "$name is a $master, not a scan flop"
+  } elseif {![string match spare_* $name]} {
+    if {[string match SDFH* $master]} {
+      dict set scan_flops $name 0
+    }
+  } elseif {[string match SDFH* $master]} {
+    lappend spare_flops $inst
+  } elseif {[string match TIE* $master]} {
+    incr spare_ties
+  } else {
+    lappend spare_gates $inst
   }
+}
+
+# spares: a tied pin sits on a supply net or on a net that only tie cells drive, and no output has a sink
+proc tied {term} {
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$term getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    return 1
+  }
+  if {[llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers 0
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    if {![string match TIE* [[[$other getInst] getMaster] getName]]} {
+      return 0
+    }
+    incr drivers
+  }
+  return [expr {$drivers > 0}]
+}
+proc sinks {term} {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set count [llength [$net getBTerms]]
+  foreach other [$net getITerms] {
+    if {$other ne $term && [$other isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+set spare_faults 0
+proc spare_fault {text} {
+  global spare_faults
+  incr spare_faults
+  if {$spare_faults <= 10} {
+    fail $text
+  }
+}
+
+puts "spare flops [llength $spare_flops], spare gates [llength $spare_gates], spare ties $spare_ties"
+foreach inst $spare_flops {
+  foreach pin {CLK SE SI} {
+    if {![tied [$inst findITerm $pin]]} {
+      spare_fault "spare flop [$inst getName] has $pin not tied"
+    }
+  }
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [sinks $term]} {
+      spare_fault "spare flop [$inst getName] drives [sinks $term] loads from [[$term getMTerm] getName]"
+    }
+  }
+}
+foreach inst $spare_gates {
+  foreach term [$inst getITerms] {
+    set pin [[$term getMTerm] getName]
+    if {[$term isInputSignal] && ![tied $term]} {
+      spare_fault "spare gate [$inst getName] has $pin not tied"
+    }
+    if {[$term isOutputSignal] && [sinks $term]} {
+      spare_fault "spare gate [$inst getName] drives [sinks $term] loads from $pin"
+    }
+  }
+}
+if {$spare_faults > 10} {
+  fail "[expr {$spare_faults - 10}] more spare cell faults"
 }
 
 # repair may put buffers and inverter pairs into a chain: the inversions from a net to a pin or port, or -1 where it is not reached
@@ -283,6 +415,10 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     foreach name $names {
       set inst [$block findInst $name]
+      if {[string match spare_* $name]} {
+        fail "chain $chain holds the spare flop $name"
+        break
+      }
       if {$inst eq "NULL" || ![dict exists $scan_flops $name]} {
         fail "chain $chain holds $name, which is no scan flop"
         break

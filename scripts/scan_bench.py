@@ -5,11 +5,60 @@ import sys
 from pathlib import Path
 
 SHIFT_PERIOD_NS = 10
-CELL = re.compile(r"^\s*(SDFH\w+|fakeram\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
+PORT = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?([^;]+);", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+# pins that drive a net in the kit's cells and the srams
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L", "rd_out"}
 
 
 def escaped(name):
     return "\\" + name.lstrip("\\") + " "
+
+
+def read_netlist(path):
+    text = Path(path).read_text()
+    instances = {}
+    users = {}
+    for master, name, body in INSTANCE.findall(text):
+        if master == "module":
+            continue
+        name = name.lstrip("\\")
+        pins = {}
+        for pin, connected in CONNECTION.findall(body):
+            nets = [net.strip().lstrip("\\").strip() for net in connected.strip("{}").split(",")]
+            pins[pin] = [net for net in nets if net]
+            for net in pins[pin]:
+                users.setdefault(net, []).append((name, pin))
+        instances[name] = (master, pins)
+    ports = {port.strip() for names in PORT.findall(text) for port in names.split(",")}
+    assigned = {net.lstrip("\\") for pair in ASSIGN.findall(text) for net in pair}
+    return instances, users, ports | assigned
+
+
+# a spare flop's clock, scan enable and scan input are tied: a constant, or a net that only tie cells drive
+def spare_faults(name, pins, instances, users, outside):
+    faults = []
+    for pin in ("CLK", "SE", "SI"):
+        nets = pins.get(pin, [])
+        if len(nets) != 1:
+            faults.append(f"spare flop {name} has {pin} not tied")
+            continue
+        net = nets[0]
+        if net in ("1'b0", "1'b1"):
+            continue
+        drivers = [(user, used) for user, used in users.get(net, []) if used in OUTPUT_PINS]
+        if (net.split("[")[0] in outside or not drivers
+                or any(not instances[user][0].startswith("TIE") for user, _ in drivers)):
+            faults.append(f"spare flop {name} has {pin} not tied")
+    for net in pins.get("QN", []):
+        loads = [user for user, used in users.get(net, []) if user != name and used not in OUTPUT_PINS]
+        if loads:
+            faults.append(f"spare flop {name} drives {len(loads)} loads from QN")
+        if net.split("[")[0] in outside:
+            faults.append(f"spare flop {name} drives a port or an assignment from QN")
+    return faults
 
 
 def read_chains(path):
@@ -36,20 +85,29 @@ def main():
     if not chains:
         sys.exit("scan bench: no chains")
 
-    # the chain file must hold every scan flop of the netlist once
-    cells = CELL.findall(Path(netlist).read_text())
-    scan_flops = {name.lstrip("\\") for master, name in cells if master.startswith("SDFH")}
-    macros = sorted(name.lstrip("\\") for master, name in cells if master.startswith("fakeram"))
+    # the chain file must hold every scan flop of the netlist once; the spare flops stand apart by name, tied and
+    # unloaded
+    instances, users, outside = read_netlist(netlist)
+    netlist_flops = {name for name, (master, _) in instances.items() if master.startswith("SDFH")}
+    spares = sorted(name for name in netlist_flops if name.startswith("spare_"))
+    scan_flops = netlist_flops - set(spares)
+    macros = sorted(name for name, (master, _) in instances.items() if master.startswith("fakeram"))
     listed = [instance for flops in chains for _, instance, _ in flops]
     faults = []
+    for name in spares:
+        faults += spare_faults(name, instances[name][1], instances, users, outside)
+    del faults[10:]
     if len(set(listed)) != len(listed):
         faults.append("a flop stands twice in the chain file")
     for name in sorted(scan_flops - set(listed))[:10]:
         faults.append(f"scan flop {name} is on no chain")
-    for name in sorted(set(listed) - scan_flops)[:10]:
+    for name in sorted(set(listed) & set(spares))[:10]:
+        faults.append(f"chain flop {name} is a spare flop")
+    for name in sorted(set(listed) - netlist_flops)[:10]:
         faults.append(f"chain flop {name} is not a scan flop of the netlist")
     if len(macros) != 9:
         faults.append(f"{len(macros)} SRAM instances in the netlist, not 9")
+    print(f"scan bench: spare flops {len(spares)}, set aside")
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")
