@@ -69,6 +69,103 @@ def loose_supply(text):
     return text.replace("( * VDD )", "", 1)
 
 
+def last_line_buffer_east(text):
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    places = list(re.finditer(r"(fakeram_256x128 \+ \w+ \( )(\d+) (\d+ \))", text))
+    last = max(places, key=lambda place: int(place.group(2)))
+    return text[:last.start(2)] + str(int(last.group(2)) + 30 * units) + text[last.end(2):]
+
+
+def rows_removed(text):
+    rows = sorted({int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)})
+    top = rows[-1] - 60 * (rows[1] - rows[0])
+    return re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) [^\n]*\n", lambda row: "" if int(row.group(1)) > top else row.group(0),
+                  text, flags=re.M)
+
+
+def die_grown(text):
+    die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+    width, height = (int(value) * 51 // 50 for value in die.groups())
+    return text[:die.start()] + f"DIEAREA ( 0 0 ) ( {width} {height} )" + text[die.end():]
+
+
+def added(text, section, lines):
+    count = re.search(rf"^{section} (\d+) ;", text, re.M)
+    text = text[:count.start()] + f"{section} {int(count.group(1)) + len(lines)} ;" + text[count.end():]
+    end = text.index(f"\nEND {section}\n")
+    return text[:end] + "\n" + "\n".join(lines) + text[end:]
+
+
+# a cluster like the spare cells' (a tie, a scan flop and a gate, the inputs on the tie) in the band above the
+# macros; its flop's clock may sit on a clock net of the design and its output may drive the gate
+def cluster(prefix, clock_tied=True, loaded=False):
+    def change(text):
+        units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+        rows = sorted({(int(x), int(y)) for x, y in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)})
+        x0, y0 = min(x for x, _ in rows), rows[0][1]
+        step = int(re.search(r"^ROW [^\n]* STEP (\d+) ", text, re.M).group(1))
+        height = sorted({y for _, y in rows})[1] - y0
+        x = x0 + (int(die.group(1)) // 2 - x0) // step * step
+        y = y0 + (int(die.group(2)) - 20 * units - y0) // height * height
+        cells = [("tie", "TIELOx1_ASAP7_75t_R"), ("flop", "SDFHx1_ASAP7_75t_R"), ("nand2a", "NAND2x1_ASAP7_75t_R")]
+        text = added(text, "COMPONENTS", [f"    - {prefix}_{cell} {master} + PLACED ( {x + index * 5 * units} {y} ) N ;"
+                                           for index, (cell, master) in enumerate(cells)])
+        tied = [f"{prefix}_flop {pin}" for pin in ("D", "SE", "SI") + (("CLK",) if clock_tied else ())]
+        tied += [f"{prefix}_nand2a {pin}" for pin in ("B",) + (() if loaded else ("A",))]
+        nets = [f"    - {prefix}_low ( {prefix}_tie L ) " + " ".join(f"( {pin} )" for pin in tied) + " + USE SIGNAL ;"]
+        if loaded:
+            nets.append(f"    - {prefix}_qn ( {prefix}_flop QN ) ( {prefix}_nand2a A ) + USE SIGNAL ;")
+        text = added(text, "NETS", nets)
+        if not clock_tied:
+            start = text.index("\nNETS ")
+            clock = re.compile(r"^    - \S+ (?=[^\n]* CLK \))", re.M).search(text, start)
+            text = text[:clock.end()] + f"( {prefix}_flop CLK ) " + text[clock.end():]
+        return text
+    return change
+
+
+def netlist_cluster(prefix, clock_tied=True, loaded=False):
+    low, qn = f"{prefix}_low", f"{prefix}_qn"
+    lines = [f" TIELOx1_ASAP7_75t_R {prefix}_tie (.L({low}));",
+             f" SDFHx1_ASAP7_75t_R {prefix}_flop (.CLK({low if clock_tied else 'clk'}),",
+             f"    .D({low}),", f"    .QN({qn}),", f"    .SE({low}),", f"    .SI({low}));",
+             f" NAND2x1_ASAP7_75t_R {prefix}_nand2a (.A({qn if loaded else low}),", f"    .B({low}),",
+             f"    .Y({prefix}_y));"]
+    text = open(os.path.join(BUILD, "3_place.v")).read()
+    end = text.rindex("endmodule")
+    path = os.path.join(OUT, f"{prefix}_{'tied' if clock_tied else 'clocked'}{'_loaded' if loaded else ''}.v")
+    open(path, "w").write(text[:end] + "\n".join(lines) + "\n" + text[end:])
+    return path
+
+
+# the limits that the build's own settings give the check
+def own_settings():
+    script = os.path.join(OUT, "settings.tcl")
+    open(script, "w").write(
+        "source flow/settings.tcl\n"
+        "if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne \"\"} {\n"
+        "  source $::env(GRADE_SETTINGS)\n"
+        "}\n"
+        "puts \"own settings: zones [info exists macro_zones] die limit [info exists max_die_area]\"\n")
+    result = subprocess.run(["openroad", "-no_splash", "-exit", script], capture_output=True, text=True)
+    found = re.search(r"^own settings: zones (\d) die limit (\d)", result.stdout, re.M)
+    if result.returncode or not found:
+        sys.exit(f"selftest: the settings could not be read ({script})")
+    return found.group(1) == "1", found.group(2) == "1"
+
+
+def expect_clean(name, says, command, env=None):
+    log = os.path.join(OUT, name + ".log")
+    with open(log, "w") as file:
+        result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, env=env)
+    text = open(log).read()
+    faults = [line for line in text.splitlines() if line.startswith("FAIL") and "selftest" in line]
+    if faults or not re.search(says, text) or (result.returncode and "FAIL" not in text):
+        sys.exit(f"selftest {name}: the check does not take a good spare cluster ({log})")
+    print(f"selftest {name}: a good spare cluster passes")
+
+
 def flow_gate(name, says, script, sdc_change=None):
     folder = os.path.join(OUT, name)
     os.makedirs(folder)
@@ -119,16 +216,46 @@ def main():
     bad_chains = os.path.join(OUT, "chains.tsv")
     lines = open(chains_file).read().splitlines()
     open(bad_chains, "w").write("\n".join(lines[:1] + lines[2:]) + "\n")
+
+    # the build's own settings decide what a macro out of place and an oversized layout fail on
+    zones, die_limit = own_settings()
+    if die_limit:
+        outline = ("outline", "um2 over", placed("outline", die_grown))
+    else:
+        outline = ("utilization", "over 0.6", placed("utilization", rows_removed))
     cases = [
         ("turned", "is turned to R90", placed("turned", turn_macro), chains_file),
         ("order", "out of order", placed("order", swap_pins), chains_file),
         ("halo", "inside the halo", placed("halo", into_halo), chains_file),
         ("supply", "on no POWER net", placed("supply", loose_supply), chains_file),
         ("chain", "chain 0 broken", placed_file, bad_chains),
+        ("zone", "outside its zone" if zones else "line buffer beyond the west half",
+         placed("zone", last_line_buffer_east), chains_file),
+        outline + (chains_file,),
+        ("unchained", "1 scan flops in no chain", placed("unchained", cluster("selftest")), chains_file),
+        ("spare_clock", "spare flop spare_selftest_flop has CLK not tied",
+         placed("spare_clock", cluster("spare_selftest", clock_tied=False)), chains_file),
+        ("spare_load", "spare flop spare_selftest_flop drives 1 loads from QN",
+         placed("spare_load", cluster("spare_selftest", loaded=True)), chains_file),
     ]
     for name, says, layout, chains in cases:
         env = dict(os.environ, CHECK_DEF=layout, CHECK_CHAINS=chains)
         expect_failure(name, says, ["openroad", "-exit", "scripts/floorplan_check.tcl"], env)
+    env = dict(os.environ, CHECK_DEF=placed("spares", cluster("spare_selftest")), CHECK_CHAINS=chains_file)
+    expect_clean("spares", "spare flops [1-9]", ["openroad", "-exit", "scripts/floorplan_check.tcl"], env)
+
+    # the scan-shift script on the same planted flops in the placed netlist
+    bench = os.path.join(OUT, "scan_tb.sv")
+    for name, says, layout in [
+        ("bench_unchained", "scan flop selftest_flop is on no chain", netlist_cluster("selftest")),
+        ("bench_spare_clock", "spare flop spare_selftest_flop has CLK not tied",
+         netlist_cluster("spare_selftest", clock_tied=False)),
+        ("bench_spare_load", "spare flop spare_selftest_flop drives 1 loads from QN",
+         netlist_cluster("spare_selftest", loaded=True)),
+    ]:
+        expect_failure(name, says, ["python3", "scripts/scan_bench.py", layout, chains_file, bench])
+    expect_clean("bench_spares", "spare flops [1-9]", ["python3", "scripts/scan_bench.py", netlist_cluster("spare_selftest"),
+                                                  chains_file, bench])
 
     flow_gate("unmatched", "a constraint matches nothing", "flow/scan_stitch.tcl",
               lambda text: text + "set_load 5 [get_ports in_valid_missing]\n")
