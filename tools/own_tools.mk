@@ -10,3 +10,6 @@ own_activity_program = $(2)/V$(1)
 
 # one session of the layout tool on a script
 OWN_LAYOUT_RUN = $(PLACE_ROUTE) -exit -no_splash -threads $(OWN_THREADS)
+
+# the simulator's release goes into the measurements' stamps, so a new release makes its runs again
+OWN_SIMULATOR_VERSION := $(shell $(SIMULATOR) --version 2>/dev/null)
