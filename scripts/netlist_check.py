@@ -12,6 +12,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(" + IDENT + r")\s*=\s*(" + IDENT + r"|\d+'[b
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_PATH = re.compile(r"^(BUF|INV|HB)")
+SPARE = re.compile(r"^\\?spare_")
 
 
 def read_netlist(path):
@@ -53,9 +54,11 @@ def gated_share(cells, alias):
             net = pins.get("A", "")
         return False
 
-    flops = [pins.get("CLK", "") for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell)]
+    # spare flops stand by for a metal-only fix with their clock tied, so they are counted apart
+    flops = [pins.get("CLK", "") for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and not SPARE.match(name)]
+    spares = sum(1 for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and SPARE.match(name))
     gated = sum(1 for clock in flops if behind_gate(clock))
-    return gated, len(flops)
+    return gated, len(flops), spares
 
 
 def slvt_share(cells):
@@ -68,12 +71,16 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: netlist_check.py NETLIST")
     cells, alias = read_netlist(sys.argv[1])
-    gated, flops = gated_share(cells, alias)
+    gated, flops, spares = gated_share(cells, alias)
     slvt, standard = slvt_share(cells)
     if not flops or not standard:
         sys.exit(f"{sys.argv[1]}: no flops or no cells found")
     failed = False
-    print(f"gated flops {gated} of {flops} ({100.0 * gated / flops:.1f}%)")
+    share = f"gated flops {gated} of {flops} ({100.0 * gated / flops:.1f}%)"
+    if spares:
+        share += (f", spare flops excluded; {100.0 * gated / (flops + spares):.1f}% with the {spares} spare flops "
+                  "counted as ungated")
+    print(share)
     if gated < MIN_GATED * flops:
         print(f"FAIL gated flops under {100 * MIN_GATED:.0f}%")
         failed = True
