@@ -343,9 +343,9 @@ check: $(B)/3_place.def
 	python3 scripts/netlist_check.py $(B)/1_synth.v
 	python3 scripts/netlist_check.py $(B)/3_place.v
 	CHECK_DEF=$(B)/3_place.def CHECK_CHAINS=$(B)/3_2_scan_chains.tsv openroad -exit scripts/floorplan_check.tcl > $(LOGS)/check.log 2>&1 || { grep -E '^FAIL|check' $(LOGS)/check.log; exit 1; }
-	@grep -E '^(die|utilization|scan chains|floorplan check)' $(LOGS)/check.log
+	@grep -E '^(die|utilization|spare|scan chains|floorplan check)' $(LOGS)/check.log
 check-selftest: $(B)/3_place.def
-	python3 scripts/selftest.py
+	python3 scripts/selftest.py build/selftest$(if $(GRADE),-$(GRADE)) $(B) $(FLOW_SDC) $(THREADS)
 
 # the worst slack of each path group and the threshold voltage mix at placement, after the tree, at global route and
 # on the final layout
@@ -377,11 +377,13 @@ ci:
 	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g25 || status=1; \
 	$(MAKE) place equiv early check check-selftest eco-proof || status=1; \
 	$(MAKE) GRADE=1g25 place early check || status=1; \
+	$(MAKE) GRADE=compact place early check equiv || status=1; \
 	exit $$status
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
-signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture
+signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture compact-gds compact-views \
+  compact-picture
 	@status=0; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
@@ -392,6 +394,9 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	$(MAKE) GRADE=1g25 check || status=1; \
 	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --out build/signoff-1g25 || status=1; \
 	$(MAKE) own-1g25 || status=1; \
+	$(MAKE) GRADE=compact check || status=1; \
+	signoff run signoff/$(DESIGN)_compact.toml -j $(THREADS) --out build/signoff-compact || status=1; \
+	$(MAKE) own-compact || status=1; \
 	exit $$status
 
 # release 1.1: the copy with the patch applied, its synthesis and the scripted edit of the final layout of release 1.0
@@ -511,6 +516,6 @@ compact-%: eco-source
 endif
 
 clean:
-	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/signoff-ci build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 $(HANDOFF) $(LIBERTY_CHECK)
+	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/signoff-ci build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 build/signoff-early-compact $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:

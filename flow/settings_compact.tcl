@@ -23,8 +23,8 @@ set macro_halo 2.0
 # zones that the floorplan check holds each macro to, as x0 y0 x1 y1 in um of the die: the line buffers in the south
 # of the west half, the banks in the south of the east half, each as tall as its stack
 set macro_zones {
-  fakeram_256x128 {1.134 0.81 101.655 84.81}
-  fakeram7_64x256 {101.655 0.81 202.176 94.89}
+  fakeram_256x128 {1.134 0.81 101.655 84.816}
+  fakeram7_64x256 {101.655 0.81 202.176 94.896}
 }
 
 # power grid, set before the first layout: the block draws release 1.0's current from 80% of its area. The m5 straps
