@@ -375,7 +375,7 @@ ci:
 	$(MAKE) eco-source || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bilinear || status=1; \
 	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g25 || status=1; \
-	$(MAKE) place equiv early check check-selftest eco-proof || status=1; \
+	$(MAKE) place equiv early check check-selftest eco-proof own-stamp-selftest || status=1; \
 	$(MAKE) GRADE=1g25 place early check || status=1; \
 	$(MAKE) GRADE=compact place early check equiv || status=1; \
 	exit $$status

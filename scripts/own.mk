@@ -368,8 +368,8 @@ own-floorplan: $(OWN_RUN)/floorplan.txt
 	@cat $<
 
 # the checks of make check on planted faults, on the measured build's placed layout and its flow constraints
-OWN_CHECK_BUILD := $(addprefix $(OWN_BUILD)/,3_place.def 3_2_scan_chains.tsv 3_1_global_place.odb 3_4_detail_place.odb)
-$(OWN_STAMPS)/check_selftest: $(OWN_CHECK_BUILD) $(FLOW_SDC) constraints/$(DESIGN).ports.sdc scripts/selftest.py scripts/netlist_check.py \
+OWN_CHECK_BUILD := $(addprefix $(OWN_BUILD)/,3_place.def 3_place.v 3_2_scan_chains.tsv 3_1_global_place.odb 3_4_detail_place.odb)
+$(OWN_STAMPS)/check_selftest: $(OWN_CHECK_BUILD) $(FLOW_SDC) constraints/$(DESIGN).ports.sdc scripts/selftest.py scripts/netlist_check.py scripts/scan_bench.py \
   scripts/floorplan_check.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/checks.tcl flow/scan_stitch.tcl $(PNR_HOOKS) FORCE
 	$(call own_stamp,$(PLACE_ROUTE_VERSION) $(OWN_CHECKER_VERSION) $(OWN_LEFS) threads $(OWN_THREADS))
 $(OWN)/check-selftest.txt: $(OWN_STAMPS)/check_selftest
