@@ -32,11 +32,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name line_buffers -macro -cells {fakeram_256x128} -voltage_domains CORE
 add_pdn_connect -grid line_buffers -layers {M4 M5}
 
-# the weight banks get m5 straps of their own midway between the core's, so that their m4 supply pins meet an m5
-# strap every half pitch, and these join the core's m6 straps above
+# the weight banks get m5 straps of their own, which take the place of the core's above them, at half the core's
+# pitch, so that their m4 supply pins meet twice as many m5 straps; these join the core's m6 straps above
 define_pdn_grid -name weight_banks -macro -cells {fakeram7_64x256} -voltage_domains CORE
-add_pdn_stripe -grid weight_banks -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
-  -offset [expr {$m5_strap_offset + $bank_m5_strap_pitch}]
+add_pdn_stripe -grid weight_banks -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $bank_m5_strap_pitch \
+  -offset $m5_strap_offset
 add_pdn_connect -grid weight_banks -layers {M4 M5}
 add_pdn_connect -grid weight_banks -layers {M5 M6}
 
