@@ -27,10 +27,11 @@ foreach inst [$block getInsts] {
     lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
+# a lane's mouth above the line buffers counts with the lane, up to the macros' keep-out
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   set pad [dbu 2.0]
-  lappend keep_out [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+  lappend keep_out [list [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $margin}]]
 }
 set registers 0
 set keep [dbu $spare_keepout]
