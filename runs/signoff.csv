@@ -44,3 +44,18 @@ koala_sr_bilinear,setup_slack_ns,0.045096
 koala_sr_bilinear,synth_cells,27922
 koala_sr_bilinear,timed_endpoints,30157
 koala_sr_bilinear,wire_length_um,338737
+koala_sr_compact,bench_cycles_per_pixel,2
+koala_sr_compact,bench_idle_end_ns,18991.7
+koala_sr_compact,bench_idle_start_ns,1211.71
+koala_sr_compact,cell_area_um2,5651.66
+koala_sr_compact,core_area_um2,26923.5
+koala_sr_compact,die_area_um2,27556.6
+koala_sr_compact,excepted_endpoints,0
+koala_sr_compact,exceptions,2
+koala_sr_compact,hold_slack_ns,0.01041
+koala_sr_compact,period_ns,0.889
+koala_sr_compact,power_mw,42.0257
+koala_sr_compact,setup_slack_ns,0.030764
+koala_sr_compact,synth_cells,27922
+koala_sr_compact,timed_endpoints,30157
+koala_sr_compact,wire_length_um,352637

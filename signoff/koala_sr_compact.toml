@@ -11,15 +11,15 @@ synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
-# functional mode at 889 ps, scan_en held low: release 1.0's constraints
+# functional mode at 889 ps, scan_en held low: release 1.0's constraints under the derivative's name
 [[mode]]
 name = "func"
-sdc = ["constraints/koala_sr.func.sdc"]
+sdc = ["constraints/koala_sr_compact.func.sdc"]
 
 # scan shift at 100 MHz, scan_en held high
 [[mode]]
 name = "shift"
-sdc = ["constraints/koala_sr.shift.sdc"]
+sdc = ["constraints/koala_sr_compact.shift.sdc"]
 
 # the kit's model of this macro ORs each write into the old word
 [[macro]]
@@ -41,17 +41,17 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 mode = "func"
 workload = "test=workload"
 # the soc's bumps by release 1.0's rule on the derivative's die (scripts/bump_sources.py on the final DEF, VDD low in
-# x and in y): each rail's bumps 50 um apart and 25 um off the other rail's in both directions, the two lattices
+# x and high in y, the lowest drop on both rails of the four offsets that the rule allows): each rail's bumps 50 um apart and 25 um off the other rail's in both directions, the two lattices
 # mirrored through the die's centre, each bump on the nearest m9 strap of its rail, one source point a bump
 sources.VDD = [
-  ["M9", 18.134, 5.27], ["M9", 68.134, 5.27], ["M9", 118.134, 5.27], ["M9", 168.134, 5.27],
-  ["M9", 18.134, 55.27], ["M9", 68.134, 55.27], ["M9", 118.134, 55.27], ["M9", 168.134, 55.27],
-  ["M9", 18.134, 105.27], ["M9", 68.134, 105.27], ["M9", 118.134, 105.27], ["M9", 168.134, 105.27],
+  ["M9", 18.134, 30.27], ["M9", 68.134, 30.27], ["M9", 118.134, 30.27], ["M9", 168.134, 30.27],
+  ["M9", 18.134, 80.27], ["M9", 68.134, 80.27], ["M9", 118.134, 80.27], ["M9", 168.134, 80.27],
+  ["M9", 18.134, 130.27], ["M9", 68.134, 130.27], ["M9", 118.134, 130.27], ["M9", 168.134, 130.27],
 ]
 sources.VSS = [
-  ["M9", 43.134, 30.27], ["M9", 93.134, 30.27], ["M9", 143.134, 30.27], ["M9", 193.134, 30.27],
-  ["M9", 43.134, 80.27], ["M9", 93.134, 80.27], ["M9", 143.134, 80.27], ["M9", 193.134, 80.27],
-  ["M9", 43.134, 130.27], ["M9", 93.134, 130.27], ["M9", 143.134, 130.27], ["M9", 193.134, 130.27],
+  ["M9", 43.134, 5.27], ["M9", 93.134, 5.27], ["M9", 143.134, 5.27], ["M9", 193.134, 5.27],
+  ["M9", 43.134, 55.27], ["M9", 93.134, 55.27], ["M9", 143.134, 55.27], ["M9", 193.134, 55.27],
+  ["M9", 43.134, 105.27], ["M9", 93.134, 105.27], ["M9", 143.134, 105.27], ["M9", 193.134, 105.27],
 ]
 
 # a new slot: the chip keeps release 1.0's ports and their order, all on the north edge in the switch's order; the
@@ -60,3 +60,28 @@ sources.VSS = [
 start = "build/koala_sr/6_final.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative goes into a smaller slot of its own, so its outline and pin places are new, but its ports and their order on the north edge stay release 1.0's, which the switch's wiring follows"
+
+# the derivative's views under names of their own; every one is new, since the outline and the pins' places are
+[[rebuilt]]
+committed = "views/koala_sr_compact.lef"
+built = "$build/views/koala_sr_compact.lef"
+
+[[rebuilt]]
+committed = "views/koala_sr_compact_ss.lib"
+built = "$build/views/koala_sr_compact_ss.lib"
+
+[[rebuilt]]
+committed = "views/koala_sr_compact_ff.lib"
+built = "$build/views/koala_sr_compact_ff.lib"
+
+[[rebuilt]]
+committed = "views/koala_sr_compact.pins.tsv"
+built = "$build/views/koala_sr_compact.pins.tsv"
+
+[[rebuilt]]
+committed = "views/koala_sr_compact.scan_chains.tsv"
+built = "$build/views/koala_sr_compact.scan_chains.tsv"
+
+[[rebuilt]]
+committed = "views/koala_sr_compact.spares.tsv"
+built = "$build/views/koala_sr_compact.spares.tsv"
