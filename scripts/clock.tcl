@@ -30,13 +30,32 @@ set corner $::env(CLOCK_CORNER)
 set window $::env(CLOCK_WINDOW_PS)
 set arrival [dict create]
 set sram_arrivals {}
+# spare flops (spare_*) have their clock pin tied and stand in no tree: they are set aside by name, and one that a
+# clock reaches fails
+set spares 0
+set clocked_spares 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set time [get_property $pin arrival_max_rise]
+  set instance [get_full_name [get_property $pin instance]]
+  if {[string match spare_* $instance]} {
+    incr spares
+    if {![catch {expr {abs($time) < 1e20}} finite] && $finite} {
+      incr clocked_spares
+      puts "FAIL clock $corner: spare flop $instance has a clock arrival of $time ps"
+    }
+    continue
+  }
   if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
     lappend sram_arrivals $time
   } else {
     dict set arrival [get_full_name [get_property $pin instance]] $time
   }
+}
+if {$spares} {
+  puts "spare flops $corner: $spares set aside by name, $clocked_spares of them clocked"
+}
+if {$clocked_spares} {
+  exit 1
 }
 set times [lsort -real [dict values $arrival]]
 if {[llength $times] == 0 || [llength $sram_arrivals] == 0} {

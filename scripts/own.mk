@@ -300,7 +300,7 @@ $(OWN_RUN)/clock/result.txt: $(OWN_RUN_STAMPS)/clock
 	  $(foreach corner,SS TT FF,CLOCK_CORNER=$(corner) CLOCK_LIB_FILES="$(call OWN_VIEWS,$(corner))" \
 	  CLOCK_LAYOUT=$(OWN_DEF) CLOCK_SPEF=$(OWN_SPEF) CLOCK_SDC=$(OWN_SDC) PERIOD_NS=$(OWN_PERIOD_NS) CLOCK_WINDOW_PS=$(OWN_CLOCK_WINDOW_PS) NUM_CORES=$(OWN_THREADS) \
 	  timeout 1200 $(OWN_LAYOUT_RUN) scripts/clock.tcl > $(@D)/$(corner).log 2>&1 || status=1; \
-	  grep -E '^(clock|FAIL)' $(@D)/$(corner).log || status=1;) } > $@.part; \
+	  grep -E '^(clock|spare|FAIL)' $(@D)/$(corner).log || status=1;) } > $@.part; \
 	  if [ $$status = 0 ]; then mv $@.part $@; else cat $@.part; exit 1; fi
 own-clock: $(OWN_RUN)/clock/result.txt
 	@cat $<
