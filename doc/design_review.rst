@@ -10,7 +10,9 @@ come from a review of the files, reports and pictures of the first full
 pass (run R5), for which no flow was run. Findings E1 to E5 come from the
 review of the plan of release 1.1, the bilinear-only mode built as an ECO on
 the routed layout of release 1.0. Findings G1 to G4 come from the review of
-the plan of release 1.2, the speed grade at 1.25 GHz.
+the plan of release 1.2, the speed grade at 1.25 GHz. Findings H1 to H4 come
+from the review of the plan of release 1.3, the compact derivative with
+spare cells.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -369,3 +371,71 @@ stand in runs/.
        1.57%, under the working budget of 2.8% and the limit of 3%, with the
        worst point recorded; the grid options tried, with their drops and
        track cost, in run record "Release 1.2 speed grade".
+   * - H1
+     - Spare scan flops with tied clocks stand in no chain, so the floorplan
+       and scan check fails "scan flops in no chain" and the scan-shift
+       script stops on a scan flop on no chain; plain spare flops fail "not
+       a scan flop"; spares made before scan stitching are stitched into
+       chains that cannot shift.
+     - serious
+     - The spares are made in the derivative's own stage after stitching and
+       before repair (``flow/compact/spares.tcl``): 30 clusters, gates and
+       ties dont_touch, flops free with CLK, SE, SI and D tied. The check
+       and the scan-shift script set ``spare_*`` flops aside by name, print
+       their count, and fail unless each has CLK, SE and SI tied and no
+       load; the derivative's constraint check sets its unclocked spare
+       flops aside by name and fails on any other.
+     - The check on the derivative's placement (30 spare flops, 270 spare
+       gates, 30 ties, 12 chains, pass) and the scan shift of its netlist
+       through 12 chains (run R16, ``make own-compact``). The check's
+       self-test: an ordinary tied flop on no chain, a spare flop with its
+       clock on a clock net and one whose QN drives a gate each fail, in
+       the check and in the scan-shift script; a good spare cluster passes
+       both.
+   * - H2
+     - The floorplan check held every build to release 1.0's 60%
+       utilization cap; the derivative starts at 67.8% and ends above 70%,
+       so it fails on its first placement, and no outline within 27,630 um2
+       can start at 54%.
+     - serious
+     - The derivative's outline rule (1.5:1, whole rows and sites, release
+       1.0's margins, die at most 27,630 um2) takes the place of the
+       starting utilization for this level only: the settings give the
+       largest die area, the outline script takes the largest such die,
+       and the check holds the settings' rows and sites, the margins, the
+       aspect and the die area, and prints the utilization without a cap.
+       Releases 1.0 to 1.2 keep the cap.
+     - The check on the derivative in CI (``make GRADE=compact check``:
+       496 rows by 3,723 sites, die 27,556.6 um2). Self-test: release 1.0's
+       build with a utilization over its cap still fails ("utilization
+       0.613 over 0.60"), and the derivative's with a die over its limit
+       fails.
+   * - H3
+     - The check read only the common settings, so it tested the derivative
+       against 10 and 15 um lanes, 2 um halos and release 1.0's zones: with
+       release 1.0's macro order the fifth line buffer ends at x = 104.7 um,
+       beyond the west half, and narrower lanes fail "pin channel narrower
+       than 10 um".
+     - serious
+     - The check reads the build's own settings after the common ones, as
+       the stages do. The derivative's settings hold its lanes (8.4 um),
+       bank channel (15 um), halos and macro zones, which the check holds
+       in place of the west and east halves.
+     - The check passes on the derivative's placement (run R16). Self-test:
+       a macro moved out of its zone fails on the derivative's build ("...
+       outside its zone"), and on release 1.0's a line buffer beyond the
+       west half still fails.
+   * - H4
+     - DRC coverage was planned as 74 uniform windows a draw. The
+       derivative's die has 294 windows and a smaller draw (59), and the
+       draws favour windows with many wires, so a uniform estimate
+       overstates coverage; release 1.2's "about 150 left out" was an
+       estimate of the same kind.
+     - serious
+     - The windows that each draw took are read from the check's own folder
+       (``scripts/drc_coverage.py``), and both layouts are drawn until fewer
+       than ten windows are untaken or twenty draws have run
+       (``scripts/drc_draws.sh``); the windows left are listed by place as
+       unchecked.
+     - The coverage record of release 1.2's and the derivative's layouts
+       (runs/drc_coverage.rst): windows, draws, untaken windows by place.

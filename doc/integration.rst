@@ -428,6 +428,128 @@ The SRAMs' share in these totals is their Liberty figure alone. The
 sign-off's power check, with the SRAM power of the specification, gives
 48.69 mW for the workload at TT, of which 25.09 mW are the SRAMs.
 
+Release 1.3
+-----------
+
+Release 1.3 is the compact derivative of release 1.1 for a chip whose
+floorplan gives the upscaler 20% less area: the same function, the
+bilinear-only mode included, at 1.125 GHz (889 ps at SS), laid out anew in
+a new slot of at most 27,630 um2, with 30 clusters of spare cells for a
+later metal-only fix (run R16, run record "Release 1.3 compact
+derivative"). Throughput is 562.5 Mpixel/s at two cycles per input pixel,
+as in releases 1.0 and 1.1.
+
+It is a new slot, so every view is new. ``make compact-views`` writes them
+under the name ``koala_sr_compact`` in ``build/koala_sr_compact/views``,
+and the LEF, timing models, pin list, chain file and spare map are
+committed in ``views/``:
+
+=======================================  ==================================================
+View of release 1.3                      Content
+=======================================  ==================================================
+``koala_sr_compact.lef``                 New abstract: die 203.310 x 135.540 um
+                                         (27,556.6 um2), pins on the north edge
+``koala_sr_compact.pins.tsv``            New places: release 1.0's order, 1.152 um pitch
+``koala_sr_compact_ss.lib``,             New: libraries ``koala_sr_compact_ss`` and
+``koala_sr_compact_ff.lib``              ``koala_sr_compact_ff``, timed at 889 ps, each
+                                         written in a session of its own corner
+``koala_sr_compact.scan_chains.tsv``     New: 12 chains of 559 or 560 flops
+``koala_sr_compact.spares.tsv``          New: the 330 spare cells (cell, master, place,
+                                         nearest units)
+``koala_sr_compact.func.ss.sdc`` and so   New: the clock at 889 ps, port budgets of 355 ps
+on
+Netlist, SPEF, GDS                       New, sums in ``doc/release_sums_compact.csv``
+=======================================  ==================================================
+
+Pins. The ports and their order are release 1.0's (the sign-off's
+``[frozen]`` table checks ports and pin order against release 1.0's final
+DEF): all 152 signal pins on the north edge, on M7, in the switch's order.
+The pitch falls from 1.28 um to 1.152 um (18 M7 tracks), with the four gaps
+between the switch's groups kept at 5.12 um: the pins span 194.43 um, from
+x = 4.432 to 198.864 um of the 203.31 um edge
+(``views/koala_sr_compact.pins.tsv``). The switch's wiring must match this
+pitch; release 1.0's pitch would span 213.8 um, more than the edge.
+
+Supplies. The pins are the M8 and M9 straps of the top mesh, as in release
+1.0, 1.6 um wide: on M9, 20 straps of each rail at a 10 um pitch, the rails
+5 um apart (VDD from x = 8.134 um, VSS from x = 3.134 um); on M8, 12 VDD
+and 13 VSS straps at a 10.8 um pitch. The drop analysis feeds each rail at
+the SoC's bumps by release 1.0's rule: each rail's bumps on a 50 um lattice,
+25 um off the other rail's in both directions, the two lattices mirrored
+through the die's centre, each bump on the nearest M9 strap of its rail.
+The offset chosen from the drop map puts the VDD lattice low in x and high
+in y: 12 VDD points at x = 18.134, 68.134, 118.134, 168.134 um and y =
+30.27, 80.27, 130.27 um, and 12 VSS points at x = 43.134, 93.134, 143.134,
+193.134 um and y = 5.27, 55.27, 105.27 um (the sign-off configuration,
+table ``[power]``). The parent must feed the block at those points, or
+closer together, for the drop below to hold: 1.64% on ``VDD`` and 1.42% on
+``VSS`` (run R16), against the budget of 3% per rail.
+
+The port budgets are 40% of 889 ps, 355 ps in and out, from the block's
+mean clock arrival, which the handed-off constraints hold as numbers
+(``doc/handoff_arrivals_compact.csv``):
+
+======  =========================================================  ===========  ===========
+Corner  Reference register                                         Late (ps)    Early (ps)
+======  =========================================================  ===========  ===========
+SS      ``u_conv.g_phase[1].g_level[2].g_held.g_row[10].g_bit[16]  301.33       260.07
+        .g_flop.held$_DFF_P_``
+TT      ``u_conv.g_phase[1].g_level[8].g_held.g_row[0].g_bit[8]    221.38       191.36
+        .g_flop.held$_DFF_P_``
+FF      ``u_linebuf.col_pix[21]$_DFF_P_``                          176.70       151.27
+======  =========================================================  ===========  ===========
+
+``make GRADE=compact handoff-check`` timed the 1,800 port slacks of the
+handed-off constraints (both modes, three corners) on the sign-off's layout
+and extraction: all equal the sign-off's within 0.00 ps
+(``runs/handoff_constraints_compact.csv``). ``make GRADE=compact
+liberty-check`` compared the 36 figures of the timing models with the
+block's own timing: none differs by more than 2 ps and 1%
+(``doc/liberty_check_compact.csv``).
+
+The clock tree of the final layout (own clock script on the flow's own
+extraction of run R16's layout; the 30 spare flops are set aside, and none
+has a clock):
+
+======  ====================  ===========  ======  ============================
+Corner  Arrival range (ps)    Mean (ps)    Skew    Port registers from the mean
+======  ====================  ===========  ======  ============================
+SS      273.4 to 304.6        286.5        31.2    -7.7 to +3.6 ps
+TT      201.4 to 225.2        209.7        23.8    -5.6 to +1.6 ps
+FF      157.7 to 180.4        166.0        22.7    -5.0 to +0.8 ps
+======  ====================  ===========  ======  ============================
+
+The standard-cell power at 1.125 GHz (``make own-compact``, TT views,
+activity of the netlist bench at 0.889 ns, run R16's layout with its
+parasitics; the spare cells' leakage included):
+
+==========  =========================================  =========  ========  =======
+Workload    Traffic                                    Total mW   Cells mW  Of full
+==========  =========================================  =========  ========  =======
+workload    Sustained stream, 128 x 96 picture         24.810     19.606    100%
+idle        Configured, clock running, no input for    2.251      1.091     5.6%
+            20,000 cycles (17,780 ns)
+hd1080      64 x 64 at one pixel per nine cycles       7.659      5.567     28.4%
+bilinear    The workload with BILINEAR set             24.719     19.516    99.5%
+==========  =========================================  =========  ========  =======
+
+The SRAMs' share in these totals is their Liberty figure alone. The
+sign-off's power check, with the SRAM power of the specification, gives
+42.03 mW for the workload at TT.
+
+Spare cells. Thirty clusters, each of two NAND2x1, two NOR2x1, two INVx2,
+one AOI22x1, one OAI22x1, one BUFx2 and one SDFHx1, all RVT, with one
+TIELOx1 that ties every input of the cluster low, stand over the logic band
+and the channels, out of the macros' halos, the line buffers' lanes and
+the next-weight registers' places. Outputs are unconnected; the flops'
+CLK, SE, SI and D are tied, so they are in no chain and no clock tree. A
+metal-only fix takes a cluster's cells from the tie net to the nets it
+needs and wires their outputs; ``views/koala_sr_compact.spares.tsv`` gives
+each cell's master, place and the three units with the most cells within
+10 um. The spare cells' leakage is in every power figure, and the gated-flop
+figure is given without them (97.8%) and with them counted as ungated
+(97.4%).
+
 What is estimated or unchecked
 ------------------------------
 
