@@ -56,6 +56,15 @@ R14  commit 6a4ea03,      sign-off,       +41.8    0     +10.5  0         0     
 R15  clean clone of       sign-off,       +41.8    0     +10.5  0         0       6,357     release.rst; releases 1.0,
      commit 558dd5e       --release and                                                     1.1 and 1.2, same layouts
                           own scripts                                                       as R8, R9 and R14
+P3   compact synthesis    detailed place  +15.4    0     +8.8   1         n/a     n/a       compact.rst; release 1.0's
+     trials               and global      and                                               synthesis kept; 1.2's
+                          route           +40.0                                             +40.0 ps at 72%
+P4   compact first        sign-off, then  +42.5    0     +5.6   1         0       n/a       compact.rst; grids G1 and
+     layout and grid      ir only                                                           G2, four bump offsets;
+     trials                                                                                 VDD 1.59 to 1.88%
+R16  commit 1b371ca,      sign-off,       +30.8    0     +10.4  2         0       5,757     compact.rst; release 1.3,
+     compact derivative   --record and                                                      70.6%, SIGNOFF PASS
+                          own scripts
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -127,6 +136,24 @@ then wider M5 straps too. R14 is the speed grade's layout with the grid of
 R13, at commit 6a4ea03: ``SIGNOFF PASS`` with 30 checks, once more with
 ``--record``, which wrote its rows of ``runs/signoff.csv``, and the own
 scripts (``make own-1g25``).
+
+P3 are the synthesis trials of the compact derivative (run record
+"Release 1.3 compact derivative"): release 1.0's synthesis placed at +15.4
+ps and reached +27.5 ps at global route; release 1.2's placed at +40.0 ps
+and reached +27.7 ps, with 753 um2 more cells (72% against 69% at
+placement). Release 1.0's was kept. The row gives the first's figures.
+
+P4 is the derivative's first complete layout (grid G1, bumps low in x and
+y), signed off in full with every check passing but ``record``, and then
+``--only ir`` for the four bump offsets on G1 and three on G2, where the
+banks' M5 straps stand at half pitch. The row gives the whole sign-off's
+figures; the drops are in the run record.
+
+R16 is the derivative's layout at commit 1b371ca (grid G2, bumps low in x
+and high in y, DEF 5feddbe2...): ``SIGNOFF PASS`` with 30 checks and
+``--record``, and the own scripts (``make own-compact``). The area is the
+own script's standard-cell area with the spare cells, and the overflow
+counts 2 gcell edges over the adjusted capacity with free tracks.
 
 R15 is the release run of release 1.2 (run record "Releases"): ``make
 signoff`` in a fresh clone of commit 558dd5e, which rebuilt and signed off
