@@ -62,7 +62,7 @@ P3   compact synthesis    detailed place  +15.4    0     +8.8   1         n/a   
 P4   compact first        sign-off, then  +42.5    0     +5.6   1         0       n/a       compact.rst; grids G1 and
      layout and grid      ir only                                                           G2, four bump offsets;
      trials                                                                                 VDD 1.59 to 1.88%
-R16  commit 1b371ca,      sign-off,       +30.8    0     +10.4  2         0       5,757     compact.rst; release 1.3,
+R16  commit 1b371ca,      sign-off,       +30.8    0     +10.4  2         0       5,652     compact.rst; release 1.3,
      compact derivative   --record and                                                      70.6%, SIGNOFF PASS
                           own scripts
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
@@ -151,9 +151,9 @@ figures; the drops are in the run record.
 
 R16 is the derivative's layout at commit 1b371ca (grid G2, bumps low in x
 and high in y, DEF 5feddbe2...): ``SIGNOFF PASS`` with 30 checks and
-``--record``, and the own scripts (``make own-compact``). The area is the
-own script's standard-cell area with the spare cells, and the overflow
-counts 2 gcell edges over the adjusted capacity with free tracks.
+``--record``, and the own scripts (``make own-compact``). The area
+includes the spare cells, and the overflow counts 2 gcell edges over the
+adjusted capacity with free tracks.
 
 R15 is the release run of release 1.2 (run record "Releases"): ``make
 signoff`` in a fresh clone of commit 558dd5e, which rebuilt and signed off
