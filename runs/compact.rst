@@ -323,8 +323,9 @@ Clock tree (flow extraction)                   31.2 ps skew at SS, port register
                                                ps from the mean; no spare flop clocked
 Floorplan and scan check, final DEF            pass: die 27,556.6 um2, 496 rows by 3,723
                                                sites, 30 spare flops, 270 spare gates, 30 ties
-Utilization, final (own script)                70.6%: 39,363 cells (taps and fill included),
-                                               5,757 um2, macros 13,247 um2, core 26,924 um2
+Utilization, final (own script)                70.6%: 39,363 cells with taps, fill left out
+                                               (5,757 um2; 5,652 um2 without the taps),
+                                               macros 13,247 um2, core 26,924 um2
 =============================================  ===============================================
 
 The clock script's set-aside of spare flops was seen to fail on a copy of
