@@ -3,7 +3,8 @@
 #
 # Runs DRC draws of one layout (signoff run CONFIG --only drc --seed N) from
 # FIRST_SEED upwards, two at a time on two cores each, into build/drc-LEVEL-sN.
-# SEED=FOLDER names a finished draw of the same layout made earlier, which
+# SEED=FOLDER (or default=FOLDER for a whole sign-off run without --seed)
+# names a finished draw of the same layout made earlier, which
 # counts as a draw and is not run again. Drawing stops when fewer than
 # UNTAKEN_GOAL windows are untaken or MAX_DRAWS draws exist; the coverage
 # record is then rewritten.
@@ -15,7 +16,7 @@ if [ "${1:-}" = "-l" ]; then
     shift 2
 fi
 if [ $# -lt 2 ]; then
-    sed -n '2,9p' "$0" | sed 's/^# \{0,1\}//'
+    sed -n '2,10p' "$0" | sed 's/^# \{0,1\}//'
     exit 2
 fi
 config=$1
@@ -27,13 +28,14 @@ untaken_goal=${UNTAKEN_GOAL:-10}
 parallel=${PARALLEL:-2}
 cores=${CORES:-2}
 level=$(basename "$config" .toml)
+cache=build/drc-$level-windows.json
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 [ -f "$config" ] || { echo "no configuration $config" >&2; exit 2; }
 
 earlier=("$@")
 for pair in "${earlier[@]}"; do
-    [[ $pair =~ ^[0-9]+=.+ ]] || { echo "earlier draw must be SEED=FOLDER: $pair" >&2; exit 2; }
+    [[ $pair =~ ^([0-9]+|default)=.+ ]] || { echo "earlier draw must be SEED=FOLDER or default=FOLDER: $pair" >&2; exit 2; }
 done
 
 finished() {
@@ -61,7 +63,7 @@ running() {
 
 untaken() {
     # shellcheck disable=SC2046
-    python3 scripts/drc_coverage.py --config "$config" $(draw_args) --jobs 1 --untaken
+    python3 scripts/drc_coverage.py --config "$config" $(draw_args) --jobs 1 --cache "$cache" --untaken
 }
 
 draws_done() {
@@ -132,5 +134,6 @@ done
 label_args=()
 [ -n "$label" ] && label_args=(--label "$label")
 # shellcheck disable=SC2046
-python3 scripts/drc_coverage.py --config "$config" $(draw_args) "${label_args[@]}" --write runs || status=1
+python3 scripts/drc_coverage.py --config "$config" $(draw_args) "${label_args[@]}" --cache "$cache" \
+    --write runs || status=1
 exit $status
