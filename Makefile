@@ -399,6 +399,19 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	$(MAKE) own-compact || status=1; \
 	exit $$status
 
+# DRC window coverage (run record "DRC window coverage"): draws of release 1.2's and release 1.3's layouts until fewer
+# than ten windows are untaken or twenty draws exist, DRC_PARALLEL at a time on two cores each, then the record in runs/;
+# release 1.2's first draw is its whole sign-off of make signoff (build/signoff-1g25). Hours of work, so not in make signoff.
+DRC_PARALLEL ?= 3
+DRC_LEFS = $(foreach macro,$(MACROS),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+drc-coverage:
+	test -f build/signoff-1g25/report.json || { echo "drc-coverage: run make signoff first (build/signoff-1g25)"; exit 1; }
+	PARALLEL=$(DRC_PARALLEL) CORES=2 scripts/drc_draws.sh -l "Release 1.2 (layout of run R14)" signoff/$(GRADE_NAME).toml 2 default=build/signoff-1g25
+	PARALLEL=$(DRC_PARALLEL) CORES=2 scripts/drc_draws.sh -l "Release 1.3 (layout of run R16)" signoff/$(DESIGN)_compact.toml 1
+	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(GRADE_NAME).csv --def build/$(GRADE_NAME)/6_final.def $(DRC_LEFS)
+	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact.csv --def build/$(DESIGN)_compact/6_final.def $(DRC_LEFS)
+.PHONY: drc-coverage
+
 # release 1.1: the copy with the patch applied, its synthesis and the scripted edit of the final layout of release 1.0
 eco-source: $(ECO_SRC)/applied
 $(EB)/sums/source: $(ECO_PATCH) $(ECO_COPIED) FORCE
