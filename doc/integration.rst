@@ -560,14 +560,31 @@ estimate. Their power, and with it their share of the static drop, is the
 specification's assumption on top of their Liberty figures. The GDS holds
 no SRAM layout.
 
-The DRC deck of the sign-off runs on 74 of the die's 368 windows, drawn at
-random. Eighteen draws were taken on the layout of run R7, which is the
-release layout: the whole sign-off (seed 1) and ``signoff run
+The DRC deck of the sign-off runs on a sample of the die's windows in each
+draw (74 of 368 on releases 1.0 to 1.2, 59 of 294 on release 1.3), weighted
+toward windows with many wires. For releases 1.2 and 1.3 the windows that
+each draw took were read from the check's own folders and counted (run
+record "DRC window coverage"). On release 1.2's layout (run R14), 20 draws
+took 245 of the 368 windows at least once, and 123 windows were never
+taken. On release 1.3's layout (run R16), 20 draws took 206 of the 294
+windows at least once, and 88 windows were never taken. No draw found a
+marker outside the rules that stock blocks break. The windows never taken
+are listed there by place, and they are unchecked by DRC. Of them, 77 of
+release 1.2's 123 and 77 of release 1.3's 88 lie at least half over an
+SRAM (whose GDS holds no SRAM layout, see above), 15 and 7 more lie on the
+die's edge, and 31 and 4 lie elsewhere in the logic
+(``scripts/drc_untaken_places.py``, run by ``make drc-coverage``).
+
+For release 1.0, eighteen draws were taken on the layout of run R7, which
+is the release layout: the whole sign-off (seed 1) and ``signoff run
 signoff/koala_sr.toml -j 4 --only drc --seed N`` for N = 2 to 18, 10 to 14
-minutes each. None found a marker outside the rules that stock blocks
-break. The draws overlap, and which windows no draw took was not recorded.
-If the draws are independent and uniform, about 362 of the 368 windows
-were checked at least once and about 6 were not, and those are unchecked.
+minutes each, none with a marker outside the stock rules. Which windows
+they took was not recorded and their folders were not kept, so its
+coverage is an estimate: if the draws were independent and uniform, about
+362 of the 368 windows would have been checked at least once. The draws
+are weighted, not uniform, and release 1.2, which has the same outline and
+macros, still had 132 windows untaken after eighteen draws, so this
+estimate very likely counts far too few unchecked windows.
 
 The layout flow's own timing uses the router's extraction, which reads
 about 8% more wire capacitance than the sign-off's. The hand-off views use
