@@ -197,6 +197,110 @@ registers -9.5 to +4.8 ps from the mean at SS, 97.8% gated flops and 0%
 SLVT. Each release's gate check (53 of 53), scan shift and four-state run
 (0 faults), operand isolation and floorplan and scan check passed.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 56bdf9c. Its RTL, model and bench are release 1.1's
+(release 1.0 with ``eco/bilinear.patch``), and its layout is the compact
+derivative's flow of commit 1b371ca at 889 ps, built by ``make
+GRADE=compact`` in ``build/koala_sr_compact``, in a die of 27,556.6 um2 with
+30 spare-cell clusters. Its views are committed as
+``views/koala_sr_compact*`` (commit 1397ab3). As for release 1.2, every
+release is signed off again from the head of main, whose ``make signoff``
+now builds all four. The commits between 1b371ca and 56bdf9c change no
+layout stage, constraint, RTL or synthesis script; they add the
+derivative's sign-off record and views, the own scripts' handling of the
+spare flops, the DRC coverage scripts and their make target (not part of
+``make signoff``), records and documents.
+
+Run R17 (cut off)
+~~~~~~~~~~~~~~~~~
+
+R17 was the first release run, of commit f42e6b3: ``make signoff`` in a
+fresh clone with an empty ``HOME`` and build folder (only ``PATH``,
+``HOME``, ``TERM``, ``FLOW_HOME`` and ``PDK_ROOT`` set), then ``signoff run
+--release`` on each configuration, 4 threads each, two at a time. It ran
+beside the derivative's DRC draws and a CI run, so the machine was loaded
+to about its 15 cores. ``make signoff`` ran from 13:02 to 16:17 UTC (194
+min 52 s, exit 0) and gave ``SIGNOFF PASS`` with 30 (1.0), 31 (1.1), 31
+(1.2) and 31 (1.3) checks on the final DEFs of R8, R9, R14 and R16
+(d315c3d0..., 56d1d75b..., e81b58c3..., 5feddbe2...). ``--release`` on
+releases 1.0 and 1.1 passed (``SIGNOFF PASS``, 44 min 55 s and 44 min 59
+s, exit 0). The machine was then shut down while the ``--release`` runs of
+releases 1.2 and 1.3 were running; their verdicts, the build and every log
+of the run were lost. The figures above were read from the logs while the
+run went on; R17 is not a release run of release 1.3, and R18 below took
+its place.
+
+Run R18
+~~~~~~~
+
+The release run is ``make signoff`` in a fresh clone of commit 56bdf9c,
+with an empty ``HOME`` and build folder (only ``PATH``, ``HOME``, ``TERM``,
+``FLOW_HOME`` and ``PDK_ROOT`` set), followed by ``signoff run
+--release`` on each of the four configurations on the same build, each
+with its own ``--out``. ``make signoff`` ran on 8 threads; the four
+``--release`` runs ran at the same time on 3 threads each. Beside it
+ran only the CI run below, in its first 16 minutes, so the machine was
+loaded to about 16 threads then and to 8 to 12 after. The clone sat next
+to the locked files, so the lock check ran in every
+sign-off. The run started at 17:30 UTC and ended at 20:13 UTC.
+
+==========================================  ============  ====  ===============================
+Step                                        Time          Exit  Verdict
+==========================================  ============  ====  ===============================
+``make signoff`` (four releases: flow,      122 min 57 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+views, checks, sign-offs, own scripts,                          (1.1), 31 (1.2) and 31 (1.3)
+proof, Liberty comparison)
+``--release``, release 1.0                  39 min 12 s   0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1                  39 min 24 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.2                  38 min 54 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.3                  32 min 21 s   0     ``SIGNOFF PASS``, 31 passed
+==========================================  ============  ====  ===============================
+
+The last lines of the eight sign-off runs::
+
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+
+The final DEFs that ``make signoff`` built (SHA-256)::
+
+  d315c3d098a69e763c9eb38ec43ad4d22c4033dbb44c15fd985a4b597a8577b9  build/koala_sr/6_final.def
+  56d1d75b335c2817b30e267832dcf66fc5fae414af377fbe2fc259918a99123c  build/koala_sr_bilinear/6_final.def
+  e81b58c32fee9b432880a6cff54cd9a666276ee497184739357ad01996c4cd65  build/koala_sr_1g25/6_final.def
+  5feddbe23670aa6d60cb1d597d1e7e6e3d52d9a3e366051dd1f1a28b9d37b99a  build/koala_sr_compact/6_final.def
+
+They are the sums of runs R8, R9, R14 and R16, and the clone's working
+tree held no change after the run. tb/pending was empty, so every release
+passed with no open item. The derivative's sign-off ran 31 checks, one more
+than R16's 30, because the lock check ran here. In the same run ``make
+eco-proof`` printed::
+
+  eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+
+and the Liberty comparison of releases 1.0 and 1.1 again found 145 table
+values and none of the 36 figures of the Liberty check beyond 0.5 ps and
+1%. The own scripts gave the figures of R15 for releases 1.0 to 1.2 (for
+release 1.0: 18.515 mW at full load, idle 5.2%, hd1080 28.0%, SRAM input
+hold 26.7 ps; release 1.1: 18.543 mW, 5.2%, 28.1%, 18.438 mW with BILINEAR
+set, 26.7 ps; release 1.2: 23.900 mW, 5.1%, 27.9%, 23.798 mW, 34.9 ps), and
+for release 1.3 those of R16: 19.606 mW at full load, idle 5.6% over
+17,780 ns (20,000 periods of 0.889 ns), hd1080 28.4%, 19.516 mW with
+BILINEAR set, SRAM input hold 33.2 ps at FF, 0% SLVT, 97.8% of the flops
+gated with the 30 spare flops set aside (97.4% with them counted as
+ungated), clock skew 31.2 ps at SS with the port
+registers -7.7 to +3.6 ps from the mean and none of the 30 spare flops
+clocked at SS, TT or FF, and a final utilization of 70.6%. Each release's
+gate check (53 of 53), scan shift through 12 chains and four-state run (0
+faults), operand isolation and floorplan and scan check passed; the
+derivative's check counted 30 spare flops, 270 spare gates and 30 ties.
+
 CI
 ~~
 
@@ -207,3 +311,15 @@ now also runs the speed grade's lock, design and bench checks and its flow
 through placement with ``--early`` and the floorplan and scan check. At
 commit 3e40e2c, beside the speed grade's own scripts, it had passed in
 12 min 36 s.
+
+It now also runs the compact derivative's flow through placement with
+``--early``, its floorplan and scan check and the equivalence check of its
+placed netlist with the spare cells (``make GRADE=compact place early check
+equiv``), and the stamps' self-test (``make own-stamp-selftest``). In a
+fresh clone of commit 56bdf9c with only ``PATH``, an empty ``HOME`` and
+``TERM`` set, ``.ci/run`` passed (exit 0) in 16 min 16 s, from 17:31 to
+17:47 UTC, beside the ``make signoff`` of run R18 (8 threads), so about 16
+threads on the 15 cores. Its last step was the equivalence check of
+the derivative's placed netlist, which passed. An earlier CI run, at commit
+0c31e60 beside two of R17's ``--release`` runs and two DRC draws (about 20
+threads), had passed in 16 min 45 s; its log was lost with that machine.

@@ -65,6 +65,12 @@ P4   compact first        sign-off, then  +42.5    0     +5.6   1         0     
 R16  commit 1b371ca,      sign-off,       +30.8    0     +10.4  2         0       5,652     compact.rst; release 1.3,
      compact derivative   --record and                                                      70.6%, SIGNOFF PASS
                           own scripts
+R17  clean clone of       sign-off,       +30.8    0     +10.4  n/a       0       5,652     release.rst; cut off by a
+     commit f42e6b3       --release of                                                      shutdown before --release
+                          1.0 and 1.1                                                       of 1.2 and 1.3 ended
+R18  clean clone of       sign-off,       +30.8    0     +10.4  2         0       5,652     release.rst; releases 1.0
+     commit 56bdf9c       --release and                                                     to 1.3, same layouts as
+                          own scripts                                                       R8, R9, R14 and R16
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -160,3 +166,17 @@ signoff`` in a fresh clone of commit 558dd5e, which rebuilt and signed off
 all three releases, then ``--release`` on each configuration. Every
 sign-off gave ``SIGNOFF PASS`` on the final DEFs of R8, R9 and R14. The row
 gives the release 1.2 figures.
+
+R17 was the first release run of release 1.3: ``make signoff`` in a fresh
+clone of commit f42e6b3 gave ``SIGNOFF PASS`` for all four releases on the
+final DEFs of R8, R9, R14 and R16, and ``--release`` passed on releases 1.0
+and 1.1. The machine was shut down while the ``--release`` runs of releases
+1.2 and 1.3 were still going, and their verdicts and the run's logs were
+lost (its overflow was not read), so R17 is not a release run.
+
+R18 is the release run of release 1.3 (run record "Releases"): ``make
+signoff`` in a fresh clone of commit 56bdf9c, which rebuilt and signed off
+all four releases on the final DEFs of R8, R9, R14 and R16, then
+``--release`` on each configuration. The row gives the release 1.3
+figures; the overflow is that of the derivative's rebuilt global route log
+(2 gcell edges, as in R16).
