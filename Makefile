@@ -519,6 +519,77 @@ eco-liberty-diff: $(ECO_VIEWS)/$(ECO)_ss.lib $(ECO_VIEWS)/$(ECO)_ff.lib views/$(
 eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scripts/liberty_diff.py scripts/liberty_diff_selftest.py
 	python3 scripts/liberty_diff_selftest.py build/liberty_eco_diff $(MODEL_LOAD) SS views/$(DESIGN)_ss.lib $(ECO_VIEWS)/$(ECO)_ss.lib
 
+# release 1.4: the FIXED register as a metal-only fix on release 1.3's routed layout, with release 1.3's spare cells.
+# Its rtl, model and bench changes are one patch applied after release 1.1's to a copy; the fix is a scripted stage
+# of its own on release 1.3's final DEF, driven by the committed map of pin changes
+FIXED := $(DESIGN)_compact_eco
+FB := build/$(FIXED)
+FIXED_PATCH := eco/fixed_class.patch
+FIXED_MAP := eco/fixed_class_map.tsv
+FIXED_SRC := $(FB)/src
+FIXED_RTL := $(addprefix $(FIXED_SRC)/,$(RTL))
+CB := build/$(DESIGN)_compact
+FIXED_STAGE := $(sort $(wildcard flow/eco_fixed/*.tcl flow/eco_fixed/*.py))
+
+.PHONY: fixed-source fixed-synth fixed-layout fixed-gds fixed-views fixed-release-views fixed-map-check fixed-map-selftest
+fixed-source: $(FIXED_SRC)/applied
+$(FB)/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(ECO_COPIED) FORCE
+	$(call sum,patch -p1)
+$(FIXED_SRC)/applied: $(FB)/sums/source
+	rm -rf $(FIXED_SRC)
+	mkdir -p $(FIXED_SRC)
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(FIXED_SRC)
+	patch -d $(FIXED_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(FIXED_SRC) -p1 --no-backup-if-mismatch < $(FIXED_PATCH)
+	touch $@
+$(FIXED_RTL): $(FIXED_SRC)/applied ;
+
+# a whole synthesis of the doubly patched rtl, against which sign-off proves the fixed netlist
+fixed-synth: $(FB)/1_synth.v
+$(FB)/sums/synth: tools/synth.tcl $(FIXED_RTL) $(SDC) FORCE
+	$(call sum,$(SYNTHESIS_VERSION) $(ASAP7_USE_VT) $(LIB_FILES))
+$(FB)/1_synth.v: $(FB)/sums/synth
+	@mkdir -p $(FB)/logs
+	$(SYNTH_RUN) $(DESIGN) $(FB) $(FLOW_SDC) $(FIXED_RTL) > $(FB)/logs/synth.log 2>&1 || { tail -20 $(FB)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(FB)/logs/synth.log
+
+# the map's own check: every spare it names is free in release 1.3 and keeps its master
+fixed-map-check: $(FIXED_MAP) views/$(DESIGN)_compact.spares.tsv scripts/eco_map_check.py
+	python3 scripts/eco_map_check.py $(FIXED_MAP) views/$(DESIGN)_compact.spares.tsv $(SC_LEF)
+fixed-map-selftest: $(FIXED_MAP) views/$(DESIGN)_compact.spares.tsv scripts/eco_map_check.py scripts/eco_map_selftest.py
+	python3 scripts/eco_map_selftest.py build/eco-map-selftest $(FIXED_MAP) views/$(DESIGN)_compact.spares.tsv $(SC_LEF)
+
+# the fix on release 1.3's final layout: the map applied to the DEF with the old nets cut at the moved pins, the new
+# branches routed in a scratch session on m2 to m5 with every other wire held, spliced in, and the result read back
+fixed-layout: $(FB)/6_final.def
+$(FB)/sums/eco: $(FIXED_STAGE) flow/settings.tcl flow/load.tcl $(PNR_HOOKS) $(FIXED_MAP) $(CB)/6_final.def $(CB)/6_final.odb \
+  $(CB)/3_2_scan_chains.tsv $(SDC) FORCE
+	$(call sum,$(PLACE_ROUTE_VERSION) $(ASAP7_USE_VT) $(LIB_FILES) $(FAST_LIB_FILES))
+$(FB)/6_final.odb: $(FB)/sums/eco
+	@mkdir -p $(FB)/logs $(FB)/eco
+	ECO_START=$(CB)/6_final.odb ECO_MAP=$(FIXED_MAP) ECO_PINS=$(FB)/eco/pins.tsv RESULTS_DIR=$(FB) \
+	  $(PNR_RUN) flow/eco_fixed/pins.tcl > $(FB)/logs/eco_pins.log 2>&1 || { tail -20 $(FB)/logs/eco_pins.log; exit 1; }
+	python3 flow/eco_fixed/edit_def.py $(CB)/6_final.def $(FIXED_MAP) $(FB)/eco/pins.tsv $(FB)/eco/cut.def \
+	  $(FB)/eco/tasks.tsv $(FB)/eco/nets.txt > $(FB)/logs/eco_cut.log || { tail -5 $(FB)/logs/eco_cut.log; exit 1; }
+	ECO_CUT_DEF=$(FB)/eco/cut.def ECO_TASKS=$(FB)/eco/tasks.tsv ECO_DIR=$(FB)/eco ECO_ROUTED_DEF=$(FB)/eco/routed.def \
+	  RESULTS_DIR=$(FB) $(PNR_RUN) flow/eco_fixed/route.tcl > $(FB)/logs/eco_route.log 2>&1 || { tail -20 $(FB)/logs/eco_route.log; exit 1; }
+	python3 flow/eco_fixed/splice.py $(FB)/eco/cut.def $(FB)/eco/routed.def $(FB)/eco/tasks.tsv $(FB)/eco/final.def \
+	  > $(FB)/logs/eco_splice.log || { tail -5 $(FB)/logs/eco_splice.log; exit 1; }
+	python3 flow/eco_fixed/chains.py $(CB)/3_2_scan_chains.tsv $(FIXED_MAP) $(FB)/3_2_scan_chains.tsv
+	ECO_FINAL_DEF=$(FB)/eco/final.def RESULTS_DIR=$(FB) $(PNR_RUN) flow/eco_fixed/final.tcl > $(FB)/logs/eco_final.log 2>&1 \
+	  || { tail -20 $(FB)/logs/eco_final.log; exit 1; }
+	@$(call pnr_log_gate,$(FB)/logs/eco_final.log)
+	@tail -1 $(FB)/logs/eco_cut.log
+	@echo "changed nets: $$(wc -l < $(FB)/eco/nets.txt)"; tr '\n' ' ' < $(FB)/eco/nets.txt; echo
+$(FB)/6_final.def $(FB)/6_final.v $(FB)/6_final.spef $(FB)/3_2_scan_chains.tsv: $(FB)/6_final.odb ;
+
+fixed-gds: $(FB)/6_final.gds
+$(FB)/6_final.gds: $(FB)/6_final.def flow/gds.py
+	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  GDS_DEF=$< GDS_CELLS="$(GDS_FILES)" GDS_ALLOW_EMPTY='fakeram.*' GDS_OUT=$@ \
+	  klayout -zz -r flow/gds.py > $(FB)/logs/gds.log 2>&1 || { tail -5 $(FB)/logs/gds.log; exit 1; }
+	@tail -1 $(FB)/logs/gds.log
+
 # the speed grade's targets from a plain make call: make 1g25-gds builds build/koala_sr_1g25/6_final.gds
 ifeq ($(GRADE),)
 1g25-%: eco-source
