@@ -17,6 +17,17 @@ ECO_SRC := $(EB)/src
 ECO_COPIED := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/macros/*.v tests/*.sv))
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 
+# release 1.4, the FIXED register as a metal-only fix on release 1.3's routed layout with its spare cells: its patch
+# goes on after release 1.1's, to a copy of its own
+FIXED := $(DESIGN)_compact_eco
+FB := build/$(FIXED)
+FIXED_PATCH := eco/fixed_class.patch
+FIXED_MAP := eco/fixed_class_map.tsv
+FIXED_SRC := $(FB)/src
+FIXED_RTL := $(addprefix $(FIXED_SRC)/,$(RTL))
+CB := build/$(DESIGN)_compact
+FIXED_STAGE := $(sort $(wildcard flow/eco_fixed/*.tcl flow/eco_fixed/*.py))
+
 # release 1.2, the speed grade at 1.25 GHz: release 1.1's patched copy laid out anew in a build folder of its own,
 # with its own threshold voltages, synthesis options, constraints at 800 ps and settings, read after the common ones.
 # A make call with GRADE=1g25 builds it; a stage of release 1.0 or 1.1 reads none of these, so their sums stay as
@@ -91,8 +102,30 @@ HANDOFF_CSV := runs/handoff_constraints_compact.csv
 HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_compact.csv
 HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_compact.csv
 LIBERTY_CSV := doc/liberty_check_compact.csv
+else ifeq ($(GRADE),compact_eco)
+# release 1.4: release 1.3's layout with the FIXED register on its spare cells. Its layout comes from the fix's own
+# stage, not from the layout stages, and its views, checks and measurements take release 1.3's settings
+B := $(FB)
+LOGS := $(B)/logs
+SUMS := $(B)/sums
+SYNTH_RTL := $(FIXED_RTL)
+export GRADE_SETTINGS := flow/settings_compact.tcl
+GRADE_STAGE_FILES := flow/compact/checks.tcl
+SPARE_STAGE := 1
+FIXED_STAGE_ONLY := 1
+SPARE_MAP_ARGS := --map $(FIXED_MAP)
+VIEW_NAME := $(FIXED)
+SIGNOFF_CONFIG := signoff/$(FIXED).toml
+SIGNOFF_RUN := build/signoff-compact-eco
+HANDOFF := build/handoff-compact-eco
+LIBERTY_CHECK := build/liberty_check-compact-eco
+RELEASE_SUMS_CSV := doc/release_sums_compact_eco.csv
+HANDOFF_CSV := runs/handoff_constraints_compact_eco.csv
+HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_compact_eco.csv
+HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_compact_eco.csv
+LIBERTY_CSV := doc/liberty_check_compact_eco.csv
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the derived builds are 1g25 and compact)
+$(error GRADE=$(GRADE): the derived builds are 1g25, compact and compact_eco)
 endif
 
 # platform views at the slow corner, low and regular threshold first
@@ -132,7 +165,7 @@ export SDC_FILE := $(FLOW_SDC)
 include tools/tools.mk
 -include scripts/own.mk
 
-.PHONY: eco-proof eco-source eco-synth eco-layout eco-views eco-release-views all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest stage-report run-script equiv early ci signoff clean FORCE
+.PHONY: fixed-proof eco-proof eco-source eco-synth eco-layout eco-views eco-release-views all synth outline floorplan place cts global_route route final gds views release-views release-sums handoff-check handoff-spef liberty-check picture check check-selftest stage-report run-script equiv early ci signoff clean FORCE
 all: place
 
 # a stage's sum is rewritten only when the content of its inputs changes, so stages are redone on new content and not on new dates
@@ -162,6 +195,8 @@ $(B)/$(4): $(SUMS)/$(1)
 	$$(PNR_RUN) $(call stage_script,$(1)) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@$$(call pnr_log_gate,$(LOGS)/$(1).log)
 endef
+# release 1.4's layout comes from its own stage alone
+ifneq ($(FIXED_STAGE_ONLY),1)
 $(eval $(call stage,floorplan,1_synth.v,,2_1_floorplan.odb))
 $(eval $(call stage,macros,2_1_floorplan.odb,,2_2_macros.odb))
 $(eval $(call stage,scan_swap,2_2_macros.odb,,2_3_scan_swap.odb))
@@ -187,6 +222,7 @@ $(eval $(call stage,eco,5_2_detail_route.spef,$(B)/5_2_detail_route.odb $(SDC),5
 $(eval $(call stage,fill,5_3_eco.odb,,6_1_fill.odb))
 $(eval $(call stage,final,6_1_fill.odb,$(SDC),6_final.odb))
 $(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef: $(B)/6_final.odb ;
+endif
 
 # the merge of the routed DEF with the cells' drawn views, in the platform's layer map; the srams stay black boxes
 GDS_FILES := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call VT_TAG,$(vt))_220121a.gds)
@@ -265,9 +301,9 @@ $(VIEWS)/$(VIEW_NAME).gds: $(B)/6_final.gds
 $(VIEWS)/$(VIEW_NAME).scan_chains.tsv: $(B)/3_2_scan_chains.tsv
 	@mkdir -p $(@D)
 	cp $< $@
-$(VIEWS)/$(VIEW_NAME).spares.tsv: $(B)/6_final.def scripts/spare_map.py
+$(VIEWS)/$(VIEW_NAME).spares.tsv: $(B)/6_final.def scripts/spare_map.py $(if $(SPARE_MAP_ARGS),$(FIXED_MAP))
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< $@
+	python3 scripts/spare_map.py $(SPARE_MAP_ARGS) $< $@
 
 # the released views that are no netlist, parasitics or layout are committed, and sign-off compares them with the built ones
 RELEASED_VIEWS := $(VIEW_NAME).lef $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib $(VIEW_NAME).pins.tsv $(VIEW_NAME).scan_chains.tsv$(if $(SPARE_MAP), $(VIEW_NAME).spares.tsv)
@@ -522,16 +558,8 @@ eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scr
 # release 1.4: the FIXED register as a metal-only fix on release 1.3's routed layout, with release 1.3's spare cells.
 # Its rtl, model and bench changes are one patch applied after release 1.1's to a copy; the fix is a scripted stage
 # of its own on release 1.3's final DEF, driven by the committed map of pin changes
-FIXED := $(DESIGN)_compact_eco
-FB := build/$(FIXED)
-FIXED_PATCH := eco/fixed_class.patch
-FIXED_MAP := eco/fixed_class_map.tsv
-FIXED_SRC := $(FB)/src
-FIXED_RTL := $(addprefix $(FIXED_SRC)/,$(RTL))
-CB := build/$(DESIGN)_compact
-FIXED_STAGE := $(sort $(wildcard flow/eco_fixed/*.tcl flow/eco_fixed/*.py))
 
-.PHONY: fixed-source fixed-synth fixed-layout fixed-gds fixed-views fixed-release-views fixed-map-check fixed-map-selftest
+.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest
 fixed-source: $(FIXED_SRC)/applied
 $(FB)/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(ECO_COPIED) FORCE
 	$(call sum,patch -p1)
@@ -543,15 +571,6 @@ $(FIXED_SRC)/applied: $(FB)/sums/source
 	patch -d $(FIXED_SRC) -p1 --no-backup-if-mismatch < $(FIXED_PATCH)
 	touch $@
 $(FIXED_RTL): $(FIXED_SRC)/applied ;
-
-# a whole synthesis of the doubly patched rtl, against which sign-off proves the fixed netlist
-fixed-synth: $(FB)/1_synth.v
-$(FB)/sums/synth: tools/synth.tcl $(FIXED_RTL) $(SDC) FORCE
-	$(call sum,$(SYNTHESIS_VERSION) $(ASAP7_USE_VT) $(LIB_FILES))
-$(FB)/1_synth.v: $(FB)/sums/synth
-	@mkdir -p $(FB)/logs
-	$(SYNTH_RUN) $(DESIGN) $(FB) $(FLOW_SDC) $(FIXED_RTL) > $(FB)/logs/synth.log 2>&1 || { tail -20 $(FB)/logs/synth.log; exit 1; }
-	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(FB)/logs/synth.log
 
 # the map's own check: every spare it names is free in release 1.3 and keeps its master
 fixed-map-check: $(FIXED_MAP) views/$(DESIGN)_compact.spares.tsv scripts/eco_map_check.py
@@ -570,7 +589,7 @@ $(FB)/6_final.odb: $(FB)/sums/eco
 	ECO_START=$(CB)/6_final.odb ECO_MAP=$(FIXED_MAP) ECO_PINS=$(FB)/eco/pins.tsv RESULTS_DIR=$(FB) \
 	  $(PNR_RUN) flow/eco_fixed/pins.tcl > $(FB)/logs/eco_pins.log 2>&1 || { tail -20 $(FB)/logs/eco_pins.log; exit 1; }
 	python3 flow/eco_fixed/edit_def.py $(CB)/6_final.def $(FIXED_MAP) $(FB)/eco/pins.tsv $(FB)/eco/cut.def \
-	  $(FB)/eco/tasks.tsv $(FB)/eco/nets.txt > $(FB)/logs/eco_cut.log || { tail -5 $(FB)/logs/eco_cut.log; exit 1; }
+	  $(FB)/eco/tasks.tsv $(FB)/eco/nets.txt $(SC_LEF) > $(FB)/logs/eco_cut.log || { tail -5 $(FB)/logs/eco_cut.log; exit 1; }
 	ECO_CUT_DEF=$(FB)/eco/cut.def ECO_TASKS=$(FB)/eco/tasks.tsv ECO_DIR=$(FB)/eco ECO_ROUTED_DEF=$(FB)/eco/routed.def \
 	  RESULTS_DIR=$(FB) $(PNR_RUN) flow/eco_fixed/route.tcl > $(FB)/logs/eco_route.log 2>&1 || { tail -20 $(FB)/logs/eco_route.log; exit 1; }
 	python3 flow/eco_fixed/splice.py $(FB)/eco/cut.def $(FB)/eco/routed.def $(FB)/eco/tasks.tsv $(FB)/eco/final.def \
@@ -583,13 +602,6 @@ $(FB)/6_final.odb: $(FB)/sums/eco
 	@echo "changed nets: $$(wc -l < $(FB)/eco/nets.txt)"; tr '\n' ' ' < $(FB)/eco/nets.txt; echo
 $(FB)/6_final.def $(FB)/6_final.v $(FB)/6_final.spef $(FB)/3_2_scan_chains.tsv: $(FB)/6_final.odb ;
 
-fixed-gds: $(FB)/6_final.gds
-$(FB)/6_final.gds: $(FB)/6_final.def flow/gds.py
-	KLAYOUT_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-	  GDS_DEF=$< GDS_CELLS="$(GDS_FILES)" GDS_ALLOW_EMPTY='fakeram.*' GDS_OUT=$@ \
-	  klayout -zz -r flow/gds.py > $(FB)/logs/gds.log 2>&1 || { tail -5 $(FB)/logs/gds.log; exit 1; }
-	@tail -1 $(FB)/logs/gds.log
-
 # the speed grade's targets from a plain make call: make 1g25-gds builds build/koala_sr_1g25/6_final.gds
 ifeq ($(GRADE),)
 1g25-%: eco-source
@@ -597,6 +609,9 @@ ifeq ($(GRADE),)
 # and the compact derivative's: make compact-place builds build/koala_sr_compact/3_place.def
 compact-%: eco-source
 	$(MAKE) GRADE=compact $*
+# and release 1.4's: make compact_eco-views builds its views on build/koala_sr_compact_eco
+compact_eco-%: fixed-source
+	$(MAKE) GRADE=compact_eco $*
 endif
 
 clean:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Applies the metal-only map to release 1.3's final DEF, without new wires.
 
-Usage: edit_def.py START.def MAP.tsv PINS.tsv OUT.def TASKS.tsv NETS.txt
+Usage: edit_def.py START.def MAP.tsv PINS.tsv OUT.def TASKS.tsv NETS.txt CELLS.lef [CELLS.lef ...]
 
 Every pin of the map leaves its old net and joins its new one. Where a pin leaves a routed net, the old net's
 access to it (its M1 shapes and V1 cuts inside the pin's box) is cut; every other shape stays. TASKS lists, for each
@@ -15,6 +15,8 @@ WIDTH = {"M1": 18, "M2": 18, "M3": 18, "M4": 24, "M5": 24, "M6": 32, "M7": 32, "
 VIAS = {"VIA12": ("M1", "M2"), "VIA23": ("M2", "M3"), "VIA34": ("M3", "M4"), "VIA45": ("M4", "M5"),
         "VIA56": ("M5", "M6"), "VIA67": ("M6", "M7"), "VIA78": ("M7", "M8"), "VIA89": ("M8", "M9")}
 PIN_LAYERS = ("M1", "M2")
+REACH = 1000
+STUB = 2000
 
 
 def escape(name):
@@ -117,13 +119,25 @@ def overlap(first, second):
             and first[2] <= second[4] and second[2] <= first[4])
 
 
+PIN_SHAPES = {}
+
+
 def on_pin(element, box):
+    """An element touches a pin: its exact shapes where the LEF gives them, else its box on both metals."""
+    exact = PIN_SHAPES.get(box)
+    if exact is not None:
+        return any(overlap(shape, pin) for shape in element for pin in exact)
     return any(shape[0] in PIN_LAYERS and overlap(shape, (shape[0],) + box) for shape in element)
+
+
+def near(shape, box):
+    layer, x1, y1, x2, y2 = shape
+    return x1 >= box[0] - REACH and x2 <= box[2] + REACH and y1 >= box[1] - REACH and y2 <= box[3] + REACH
 
 
 def prune(routes, cut_box, kept_boxes):
     """Cuts a net's access to one pin: the elements on the pin go, then every element left dangling by that, back
-    to the first one that still joins two others or lands on a kept pin."""
+    to the first one that still joins two others or lands on a kept pin, within a micron of the pin."""
     elements = [shapes(route) for route in routes]
     removed = {index for index, element in enumerate(elements) if on_pin(element, cut_box)}
     if not removed:
@@ -133,6 +147,15 @@ def prune(routes, cut_box, kept_boxes):
         return [other for other in range(len(elements)) if other != index and other not in removed
                 and any(overlap(a, b) for a in elements[index] for b in elements[other])]
 
+    def open_side(index):
+        """A via that nothing meets on one of its two layers, once the cut is made."""
+        for shape in elements[index]:
+            joined = any(overlap(shape, other) for other_index in neighbours(index) for other in elements[other_index])
+            on_kept = any(on_pin([shape], box) for box in kept_boxes)
+            if not joined and not on_kept:
+                return True
+        return False
+
     frontier = set(removed)
     while frontier:
         candidates = set()
@@ -140,7 +163,13 @@ def prune(routes, cut_box, kept_boxes):
             candidates.update(neighbours(index))
         frontier = set()
         for index in candidates:
-            if index in removed or any(on_pin(elements[index], box) for box in kept_boxes):
+            if index in removed or not all(near(shape, cut_box) for shape in elements[index]):
+                continue
+            if len(elements[index]) == 2 and open_side(index):
+                removed.add(index)
+                frontier.add(index)
+                continue
+            if any(on_pin(elements[index], box) for box in kept_boxes):
                 continue
             if len(neighbours(index)) <= 1:
                 removed.add(index)
@@ -214,10 +243,72 @@ def join_point(name, elements, driven, boxes, targets):
     sys.exit(f"edit_def: {name} has no segment on m2 to m5 for its new branches to meet")
 
 
+def read_macros(paths):
+    """Each macro's size and its pins' shapes on the first two metals, in microns."""
+    macros = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", macro.group(2))
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", macro.group(2), re.S):
+                layer, rects = None, []
+                for line in pin.group(2).splitlines():
+                    words = line.split()
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] == ["RECT"] and layer in PIN_LAYERS:
+                        rects.append((layer,) + tuple(float(value) for value in words[1:5]))
+                pins[pin.group(1)] = rects
+            if size:
+                macros[macro.group(1)] = (float(size.group(1)), float(size.group(2)), pins)
+    return macros
+
+
+def pin_shapes(text, units, macros, wanted):
+    """Placed shapes of the wanted pins, from the DEF's components and the macros' LEF."""
+    begin = text.index("\nCOMPONENTS")
+    section = text[begin:text.index("END COMPONENTS", begin)]
+    cells = {inst for inst, pin in wanted}
+    placed = {}
+    for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section):
+        name = plain(match.group(1))
+        if name in cells:
+            placed[name] = (match.group(2), int(match.group(3)), int(match.group(4)), match.group(5))
+    result = {}
+    for inst, pin in wanted:
+        if inst not in placed:
+            continue
+        master, x, y, orient = placed[inst]
+        if master not in macros:
+            sys.exit(f"edit_def: no LEF for {master}")
+        width, height, pins = macros[master]
+        width, height = round(width * units), round(height * units)
+        shapes_on = []
+        for layer, x1, y1, x2, y2 in pins.get(pin, []):
+            corners = []
+            for px, py in ((round(x1 * units), round(y1 * units)), (round(x2 * units), round(y2 * units))):
+                if orient == "N":
+                    corners.append((x + px, y + py))
+                elif orient == "S":
+                    corners.append((x + width - px, y + height - py))
+                elif orient == "FN":
+                    corners.append((x + width - px, y + py))
+                elif orient == "FS":
+                    corners.append((x + px, y + height - py))
+                else:
+                    sys.exit(f"edit_def: orientation {orient} of {inst}")
+            (ax, ay), (bx, by) = corners
+            shapes_on.append((layer, min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)))
+        result[(inst, pin)] = shapes_on
+    return result
+
+
 def main():
-    if len(sys.argv) != 7:
+    if len(sys.argv) < 8:
         sys.exit(__doc__)
-    start, map_path, pins_path, out_path, tasks_path, nets_path = sys.argv[1:]
+    start, map_path, pins_path, out_path, tasks_path, nets_path = sys.argv[1:7]
+    global PIN_SHAPES
     text = open(start).read()
     begin = text.index("\nNETS ")
     end = text.index("\nEND NETS", begin)
@@ -241,6 +332,9 @@ def main():
 
     rows = read_map(map_path)
     boxes = read_pins(pins_path)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    exact = pin_shapes(text, units, read_macros(sys.argv[7:]), list(boxes))
+    PIN_SHAPES = {boxes[key]: shapes_on for key, shapes_on in exact.items() if shapes_on}
     old_routes = {name: list(net.routes) for name, net in nets.items()}
     cut_nets = set()
     changed, gained, created = set(), {}, []
@@ -285,9 +379,12 @@ def main():
         for name in sorted(changed):
             net = nets[name]
             pins = list(gained.get(name, []))
+            new_keys = set(pins)
+            kept = [(plain(inst), pin) for inst, pin in net.connections if (plain(inst), pin) not in new_keys]
+            if pins and not net.routes and name in cut_nets:
+                print(f"{name}: the cut took every wire, routed anew")
+                pins = kept + pins
             if net.routes:
-                new_keys = set(pins)
-                kept = [(plain(inst), pin) for inst, pin in net.connections if (plain(inst), pin) not in new_keys]
                 elements = [shapes(route) for route in net.routes]
                 driven, driver_elements = reaching(name, elements, kept, boxes)
                 if name in cut_nets:
@@ -295,7 +392,15 @@ def main():
                     for key in sorted(before - driven):
                         print(f"{name}: {key[0]} {key[1]} rejoins the net's wiring")
                         pins.append(key)
-                if pins:
+                length = sum(max(shape[3] - shape[1], shape[4] - shape[2]) for element in driver_elements
+                             for shape in elements[element] if len(elements[element]) == 1)
+                if pins and name in cut_nets and length < STUB:
+                    # the cut left only a stub at the driver: its wires go, and the net is routed anew
+                    print(f"{name}: {len(net.routes)} shapes of a {length / 1000:.2f} um stub removed, routed anew")
+                    net.routes = []
+                    net.modified = True
+                    pins = kept + pins
+                elif pins:
                     layer, box = join_point(name, elements, driver_elements, boxes, pins)
                     tasks.write(f"{name}\t{layer}\t{' '.join(str(value) for value in box)}\tjoin\n")
             for inst, pin in pins:
