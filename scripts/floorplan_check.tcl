@@ -276,11 +276,58 @@ if {$signals != [llength $order]} {
   fail "$signals signal ports, not [llength $order]"
 }
 
+# eco map: the spare cells that a metal-only change uses, which are held to the rules of ordinary cells
+set eco_map [expr {[info exists ::env(CHECK_ECO_MAP)] && $::env(CHECK_ECO_MAP) ne ""}]
+set used_spares [dict create]
+if {$eco_map} {
+  set file [open $::env(CHECK_ECO_MAP)]
+  set header {}
+  set rows 0
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    set fields [lmap field [split $line \t] { string trim $field }]
+    if {$header eq ""} {
+      set header $fields
+      if {$header ne {cell master pin old_net new_net reason}} {
+        fail "eco map header is not: cell master pin old_net new_net reason"
+      }
+      continue
+    }
+    incr rows
+    if {[llength $fields] != 6 || "" in $fields} {
+      fail "eco map row $rows has not six filled fields"
+      continue
+    }
+    lassign $fields cell master
+    if {[string match spare_* $cell]} {
+      dict set used_spares $cell $master
+    }
+  }
+  close $file
+  if {$rows == 0} {
+    fail "eco map $::env(CHECK_ECO_MAP) has no rows"
+  }
+  dict for {cell master} $used_spares {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      fail "eco map names $cell, which is not in the layout"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      fail "eco map gives $cell as $master, the layout as [[$inst getMaster] getName]"
+    }
+  }
+  if {![info exists ::env(CHECK_CHAINS)]} {
+    fail "eco map given without a chain file"
+  }
+}
+
 # scan: every flop a scan flop, in balanced chains from scan_in to scan_out, with the spare cells set apart by name
+# and the used ones among the scan flops
 set scan_flops {}
 set spare_flops {}
 set spare_gates {}
 set spare_ties 0
+set used_flops {}
+set used_gates 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -290,10 +337,15 @@ foreach inst [$block getInsts] {
     if {[string match SDFH* $master]} {
       dict set scan_flops $name 0
     }
+  } elseif {[string match SDFH* $master] && [dict exists $used_spares $name]} {
+    dict set scan_flops $name 0
+    lappend used_flops $inst
   } elseif {[string match SDFH* $master]} {
     lappend spare_flops $inst
   } elseif {[string match TIE* $master]} {
     incr spare_ties
+  } elseif {[dict exists $used_spares $name]} {
+    incr used_gates
   } else {
     lappend spare_gates $inst
   }
@@ -343,7 +395,12 @@ proc spare_fault {text} {
   }
 }
 
-puts "spare flops [llength $spare_flops], spare gates [llength $spare_gates], spare ties $spare_ties"
+if {$eco_map} {
+  puts "spare flops [llength $spare_flops] free and [llength $used_flops] used, spare gates [llength $spare_gates] free and\
+    $used_gates used, spare ties $spare_ties"
+} else {
+  puts "spare flops [llength $spare_flops], spare gates [llength $spare_gates], spare ties $spare_ties"
+}
 foreach inst $spare_flops {
   foreach pin {CLK SE SI} {
     if {![tied [$inst findITerm $pin]]} {
@@ -369,6 +426,43 @@ foreach inst $spare_gates {
 }
 if {$spare_faults > 10} {
   fail "[expr {$spare_faults - 10}] more spare cell faults"
+}
+
+# a used spare flop is clocked like an ordinary one: its clock net is reached from the clock port through buffers,
+# inverters and clock gates
+proc clocked {term} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$term getNet]
+    if {"clk" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+      return 1
+    }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set term [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set term [$driver findITerm A]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+foreach inst $used_flops {
+  if {![clocked [$inst findITerm CLK]]} {
+    fail "used spare flop [$inst getName] has CLK on no clock net"
+  }
 }
 
 # repair may put buffers and inverter pairs into a chain: the inversions from a net to a pin or port, or -1 where it is not reached
@@ -415,8 +509,8 @@ if {[info exists ::env(CHECK_CHAINS)]} {
     set net [[$block findBTerm scan_in\[$chain\]] getNet]
     foreach name $names {
       set inst [$block findInst $name]
-      if {[string match spare_* $name]} {
-        fail "chain $chain holds the spare flop $name"
+      if {[string match spare_* $name] && ![dict exists $used_spares $name]} {
+        fail "chain $chain holds the [expr {$eco_map ? "free " : ""}]spare flop $name"
         break
       }
       if {$inst eq "NULL" || ![dict exists $scan_flops $name]} {
@@ -437,7 +531,15 @@ if {[info exists ::env(CHECK_CHAINS)]} {
       fail "chain $chain does not end on scan_out\[$chain\]"
     }
   }
-  set outside [llength [lsearch -all [dict values $scan_flops] 0]]
+  set outside 0
+  dict for {name chained} $scan_flops {
+    if {$chained} continue
+    if {[dict exists $used_spares $name]} {
+      fail "used spare flop $name in no chain"
+    } else {
+      incr outside
+    }
+  }
   if {$outside} {
     fail "$outside scan flops in no chain"
   }

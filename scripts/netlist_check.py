@@ -2,6 +2,8 @@
 import re
 import sys
 
+from spare_map import read_map, used_spares
+
 MIN_GATED = 0.90
 MAX_SLVT = 0.28
 
@@ -33,7 +35,7 @@ def read_netlist(path):
     return cells, alias
 
 
-def gated_share(cells, alias):
+def gated_share(cells, alias, used=frozenset()):
     drivers = {}
     for cell, name, pins in cells:
         for pin in ("Y", "GCLK"):
@@ -54,9 +56,13 @@ def gated_share(cells, alias):
             net = pins.get("A", "")
         return False
 
-    # spare flops stand by for a metal-only fix with their clock tied, so they are counted apart
-    flops = [pins.get("CLK", "") for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and not SPARE.match(name)]
-    spares = sum(1 for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and SPARE.match(name))
+    # spare flops stand by for a metal-only fix with their clock tied, so they are counted apart; those that the fix
+    # uses are clocked from the tree, gated or not, and count as ordinary flops
+    def spare(name):
+        return bool(SPARE.match(name)) and name.lstrip("\\") not in used
+
+    flops = [pins.get("CLK", "") for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and not spare(name)]
+    spares = sum(1 for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and spare(name))
     gated = sum(1 for clock in flops if behind_gate(clock))
     return gated, len(flops), spares
 
@@ -68,18 +74,31 @@ def slvt_share(cells):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: netlist_check.py NETLIST")
-    cells, alias = read_netlist(sys.argv[1])
-    gated, flops, spares = gated_share(cells, alias)
+    arguments = sys.argv[1:]
+    eco_map = None
+    if arguments[:1] == ["--map"] and len(arguments) > 1:
+        eco_map = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 1:
+        sys.exit("usage: netlist_check.py [--map ECO_MAP] NETLIST")
+    netlist = arguments[0]
+    cells, alias = read_netlist(netlist)
+    used = set(used_spares(read_map(eco_map))) if eco_map else set()
+    missing = used - {name.lstrip("\\") for cell, name, pins in cells}
+    if missing:
+        sys.exit(f"{netlist}: the eco map names {', '.join(sorted(missing)[:10])}, not in the netlist")
+    gated, flops, spares = gated_share(cells, alias, used)
     slvt, standard = slvt_share(cells)
     if not flops or not standard:
-        sys.exit(f"{sys.argv[1]}: no flops or no cells found")
+        sys.exit(f"{netlist}: no flops or no cells found")
     failed = False
     share = f"gated flops {gated} of {flops} ({100.0 * gated / flops:.1f}%)"
+    used_flops = sum(1 for cell, name, pins in cells if re.match(r"^(DFF|SDF)", cell) and name.lstrip("\\") in used)
+    if eco_map:
+        share += f" with the {used_flops} used spare flops as ordinary flops"
     if spares:
-        share += (f", spare flops excluded; {100.0 * gated / (flops + spares):.1f}% with the {spares} spare flops "
-                  "counted as ungated")
+        share += (f", {'free ' if eco_map else ''}spare flops excluded; {100.0 * gated / (flops + spares):.1f}% with "
+                  f"the {spares} {'free ' if eco_map else ''}spare flops counted as ungated")
     print(share)
     if gated < MIN_GATED * flops:
         print(f"FAIL gated flops under {100 * MIN_GATED:.0f}%")

@@ -28,12 +28,32 @@ OWN_PERIOD_NS ?= 0.889
 OWN_EXTRA_WORKLOADS ?= bilinear
 endif
 
+# release 1.4 measures the doubly patched copy on release 1.3's layout with the FIXED register on its spare cells; the
+# map tells the checks which spare cells are used
+ifeq ($(GRADE),compact_eco)
+OWN ?= build/own-compact-eco
+OWN_RTL ?= $(FIXED_RTL)
+OWN_MODEL ?= $(FIXED_SRC)/model/ksr_model.sv
+OWN_BENCH ?= $(FIXED_SRC)/tb/koala_sr_tb.sv
+OWN_TESTS ?= $(FIXED_SRC)/tests
+OWN_MACRO_MODELS ?= $(addprefix $(FIXED_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)
+OWN_SIGNOFF ?= build/signoff-compact-eco
+OWN_PERIOD_NS ?= 0.889
+OWN_EXTRA_WORKLOADS ?= bilinear fixed
+OWN_ECO_MAP ?= $(FIXED_MAP)
+endif
+
 OWN ?= build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
 
+# release 1.4's eco map, where given: the scan shift, floorplan and netlist checks then hold the spare cells that the
+# metal-only change uses to the rules of ordinary cells
+OWN_ECO_MAP ?=
+OWN_MAP_OPTION = $(if $(OWN_ECO_MAP),--map $(OWN_ECO_MAP) )
+
 .PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan \
-  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-stamp-selftest
+  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-stamp-selftest
 
 # the design measured, its sources and its sign-off run; release 1.1 gives its own build and patched copy
 OWN_BUILD ?= $(B)
@@ -90,11 +110,12 @@ $(OWN_CELLS): $(OWN_STAMPS)/cells
 
 # scan shift through every chain of the netlist
 OWN_SCAN_RUN = $(call own_four_state,own_scan_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_RUN)/scan/scan_tb.sv)
-$(OWN_RUN_STAMPS)/scan: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_CHAINS) scripts/scan_bench.py FORCE
+$(OWN_RUN_STAMPS)/scan: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_ECO_MAP) scripts/scan_bench.py \
+  scripts/spare_map.py FORCE
 	$(call own_stamp,$(OWN_SIMULATOR_VERSION) $(OWN_SCAN_RUN))
 $(OWN_RUN)/scan/result.txt: $(OWN_RUN_STAMPS)/scan
 	@mkdir -p $(@D)
-	python3 scripts/scan_bench.py $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_RUN)/scan/scan_tb.sv
+	python3 scripts/scan_bench.py $(OWN_MAP_OPTION)$(OWN_NETLIST) $(OWN_CHAINS) $(OWN_RUN)/scan/scan_tb.sv
 	timeout 1200 $(OWN_SCAN_RUN) > $(@D)/sim.log 2>&1 || { grep -E '^(FAIL|scan shift)' $(@D)/sim.log || tail -5 $(@D)/sim.log; exit 1; }
 	@grep -q '^SCAN PASS' $(@D)/sim.log || { echo "scan shift: no verdict in $(@D)/sim.log"; exit 1; }
 	@grep -E '^scan (chain|shift)' $(@D)/sim.log > $@.part
@@ -148,7 +169,7 @@ $(OWN_POWER_PROGRAM): $(OWN_POWER_STAMPS)/program
 	@mkdir -p $(OWN_POWER)
 	$(OWN_POWER_BUILD) > $(OWN_POWER)/build.log 2>&1 || { tail -20 $(OWN_POWER)/build.log; exit 1; }
 
-$(OWN_POWER_STAMPS)/workload.saif $(OWN_POWER_STAMPS)/hd1080.saif $(OWN_POWER_STAMPS)/bilinear.saif: $(OWN_POWER_STAMPS)/program FORCE
+$(OWN_POWER_STAMPS)/workload.saif $(OWN_POWER_STAMPS)/hd1080.saif $(OWN_POWER_STAMPS)/bilinear.saif $(OWN_POWER_STAMPS)/fixed.saif: $(OWN_POWER_STAMPS)/program FORCE
 	$(call own_stamp,$(notdir $@) period $(OWN_PERIOD_NS))
 $(OWN_POWER)/workload.saif $(OWN_POWER)/hd1080.saif: $(OWN_POWER)/%.saif: $(OWN_POWER_STAMPS)/%.saif | $(OWN_POWER_PROGRAM)
 	timeout 3600 $(OWN_POWER_PROGRAM) +test=$* +period_ns=$(OWN_PERIOD_NS) +activity=$@.part > $(OWN_POWER)/$*.sim.log 2>&1 \
@@ -162,6 +183,14 @@ $(OWN_POWER)/bilinear.saif: $(OWN_POWER_STAMPS)/bilinear.saif | $(OWN_POWER_PROG
 	  || { tail -5 $(OWN_POWER)/bilinear.sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(OWN_POWER)/bilinear.sim.log || { echo "power: the bilinear run fails on the netlist"; exit 1; }
 	@grep -q '^SUMMARY bilinear frames [1-9]' $(OWN_POWER)/bilinear.sim.log || { echo "power: the bilinear run shows no bilinear frame"; exit 1; }
+	@mv $@.part $@
+
+# full load with FIXED set, which only release 1.4's testbench knows; a run that reports no fixed frame fails
+$(OWN_POWER)/fixed.saif: $(OWN_POWER_STAMPS)/fixed.saif | $(OWN_POWER_PROGRAM)
+	timeout 3600 $(OWN_POWER_PROGRAM) +test=workload +fixed +period_ns=$(OWN_PERIOD_NS) +activity=$@.part > $(OWN_POWER)/fixed.sim.log 2>&1 \
+	  || { tail -5 $(OWN_POWER)/fixed.sim.log; exit 1; }
+	@grep -q '^BENCH PASS' $(OWN_POWER)/fixed.sim.log || { echo "power: the fixed run fails on the netlist"; exit 1; }
+	@grep -q '^SUMMARY fixed frames [1-9]' $(OWN_POWER)/fixed.sim.log || { echo "power: the fixed run shows no fixed frame"; exit 1; }
 	@mv $@.part $@
 
 # the idle window comes from the rtl run and must last exactly 20,000 periods; the netlist runs must print the same start
@@ -306,11 +335,11 @@ own-clock: $(OWN_RUN)/clock/result.txt
 	@cat $<
 
 # threshold flavours, gated flops and utilization of the final layout
-$(OWN_RUN_STAMPS)/final: $(OWN_NETLIST) $(OWN_DEF) scripts/netlist_check.py scripts/utilization.tcl FORCE
+$(OWN_RUN_STAMPS)/final: $(OWN_NETLIST) $(OWN_DEF) $(OWN_ECO_MAP) scripts/netlist_check.py scripts/spare_map.py scripts/utilization.tcl FORCE
 	$(call own_stamp,$(PLACE_ROUTE_VERSION) $(OWN_LEFS))
 $(OWN_RUN)/final.txt: $(OWN_RUN_STAMPS)/final
 	@mkdir -p $(OWN_RUN)
-	python3 scripts/netlist_check.py $(OWN_NETLIST) > $@.part || { cat $@.part; exit 1; }
+	python3 scripts/netlist_check.py $(OWN_MAP_OPTION)$(OWN_NETLIST) > $@.part || { cat $@.part; exit 1; }
 	UTILIZATION_DEF=$(OWN_DEF) timeout 600 $(OWN_LAYOUT_RUN) scripts/utilization.tcl > $(OWN_RUN)/utilization.log 2>&1 \
 	  || { grep -E '^FAIL' $(OWN_RUN)/utilization.log || tail -5 $(OWN_RUN)/utilization.log; exit 1; }
 	@grep -E '^utilization' $(OWN_RUN)/utilization.log >> $@.part
@@ -327,7 +356,7 @@ $(OWN_STAMPS)/selftest: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_TESTS)
   $(OWN_CHAINS) $(OWN_CONSTRAINTS) $(OWN_IDLE_LOG) scripts/own_selftest.py scripts/own.mk tools/own_tools.mk scripts/own_stamp.py \
   scripts/scan_bench.py scripts/power.tcl scripts/clock_period.tcl scripts/power_report.py scripts/idle_window.py \
   scripts/isolation_probe.py scripts/isolation_count.py scripts/clock.tcl scripts/netlist_check.py scripts/utilization.tcl \
-  scripts/sram_pins.tcl FORCE
+  scripts/sram_pins.tcl scripts/spare_map.py scripts/selftest.py FORCE
 	$(call own_stamp,$(PLACE_ROUTE_VERSION) $(OWN_SIMULATOR_VERSION) period $(OWN_PERIOD_NS),$(OWN_SELFTEST_READS))
 $(OWN)/selftest.txt: $(OWN_STAMPS)/selftest
 	python3 scripts/own_selftest.py $(OWN)/selftest $(patsubst %/,%,$(sort $(dir $(OWN_RTL)))) $(OWN_NETLIST) $(OWN_DEF) \
@@ -356,11 +385,11 @@ own-sram: $(OWN_RUN)/sram/result.txt
 # the floorplan and scan check of make check, on the measured layout and its chain file; it reads the common settings
 # and the derived build's own
 OWN_CHECKER_VERSION = $(shell openroad -version 2>/dev/null)
-$(OWN_RUN_STAMPS)/floorplan: $(OWN_DEF) $(OWN_CHAINS) scripts/floorplan_check.tcl flow/settings.tcl $(GRADE_SETTINGS) FORCE
+$(OWN_RUN_STAMPS)/floorplan: $(OWN_DEF) $(OWN_CHAINS) $(OWN_ECO_MAP) scripts/floorplan_check.tcl flow/settings.tcl $(GRADE_SETTINGS) FORCE
 	$(call own_stamp,$(OWN_CHECKER_VERSION) $(OWN_LEFS))
 $(OWN_RUN)/floorplan.txt: $(OWN_RUN_STAMPS)/floorplan
 	@mkdir -p $(OWN_RUN)
-	CHECK_DEF=$(OWN_DEF) CHECK_CHAINS=$(OWN_CHAINS) timeout 600 openroad -no_splash -threads $(OWN_THREADS) -exit scripts/floorplan_check.tcl \
+	CHECK_DEF=$(OWN_DEF) CHECK_CHAINS=$(OWN_CHAINS) CHECK_ECO_MAP=$(OWN_ECO_MAP) timeout 600 openroad -no_splash -threads $(OWN_THREADS) -exit scripts/floorplan_check.tcl \
 	  > $(OWN_RUN)/floorplan.log 2>&1 || { grep -E '^FAIL|check' $(OWN_RUN)/floorplan.log || tail -5 $(OWN_RUN)/floorplan.log; exit 1; }
 	@grep -E '^(die|utilization|scan chains|spare|floorplan check)' $(OWN_RUN)/floorplan.log > $@.part
 	@mv $@.part $@
@@ -370,6 +399,7 @@ own-floorplan: $(OWN_RUN)/floorplan.txt
 # the checks of make check on planted faults, on the measured build's placed layout and its flow constraints
 OWN_CHECK_BUILD := $(addprefix $(OWN_BUILD)/,3_place.def 3_place.v 3_2_scan_chains.tsv 3_1_global_place.odb 3_4_detail_place.odb)
 $(OWN_STAMPS)/check_selftest: $(OWN_CHECK_BUILD) $(FLOW_SDC) constraints/$(DESIGN).ports.sdc scripts/selftest.py scripts/netlist_check.py scripts/scan_bench.py \
+  scripts/spare_map.py \
   scripts/floorplan_check.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/load.tcl flow/checks.tcl flow/scan_stitch.tcl $(PNR_HOOKS) FORCE
 	$(call own_stamp,$(PLACE_ROUTE_VERSION) $(OWN_CHECKER_VERSION) $(OWN_LEFS) threads $(OWN_THREADS))
 $(OWN)/check-selftest.txt: $(OWN_STAMPS)/check_selftest
@@ -398,3 +428,7 @@ own-compact: $(ECO_SRC)/applied
 
 own-compact-selftest: $(ECO_SRC)/applied
 	$(MAKE) -k own-selftest own-check-selftest GRADE=compact
+
+# release 1.4 on build/koala_sr_compact_eco and its whole sign-off
+own-compact-eco: $(FIXED_SRC)/applied
+	$(MAKE) -k own own-floorplan GRADE=compact_eco

@@ -6,21 +6,34 @@ import subprocess
 import sys
 from pathlib import Path
 
+from selftest import SPARE_FLOP, SPARE_NAND, chain_head, chain_with, eco_map, used_netlist
+
 OUT = Path("build/own/selftest")
 PORTS_SDC = Path("constraints/koala_sr.ports.sdc")
 
 
-def expect_failure(name, says, target, **variables):
+def make(name, target, variables):
     log = OUT / f"{name}.log"
     command = ["make", "-s", "--no-print-directory", target] + [f"{key}={value}" for key, value in variables.items()]
     with open(log, "w") as file:
         result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT)
-    text = log.read_text()
-    if result.returncode == 0:
+    return result.returncode, log
+
+
+def expect_failure(name, says, target, **variables):
+    returncode, log = make(name, target, variables)
+    if returncode == 0:
         sys.exit(f"selftest {name}: the check passed a bad input ({log})")
-    if not re.search(says, text):
+    if not re.search(says, log.read_text()):
         sys.exit(f"selftest {name}: the check failed without saying '{says}' ({log})")
     print(f"selftest {name}: fails as it should")
+
+
+def expect_pass(name, says, target, **variables):
+    returncode, log = make(name, target, variables)
+    if returncode or not re.search(says, log.read_text()):
+        sys.exit(f"selftest {name}: the check does not pass a good input ({log})")
+    print(f"selftest {name}: passes as it should")
 
 
 def planted(name, source, change):
@@ -116,6 +129,21 @@ def main():
                    OWN_NETLIST=planted("scan_swap", netlist, swap_flops(chains)), OWN_RUN=OUT / "scan_swap")
     expect_failure("scan_sram", r"FAIL \S+ ce_in is 1 with scan_en high", "own-scan",
                    OWN_NETLIST=planted("scan_sram", netlist, sram_on_scan), OWN_RUN=OUT / "scan_sram")
+
+    # release 1.4's map: a spare flop on the clock leaf of a chain's first flop, used and out of the chain file, then
+    # free, then used and stitched ahead of that flop, where the shift must pass through it
+    chain, head = chain_head(chains)
+    unchained, clock = used_netlist(netlist, OUT / "eco_unchained.v", "spare_selftest", head, False)
+    stitched, _ = used_netlist(netlist, OUT / "eco.v", "spare_selftest", head, True)
+    used_map = eco_map(OUT / "eco_used.tsv", [("spare_selftest_flop", SPARE_FLOP, "CLK", "spare_selftest_low", clock)])
+    gate_map = eco_map(OUT / "eco_gate.tsv", [("spare_selftest_nand2a", SPARE_NAND, "Y", "-", "spare_selftest_y")])
+    expect_failure("scan_eco_unchained", r"FAIL used spare flop spare_selftest_flop is on no chain", "own-scan",
+                   OWN_NETLIST=unchained, OWN_ECO_MAP=used_map, OWN_RUN=OUT / "scan_eco_unchained")
+    expect_failure("scan_eco_free_clock", r"FAIL spare flop spare_selftest_flop has CLK not tied", "own-scan",
+                   OWN_NETLIST=unchained, OWN_ECO_MAP=gate_map, OWN_RUN=OUT / "scan_eco_free_clock")
+    expect_pass("scan_eco", r"scan shift: 12 chains, \d+ flops, \d+ passes, \d+ edges at 10 ns, 0 faults", "own-scan",
+                OWN_NETLIST=stitched, OWN_CHAINS=chain_with(chains, chain, "spare_selftest_flop", OUT / "eco_chains.tsv"),
+                OWN_ECO_MAP=used_map, OWN_RUN=OUT / "scan_eco")
 
     # four-state: the skid buffer's count loses its reset
     rtl = OUT / "rtl"

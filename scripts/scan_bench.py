@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_map import read_map, used_spares
+
 SHIFT_PERIOD_NS = 10
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -61,6 +63,23 @@ def spare_faults(name, pins, instances, users, outside):
     return faults
 
 
+# a used spare flop is clocked like an ordinary one: its clock net is reached from the clock port through buffers,
+# inverters and clock gates
+def clocked(net, instances, users):
+    for _ in range(64):
+        if net == "clk":
+            return True
+        drivers = [user for user, used in users.get(net, []) if used in OUTPUT_PINS]
+        if len(drivers) != 1:
+            return False
+        master, pins = instances[drivers[0]]
+        source = "CLK" if master.startswith("ICG") else "A" if master.startswith(("BUF", "INV", "HB")) else None
+        if source is None or len(pins.get(source, [])) != 1:
+            return False
+        net = pins[source][0]
+    return False
+
+
 def read_chains(path):
     rows = [line.split("\t") for line in Path(path).read_text().splitlines()[1:] if line.strip()]
     chains = {}
@@ -78,18 +97,25 @@ def read_chains(path):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: scan_bench.py NETLIST CHAINS BENCH")
-    netlist, chain_file, bench = sys.argv[1:]
+    arguments = sys.argv[1:]
+    eco_map = None
+    if arguments[:1] == ["--map"] and len(arguments) > 1:
+        eco_map = arguments[1]
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        sys.exit("usage: scan_bench.py [--map ECO_MAP] NETLIST CHAINS BENCH")
+    netlist, chain_file, bench = arguments
+    used = set(used_spares(read_map(eco_map))) if eco_map else set()
     chains = read_chains(chain_file)
     if not chains:
         sys.exit("scan bench: no chains")
 
     # the chain file must hold every scan flop of the netlist once; the spare flops stand apart by name, tied and
-    # unloaded
+    # unloaded, except those that an eco map uses, which are clocked and chained as any other
     instances, users, outside = read_netlist(netlist)
     netlist_flops = {name for name, (master, _) in instances.items() if master.startswith("SDFH")}
-    spares = sorted(name for name in netlist_flops if name.startswith("spare_"))
+    spares = sorted(name for name in netlist_flops if name.startswith("spare_") and name not in used)
+    used_flops = sorted(netlist_flops & used)
     scan_flops = netlist_flops - set(spares)
     macros = sorted(name for name, (master, _) in instances.items() if master.startswith("fakeram"))
     listed = [instance for flops in chains for _, instance, _ in flops]
@@ -97,17 +123,38 @@ def main():
     for name in spares:
         faults += spare_faults(name, instances[name][1], instances, users, outside)
     del faults[10:]
+    for name in sorted(used - set(instances)):
+        faults.append(f"eco map names {name}, which is no cell of the netlist")
+    for name in used_flops:
+        clock = instances[name][1].get("CLK", [])
+        if len(clock) != 1 or not clocked(clock[0], instances, users):
+            faults.append(f"used spare flop {name} has CLK on no clock net")
+        if name not in listed:
+            faults.append(f"used spare flop {name} is on no chain")
     if len(set(listed)) != len(listed):
         faults.append("a flop stands twice in the chain file")
-    for name in sorted(scan_flops - set(listed))[:10]:
+    for name in sorted(scan_flops - set(used_flops) - set(listed))[:10]:
         faults.append(f"scan flop {name} is on no chain")
     for name in sorted(set(listed) & set(spares))[:10]:
-        faults.append(f"chain flop {name} is a spare flop")
+        faults.append(f"chain flop {name} is a {'free ' if eco_map else ''}spare flop")
     for name in sorted(set(listed) - netlist_flops)[:10]:
         faults.append(f"chain flop {name} is not a scan flop of the netlist")
     if len(macros) != 9:
         faults.append(f"{len(macros)} SRAM instances in the netlist, not 9")
-    print(f"scan bench: spare flops {len(spares)}, set aside")
+    if eco_map:
+        print(f"scan bench: spare flops {len(spares) + len(used_flops)}, {len(used_flops)} used as scan flops, "
+              f"{len(spares)} free set aside")
+
+        # the used flops count with the chain flops: one chain a scan_in bit, each within one flop of the others
+        ports = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", Path(netlist).read_text(), re.M)
+        lengths = [len(flops) for flops in chains]
+        print(f"scan bench: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops")
+        if not ports or len(chains) != int(ports.group(1)) + 1:
+            faults.append(f"{len(chains)} chains, not one a scan_in bit")
+        if max(lengths) - min(lengths) > 1:
+            faults.append(f"chains unbalanced: {lengths}")
+    else:
+        print(f"scan bench: spare flops {len(spares)}, set aside")
     if faults:
         for fault in faults:
             print(f"FAIL {fault}")
