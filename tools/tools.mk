@@ -100,3 +100,48 @@ eco-proof: $(ECO_PROOF)/base/exit $(ECO_PROOF)/hold0/exit $(ECO_PROOF)/hold1/exi
 	@test "$$(cat $(ECO_PROOF)/hold0/exit)" = 0 || { echo "eco proof: held at 0, exit $$(cat $(ECO_PROOF)/hold0/exit), not proved equal"; exit 1; }
 	@case "$$(cat $(ECO_PROOF)/hold1/exit)" in 1|2) ;; *) echo "eco proof: held at 1, exit $$(cat $(ECO_PROOF)/hold1/exit), proved equal or refused"; exit 1;; esac
 	@echo "eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit $$(cat $(ECO_PROOF)/hold1/exit))"
+
+# release 1.4 with its active FIXED held at a constant, against the synthesized netlist of release 1.1's patched rtl
+# (release 1.3's synthesis), which release 1.1's rtl is proved against too; held at 0 both must be proved equal, and
+# held at 1 the proof must not pass
+FIXED_PROOF = $(FB)/proof
+FIXED_PROOF_BUDGET_base := 1800
+FIXED_PROOF_BUDGET_hold0 := 1800
+FIXED_PROOF_BUDGET_hold1 := 300
+fixed_proof_sources = $(if $(filter base,$(1)),$(ECO_RTL),$(FIXED_RTL))
+$(FIXED_PROOF)/%/exit: $(CB)/1_synth.v $(ECO_RTL) $(FIXED_RTL) tools/tools.mk tools/drop_ports.py
+	rm -rf $(FIXED_PROOF)/$*
+	mkdir -p $(FIXED_PROOF)/$*/in/rtl $(FIXED_PROOF)/$*/in/net
+	cp $(call fixed_proof_sources,$*) $(FIXED_PROOF)/$*/in/rtl/
+	$(if $(filter hold%,$*),sed -i "s/^      fixed <= .*;/      fixed <= 1'b$(patsubst hold%,%,$*);/" $(FIXED_PROOF)/$*/in/rtl/ksr_config.sv)
+	$(if $(filter hold%,$*),test "$$(grep -c "^      fixed <= 1'b$(patsubst hold%,%,$*);" $(FIXED_PROOF)/$*/in/rtl/ksr_config.sv)" = 2)
+	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(FIXED_PROOF)/$*/in/ref.v $(FIXED_PROOF)/$*/in/rtl/*.sv > $(FIXED_PROOF)/$*/ref.log 2>&1 || { tail $(FIXED_PROOF)/$*/ref.log; exit 1; }
+	rm -rf $(FIXED_PROOF)/$*/in/rtl
+	python3 tools/drop_ports.py scan_out < $(CB)/1_synth.v > $(FIXED_PROOF)/$*/in/net.v
+	cp -r $(CB)/stages $(FIXED_PROOF)/$*/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(realpath $(lib))')))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(ECO_PROOF_THREADS)"; \
+	  echo "budget_wall_s: $(FIXED_PROOF_BUDGET_$*)"; } > $(FIXED_PROOF)/$*/job.yaml
+	cd "$$(realpath $(FIXED_PROOF)/$*)" && { $(EQUIVALENCE) --config job.yaml > proof.log 2>&1; echo $$? > exit.new; }
+	tail -1 $(FIXED_PROOF)/$*/proof.log | cut -c1-160
+	mv $(FIXED_PROOF)/$*/exit.new $@
+
+fixed-proof: $(FIXED_PROOF)/base/exit $(FIXED_PROOF)/hold0/exit $(FIXED_PROOF)/hold1/exit
+	@test "$$(cat $(FIXED_PROOF)/base/exit)" = 0 || { echo "fixed proof: release 1.1, exit $$(cat $(FIXED_PROOF)/base/exit), not proved equal"; exit 1; }
+	@test "$$(cat $(FIXED_PROOF)/hold0/exit)" = 0 || { echo "fixed proof: held at 0, exit $$(cat $(FIXED_PROOF)/hold0/exit), not proved equal"; exit 1; }
+	@case "$$(cat $(FIXED_PROOF)/hold1/exit)" in 1|2) ;; *) echo "fixed proof: held at 1, exit $$(cat $(FIXED_PROOF)/hold1/exit), proved equal or refused"; exit 1;; esac
+	@echo "fixed proof: release 1.1 and release 1.4 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit $$(cat $(FIXED_PROOF)/hold1/exit))"
