@@ -414,12 +414,15 @@ ci:
 	$(MAKE) place equiv early check check-selftest eco-proof own-stamp-selftest || status=1; \
 	$(MAKE) GRADE=1g25 place early check || status=1; \
 	$(MAKE) GRADE=compact place early check equiv || status=1; \
+	$(MAKE) fixed-source || status=1; \
+	signoff run signoff/$(FIXED).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-eco || status=1; \
+	$(MAKE) fixed-map-check fixed-map-selftest || status=1; \
 	exit $$status
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
 signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture compact-gds compact-views \
-  compact-picture
+  compact-picture compact_eco-synth compact_eco-gds compact_eco-views fixed-picture
 	@status=0; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
@@ -433,6 +436,8 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	$(MAKE) GRADE=compact check || status=1; \
 	signoff run signoff/$(DESIGN)_compact.toml -j $(THREADS) --out build/signoff-compact || status=1; \
 	$(MAKE) own-compact || status=1; \
+	signoff run signoff/$(FIXED).toml -j $(THREADS) --out build/signoff-compact-eco || status=1; \
+	$(MAKE) own-compact-eco fixed-proof fixed-map-check || status=1; \
 	exit $$status
 
 # DRC window coverage (run record "DRC window coverage"): draws of release 1.2's and release 1.3's layouts until fewer
@@ -559,7 +564,7 @@ eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scr
 # Its rtl, model and bench changes are one patch applied after release 1.1's to a copy; the fix is a scripted stage
 # of its own on release 1.3's final DEF, driven by the committed map of pin changes
 
-.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest
+.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest fixed-picture
 fixed-source: $(FIXED_SRC)/applied
 $(FB)/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(ECO_COPIED) FORCE
 	$(call sum,patch -p1)
@@ -601,6 +606,12 @@ $(FB)/6_final.odb: $(FB)/sums/eco
 	@tail -1 $(FB)/logs/eco_cut.log
 	@echo "changed nets: $$(wc -l < $(FB)/eco/nets.txt)"; tr '\n' ' ' < $(FB)/eco/nets.txt; echo
 $(FB)/6_final.def $(FB)/6_final.v $(FB)/6_final.spef $(FB)/3_2_scan_chains.tsv: $(FB)/6_final.odb ;
+
+# a picture of the fix's region: the used clusters and the new nets
+fixed-picture: $(FB)/eco_region.png
+$(FB)/eco_region.png: $(FB)/6_final.def flow/eco_fixed_picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/eco_fixed_picture.tcl \
+	  > $(FB)/logs/picture.log 2>&1 || { tail -5 $(FB)/logs/picture.log; exit 1; }
 
 # the speed grade's targets from a plain make call: make 1g25-gds builds build/koala_sr_1g25/6_final.gds
 ifeq ($(GRADE),)

@@ -11,15 +11,15 @@ synth = "$build/1_synth.v"
 def = "$build/6_final.def"
 gds = "$build/6_final.gds"
 
-# functional mode at 889 ps, scan_en held low: release 1.3's constraints
+# functional mode at 889 ps, scan_en held low: release 1.3's constraints under release 1.4's name
 [[mode]]
 name = "func"
-sdc = ["constraints/koala_sr_compact.func.sdc"]
+sdc = ["constraints/koala_sr_compact_eco.func.sdc"]
 
 # scan shift at 100 MHz, scan_en held high
 [[mode]]
 name = "shift"
-sdc = ["constraints/koala_sr_compact.shift.sdc"]
+sdc = ["constraints/koala_sr_compact_eco.shift.sdc"]
 
 # the kit's model of this macro ORs each write into the old word
 [[macro]]
@@ -56,11 +56,11 @@ sources.VSS = [
 
 # a metal-only change of release 1.3: the same cells in the same places, fill too, the same ports, pins and outline,
 # and every wire and via kept on V5 and every mask above it; the masks below V5 are the ones that the new branches
-# and the cuts at the moved pins may change
+# and the cuts at the moved pins may change (M1 to M5 and V1 to V4; V0 lies inside the cells and stays)
 [frozen]
 start = "build/koala_sr_compact/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.4 rewires release 1.3's spare cells for the FIXED register, routing only new branches on M2 to M5, so the base layers and every mask from V5 up stay as they were"
 
 # the views of release 1.4 under names of their own; the abstract and the pin list must equal release 1.3's

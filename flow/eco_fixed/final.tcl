@@ -9,6 +9,40 @@ source $platform/setRC.tcl
 
 check_placement
 
+# the supply terminals go last again, where release 1.3's database holds them, so that its abstract lists the pins
+# in the same order
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  set io [$bterm getIoType]
+  set sig [$bterm getSigType]
+  set special [$bterm isSpecial]
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType $io
+  $bterm setSigType $sig
+  if {$special} {
+    $bterm setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
