@@ -12,6 +12,8 @@ review of the plan of release 1.1, the bilinear-only mode built as an ECO on
 the routed layout of release 1.0. Findings G1 to G4 come from the review of
 the plan of release 1.2, the speed grade at 1.25 GHz. Findings H1 to H4 come
 from the review of the plan of release 1.3, the compact derivative with
+spare cells. Findings I1 to I5 come from the review of the plan of release
+1.4, the FIXED register made as a metal-only change with release 1.3's
 spare cells.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
@@ -439,3 +441,70 @@ stand in runs/.
        unchecked.
      - The coverage record of release 1.2's and the derivative's layouts
        (runs/drc_coverage.rst): windows, draws, untaken windows by place.
+   * - I1
+     - The flow routes clocks on M4 to M7 and signals on M2 to M7, so a clock
+       leaf that gains a spare flop, and the FIXED and class nets from the
+       configuration unit and classifier to the weights unit, already have
+       shapes on V5 to M7. Destroying and rerouting each changed net, as a
+       plain ECO round does, rewrites them and breaks the held masks; a
+       rerouted leaf also moves every other sink's arrival.
+     - serious
+     - Every existing shape of a changed net stays. The old net is cut at
+       the moved pin (its shapes on the pin and the stub left dangling,
+       within a micron), and the new branches are routed on M2 to M5 in a
+       scratch session where every old wire is a special wire of its own
+       net, meeting the old wiring at a terminal on its nearest segment.
+       A net whose only wires served the moved pin is routed anew.
+     - Sign-off ``frozen`` with V0 and V5 to Pad in ``layers``, 0 changes
+       (run R19). The own clock script's comparison of every other sink of
+       the three changed leaves with release 1.3's arrivals.
+   * - I2
+     - ``addr_q`` takes ``fetch_addr`` on a fetch and the pending write
+       address otherwise. A mask on ``addr_q`` would send every weight
+       write made during a FIXED frame to class 0; ahead of the mux it sits
+       on the paths from the classifier to ``addr_q``, whose slack no
+       stage-report group gives.
+     - serious
+     - The mask is on the fetch leg only. The slack of the paths from
+       ``angle_q``, ``strong_4_q`` and the coherence compare to ``addr_q``
+       at SS was read from release 1.3's layout before a cluster was
+       chosen: 145.7 ps or more (``make fixed-class-paths``).
+     - Bench case in the ``fixed`` test (run after ``config``): classes 1
+       to 15 of an idle set written during a FIXED frame, read back by
+       frames with FIXED at 0; a copy of the RTL with the mask on
+       ``addr_q`` fails it. Sign-off setup at SS on those paths (run R19).
+   * - I3
+     - The plan gave release 1.4 only its new tests, but the locked
+       ``config`` test writes 1 and 0xFFFFFFFF to 0x07 and ``stress``
+       random values to 7 to 255, as no register, so the locked tests
+       would not run on the RTL that decodes 0x07.
+     - serious
+     - CI builds the doubly patched copy and runs ``signoff run
+       signoff/koala_sr_compact_eco.toml --only lock,design,bench``; the
+       patched model follows writes to 0x07. With its active FIXED held at
+       0 the patched RTL is proved equal to release 1.1's patched RTL.
+     - CI's bench of release 1.4; ``make fixed-proof`` (held at 0: exit 0,
+       as release 1.1's RTL; held at 1: not proved, exit 2), recorded in
+       runs/compact_eco.rst.
+   * - I4
+     - "``nets_rerouted`` must equal the map's count" cannot hold: the map
+       has one row per pin change, a net feeding several gates is several
+       rows and one net, a cut net is one row and two nets, and each used
+       cluster's tie net changes but shows only as an old net.
+     - serious
+     - The stage prints the set of distinct changed nets, the tie nets
+       included; ``nets_rerouted`` must equal its size and match its list
+       by name.
+     - The stage's list of 45 nets beside the sign-off's ``frozen``
+       figures (45 nets rerouted) in runs/compact_eco.rst.
+   * - I5
+     - ``--release`` two at a time makes five runs three rounds of 39 to
+       45 minutes after a ``make signoff`` of about 155 minutes, about 4.6
+       to 4.8 hours unloaded, and a release run with that pattern (R17)
+       was cut off.
+     - serious
+     - The five ``--release`` runs go at once at three threads each, after
+       one run's peak memory is checked against the machine's, with
+       nothing else running.
+     - The release run's record with its start and end times
+       (runs/release.rst).

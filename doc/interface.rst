@@ -205,6 +205,7 @@ Address  Name         Field     Default  Legal values
 0x04     COHERENCE    [7:0]     0        any
 0x05     WSET         [1:0]     0        any
 0x06     BILINEAR     [0]       0        0, 1 (from release 1.1)
+0x07     FIXED        [0]       0        0, 1 (from release 1.4)
 =======  ===========  ========  =======  ===================================
 
 WIDTH and HEIGHT are in input pixels. STRENGTH is the threshold on
@@ -219,9 +220,9 @@ value. During a frame the copy waits until the frame is over. A frame uses
 the active values that it found at its first pixel beat from start to end.
 
 A write of an illegal WIDTH or HEIGHT value is ignored, and the shadow keeps
-its old value. A write to an address above 0x06 is ignored. Its data beat is
-consumed. In release 1.0 the same holds above 0x05, and BILINEAR does not
-exist.
+its old value. A write to an address above 0x07 is ignored. Its data beat is
+consumed. Releases 1.1 to 1.3 ignore writes above 0x06 and have no FIXED,
+and release 1.0 ignores writes above 0x05 and has no BILINEAR.
 
 Bilinear-only mode
 ~~~~~~~~~~~~~~~~~~
@@ -246,6 +247,31 @@ After power-up and after a scan test the weight banks hold undefined words.
 Software must write BILINEAR = 1 before it writes ENABLE = 1, and must write
 BILINEAR = 0 once a weight set has been loaded. The first frame that starts
 after that write uses the weights.
+
+Fixed-class mode
+~~~~~~~~~~~~~~~~
+
+With the active FIXED at 1, every patch of a frame takes class 0 of the
+frame's weight set in place of the class that the classifier computes. The
+output is then the bilinear base plus the residual of one programmed 5x5
+filter for each phase, the same for every patch. The mode serves noisy
+sources, where class changes between neighbouring patches show as texture,
+and picture tuning, where one filter is tried on a whole picture. With FIXED
+at 0 the block behaves as in release 1.3. Bits ``[31:1]`` of the data beat are
+ignored, so a write of 2 clears FIXED and a write of 3 sets it.
+
+FIXED is a frame setting like WSET and BILINEAR. A frame uses the value of
+the active register at its first pixel beat for all of its patches, and a
+write during a frame takes effect for the next frame. The classifier still
+runs and every patch still fetches its weights, so power stays near full
+load. Weight writes are unaffected: a word written during a frame with FIXED
+set lands at the class that its header address names. With BILINEAR also
+set, the output is the bilinear base and FIXED has no visible effect.
+
+Software must load class 0 of a weight set before the first frame that uses
+that set with FIXED = 1. A frame with FIXED set reads no other class of its
+set, so the other classes of that set, and every class of the other sets,
+may be rewritten while it runs.
 
 Writing ENABLE never stops, restarts or recounts a frame. A cleared ENABLE
 takes effect when the current frame is over, and a set ENABLE lets the next

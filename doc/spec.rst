@@ -1210,3 +1210,75 @@ the tree in one cycle missed 800 ps by 56 ps at placement. The speed grade
 uses LVT and RVT cells only. Its power grid has M5 straps 0.216 um wide and,
 above the macros, M6 straps 0.544 um wide; the rails, M8 and M9 straps,
 pins and bumps are release 1.0's.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the fixed-class mode of the interface document (control
+register FIXED at 0x07) to release 1.3, the compact derivative. It is made
+as a metal-only change of release 1.3's routed layout: release 1.3's spare
+cells are rewired, and no cell is added, removed, moved or resized. The RTL,
+model and bench changes are one patch (``eco/fixed_class.patch``), which make
+applies after ``eco/bilinear.patch`` to a copy of its own (``make
+fixed-source``), so releases 1.0 to 1.3 keep their sources and layouts.
+
+FIXED is a frame setting like WSET, with three copies.
+
+==============================  ===================================  ==============
+Register                        Loaded                               Clock
+==============================  ===================================  ==============
+``u_config.shadow_fixed``       Control write to 0x07, bit 0; reset  shadow gate
+``u_config.fixed``              As the other active registers        active gate
+``u_classify.fixed_q``          ``col_first``, with ``wset_q``       setting gate
+==============================  ===================================  ==============
+
+The classifier's copy goes to the weights unit as ``fetch_fixed``. There the
+class bits ``fetch_addr[3:0]`` are masked to 0 on the fetch leg of the
+address register's multiplexer, ahead of ``addr_q``, so a class fetch of a
+frame with FIXED set reads class 0 of the frame's set, and a weight write,
+which takes the other leg, keeps its own address. The mask sits on the paths
+from the classifier's ``angle_q``, ``strong_4_q`` and coherence compare to
+``addr_q``; in release 1.3's layout these had 145.7 ps of setup slack at SS or
+more (run record "Release 1.4", read on release 1.3's layout). The classifier's own registers are
+untouched.
+
+In the layout the three copies are spare flops of clusters 12, 19 and 18,
+and 15 spare gates build the address decode, the two multiplexers with
+reset and the mask. Bits 1 to 3 of the class take a masked fetch select on
+their multiplexers, and bit 0, whose coherence compare reaches its
+multiplexer on two pins, a NOR ahead of its D pin. The committed map
+``eco/fixed_class_map.tsv`` lists every pin change with its reason.
+
+With its active FIXED held at 0, the RTL of release 1.4 is proved equal to
+release 1.1's patched RTL (``make fixed-proof``), both against release 1.3's
+synthesized netlist; held at 1 the proof fails, as it must.
+
+The testbench of release 1.4 follows writes to 0x07 in the model, so the
+``config`` and ``stress`` runs, which write 0x07 as no register in earlier
+releases, check FIXED as well. Its own cases are the test ``fixed``
+(``+test=fixed``), and since sign-off takes at most twelve bench runs, the
+``config`` run goes on with them after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Check
+   * - FIXED set
+     - Every patch at class 0 while the computed classes spread, against
+       the model
+   * - Written during a frame
+     - Takes effect at the next frame, both ways, once right behind a
+       frame's first pixel beat
+   * - Reset
+     - Default 0 after reset, reset in a FIXED frame, reset after a shadow
+       write
+   * - With BILINEAR and each WSET
+     - Sets 0 to 3 with FIXED set; BILINEAR changed during frames
+   * - Field and address
+     - Writes of 2, 3, 0xFFFFFFFE and 0x80000001 give 0, 1, 0 and 1; writes
+       to 0x08, 0x0F, 0x17, 0x47, 0x87 and 0xFF are ignored
+   * - Weight write during a FIXED frame
+     - Classes 1 to 15 of an idle set rewritten during a FIXED frame, then
+       read back by frames with FIXED at 0 (design review, row I2)
