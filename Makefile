@@ -451,7 +451,15 @@ drc-coverage:
 	PARALLEL=$(DRC_PARALLEL) CORES=2 scripts/drc_draws.sh -l "Release 1.3 (layout of run R16)" signoff/$(DESIGN)_compact.toml 1
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(GRADE_NAME).csv --def build/$(GRADE_NAME)/6_final.def $(DRC_LEFS)
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact.csv --def build/$(DESIGN)_compact/6_final.def $(DRC_LEFS)
-.PHONY: drc-coverage
+.PHONY: drc-coverage drc-coverage-eco
+
+# release 1.4: the windows that hold the fix's changed wires, then draws of its layout until each has been taken or
+# twenty draws have run, its whole sign-off's draw counted first; the other windows keep release 1.3's coverage
+drc-coverage-eco:
+	test -f build/signoff-compact-eco/report.json || { echo "drc-coverage-eco: run make signoff first (build/signoff-compact-eco)"; exit 1; }
+	python3 scripts/drc_changed_windows.py $(CB)/6_final.def $(FB)/6_final.def $(FB)/eco/nets.txt runs/drc_changed_windows_compact_eco.csv
+	NEED=runs/drc_changed_windows_compact_eco.csv UNTAKEN_GOAL=1 PARALLEL=$(DRC_PARALLEL) CORES=2 \
+	  scripts/drc_draws.sh -l "Release 1.4 (layout of run R19)" signoff/$(FIXED).toml 1 default=build/signoff-compact-eco
 
 # release 1.1: the copy with the patch applied, its synthesis and the scripted edit of the final layout of release 1.0
 eco-source: $(ECO_SRC)/applied
@@ -564,7 +572,7 @@ eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scr
 # Its rtl, model and bench changes are one patch applied after release 1.1's to a copy; the fix is a scripted stage
 # of its own on release 1.3's final DEF, driven by the committed map of pin changes
 
-.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest fixed-picture
+.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest fixed-picture fixed-paths fixed-class-paths
 fixed-source: $(FIXED_SRC)/applied
 $(FB)/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(ECO_COPIED) FORCE
 	$(call sum,patch -p1)
@@ -606,6 +614,22 @@ $(FB)/6_final.odb: $(FB)/sums/eco
 	@tail -1 $(FB)/logs/eco_cut.log
 	@echo "changed nets: $$(wc -l < $(FB)/eco/nets.txt)"; tr '\n' ' ' < $(FB)/eco/nets.txt; echo
 $(FB)/6_final.def $(FB)/6_final.v $(FB)/6_final.spef $(FB)/3_2_scan_chains.tsv: $(FB)/6_final.odb ;
+
+# the class paths into the address register on release 1.3's layout, read before the fix's clusters were chosen
+fixed-class-paths: $(CB)/6_final.odb $(CB)/6_final.handoff.spef flow/eco_fixed/class_paths.tcl
+	@mkdir -p $(FB)/logs
+	RESULTS_DIR=$(CB) GRADE_SETTINGS=flow/settings_compact.tcl $(PNR_RUN) flow/eco_fixed/class_paths.tcl > $(FB)/logs/class_paths.log 2>&1 \
+	  || { tail -5 $(FB)/logs/class_paths.log; exit 1; }
+	@grep -E '^(path|hold)' $(FB)/logs/class_paths.log
+
+# the paths that the fix made or lengthened, at SS and FF, on release 1.4's whole sign-off
+fixed-paths: build/signoff-compact-eco/report.json scripts/eco_paths.tcl
+	@$(foreach corner,ss ff,PATHS_CORNER=$(call upper_corner,$(corner)) \
+	  PATHS_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(corner)),$(if $(wildcard build/signoff-compact-eco/liberty$(lib)),build/signoff-compact-eco/liberty$(lib),$(lib)))" \
+	  PATHS_ODB=build/signoff-compact-eco/layout/final.odb PATHS_SPEF=build/signoff-compact-eco/parasitics/$(call upper_corner,$(corner)).spef \
+	  PATHS_SDC=build/signoff-compact-eco/timing/func/$(call upper_corner,$(corner))/effective.sdc \
+	  openroad -no_splash -threads 1 -exit scripts/eco_paths.tcl > $(FB)/logs/paths_$(corner).log 2>&1 \
+	  || { tail -5 $(FB)/logs/paths_$(corner).log; exit 1; }; grep '^path' $(FB)/logs/paths_$(corner).log;)
 
 # a picture of the fix's region: the used clusters and the new nets
 fixed-picture: $(FB)/eco_region.png

@@ -3,10 +3,10 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# the three used clusters and the new nets, from the configuration unit to the weights unit's address register
+# the three used clusters and the new nets between them
 set block [ord::get_db_block]
 set bounds {}
-foreach name {spare_12_flop spare_18_flop spare_19_flop u_weights.addr_q\[0\]$_DFFE_PP_} {
+foreach name {spare_12_flop spare_18_flop spare_19_flop spare_19_nor2b} {
   set box [[$block findInst $name] getBBox]
   if {![llength $bounds]} {
     set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]

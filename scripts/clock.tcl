@@ -26,6 +26,34 @@ if {$::env(CLOCK_SPEF) ne ""} {
 unset_timing_derate
 set_cmd_units -time ps
 
+# a metal-only map names the spare cells in use: a used spare flop is an ordinary register, and the leaves that gained
+# one are compared sink by sink with the start layout's arrivals, where they are given
+set used {}
+set leaves {}
+if {[info exists ::env(CLOCK_ECO_MAP)] && $::env(CLOCK_ECO_MAP) ne ""} {
+  set file [open $::env(CLOCK_ECO_MAP)]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [string match "cell\t*" $line]} continue
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      puts "FAIL clock: map line with [llength $fields] fields: $line"
+      exit 1
+    }
+    lassign $fields cell master pin old new
+    if {[string match spare_* $cell] && $cell ni $used} {
+      lappend used $cell
+    }
+    if {$pin eq "CLK" && $new ni $leaves} {
+      lappend leaves $new
+    }
+  }
+  close $file
+  if {[llength $used] == 0} {
+    puts "FAIL clock: the map uses no spare cell"
+    exit 1
+  }
+}
+
 set corner $::env(CLOCK_CORNER)
 set window $::env(CLOCK_WINDOW_PS)
 set arrival [dict create]
@@ -37,7 +65,7 @@ set clocked_spares 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
   set time [get_property $pin arrival_max_rise]
   set instance [get_full_name [get_property $pin instance]]
-  if {[string match spare_* $instance]} {
+  if {[string match spare_* $instance] && $instance ni $used} {
     incr spares
     if {![catch {expr {abs($time) < 1e20}} finite] && $finite} {
       incr clocked_spares
@@ -57,6 +85,54 @@ if {$spares} {
 if {$clocked_spares} {
   exit 1
 }
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+  set file [open $::env(CLOCK_ARRIVALS) w]
+  dict for {name time} $arrival {
+    puts $file "$name\t$time"
+  }
+  close $file
+}
+
+# every other sink of a leaf that gained a spare flop, against its arrival on the start layout
+if {[llength $leaves] && [info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+  set reference [dict create]
+  set file [open $::env(CLOCK_REFERENCE)]
+  foreach line [split [read $file] "\n"] {
+    if {$line ne ""} {
+      dict set reference {*}[split $line "\t"]
+    }
+  }
+  close $file
+  foreach leaf $leaves {
+    set net [get_nets -quiet $leaf]
+    if {$net eq ""} {
+      puts "FAIL clock $corner: leaf $leaf is not in the layout"
+      exit 1
+    }
+    set sinks 0
+    set largest 0.0
+    set sum 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set name [get_full_name [get_property $pin instance]]
+      if {$name in $used || ![dict exists $arrival $name]} continue
+      if {![dict exists $reference $name]} {
+        puts "FAIL clock $corner: $name on $leaf has no arrival on the start layout"
+        exit 1
+      }
+      set change [expr {[dict get $arrival $name] - [dict get $reference $name]}]
+      set largest [expr {abs($change) > abs($largest) ? $change : $largest}]
+      set sum [expr {$sum + $change}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      puts "FAIL clock $corner: leaf $leaf has no other sink to compare"
+      exit 1
+    }
+    puts [format "leaf %s %s: %d other sinks, mean change %+.2f ps, largest %+.2f ps" $corner $leaf $sinks \
+      [expr {$sum / $sinks}] $largest]
+  }
+}
+
 set times [lsort -real [dict values $arrival]]
 if {[llength $times] == 0 || [llength $sram_arrivals] == 0} {
   puts "FAIL clock $corner: no register or no SRAM clock pin has an arrival"

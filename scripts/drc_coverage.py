@@ -564,6 +564,23 @@ def draw_order(draw):
     return source == "extra", -1 if seed == "default" else seed
 
 
+def read_needed(path, grid):
+    """The windows of a CSV's window column, as grid cells; a name off the grid or a file without one fails."""
+    needed = set()
+    with open(path) as file:
+        for row in csv.DictReader(line for line in file if not line.startswith("#")):
+            match = re.fullmatch(r"c(\d+)r(\d+)", row.get("window") or "")
+            if not match:
+                raise CoverageError(f"{path}: cannot read the window '{row.get('window')}'")
+            cell = (int(match.group(1)), int(match.group(2)))
+            if cell[0] >= grid[0] or cell[1] >= grid[1]:
+                raise CoverageError(f"{path}: window {row['window']} is off the {grid[0]} x {grid[1]} grid")
+            needed.add(cell)
+    if not needed:
+        raise CoverageError(f"{path}: no window listed")
+    return needed
+
+
 def main():
     parser = argparse.ArgumentParser(description="DRC window coverage of one layout's draws")
     parser.add_argument("--config", required=True, type=Path)
@@ -577,6 +594,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--cache", type=Path, help="file that keeps each window file's place between runs")
     parser.add_argument("--untaken", action="store_true", help="print the count of untaken windows only")
+    parser.add_argument("--need", type=Path, help="CSV of the windows that must be taken (column window); untaken counts "
+                        "only these")
     parser.add_argument("--write", metavar="DIR", type=Path, help="write the CSV files and the record")
     parser.add_argument("--self-test", action="store_true", help="run bad copies of the first draw")
     args = parser.parse_args()
@@ -601,6 +620,12 @@ def main():
 
     taken = {cell for draw in results if draw["source"] != "extra" for cell, _, _ in draw["cells"]}
     untaken = grid[0] * grid[1] - len(taken)
+    if args.need:
+        try:
+            needed = read_needed(args.need, grid)
+        except CoverageError as error:
+            sys.exit(f"drc_coverage: {error}")
+        untaken = len(needed - taken)
     if args.untaken:
         print(untaken)
         return

@@ -6,7 +6,8 @@
 # SEED=FOLDER (or default=FOLDER for a whole sign-off run without --seed)
 # names a finished draw of the same layout made earlier, which
 # counts as a draw and is not run again. Drawing stops when fewer than
-# UNTAKEN_GOAL windows are untaken or MAX_DRAWS draws exist; the coverage
+# UNTAKEN_GOAL windows are untaken or MAX_DRAWS draws exist; with NEED=CSV
+# only the windows that the CSV lists count as untaken; the coverage
 # record is then rewritten.
 set -u
 
@@ -63,7 +64,8 @@ running() {
 
 untaken() {
     # shellcheck disable=SC2046
-    python3 scripts/drc_coverage.py --config "$config" $(draw_args) --jobs 1 --cache "$cache" --untaken
+    python3 scripts/drc_coverage.py --config "$config" $(draw_args) --jobs 1 --cache "$cache" --untaken \
+        ${NEED:+--need "$NEED"}
 }
 
 draws_done() {

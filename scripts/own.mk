@@ -41,6 +41,7 @@ OWN_SIGNOFF ?= build/signoff-compact-eco
 OWN_PERIOD_NS ?= 0.889
 OWN_EXTRA_WORKLOADS ?= bilinear fixed
 OWN_ECO_MAP ?= $(FIXED_MAP)
+OWN_CLOCK_REFERENCE ?= build/own-compact/final/clock
 endif
 
 OWN ?= build/own
@@ -320,7 +321,8 @@ own-isolation-count:
 
 # insertion delay and skew of the clock tree, and the registers on port paths around the mean arrival
 OWN_CLOCK_WINDOW_PS := 30
-$(OWN_RUN_STAMPS)/clock: $(OWN_DEF) $(OWN_SPEF) $(OWN_CONSTRAINTS) scripts/clock.tcl scripts/clock_period.tcl FORCE
+$(OWN_RUN_STAMPS)/clock: $(OWN_DEF) $(OWN_SPEF) $(OWN_CONSTRAINTS) $(OWN_ECO_MAP) scripts/clock.tcl scripts/clock_period.tcl \
+  $(if $(OWN_CLOCK_REFERENCE),$(foreach corner,SS TT FF,$(OWN_CLOCK_REFERENCE)/$(corner).arrivals)) FORCE
 	$(call own_stamp,$(PLACE_ROUTE_VERSION) $(OWN_LEFS) $(foreach corner,SS TT FF,$(corner) $(call OWN_VIEWS,$(corner))) \
 	  period $(OWN_PERIOD_NS) window $(OWN_CLOCK_WINDOW_PS))
 $(OWN_RUN)/clock/result.txt: $(OWN_RUN_STAMPS)/clock
@@ -328,8 +330,10 @@ $(OWN_RUN)/clock/result.txt: $(OWN_RUN_STAMPS)/clock
 	@status=0; { printf '%-9s%6s %7s %7s %7s %6s %8s %8s %6s %7s %7s %7s\n' corner flops min mean max skew 'SRAM min' 'SRAM max' ports early late outside; \
 	  $(foreach corner,SS TT FF,CLOCK_CORNER=$(corner) CLOCK_LIB_FILES="$(call OWN_VIEWS,$(corner))" \
 	  CLOCK_LAYOUT=$(OWN_DEF) CLOCK_SPEF=$(OWN_SPEF) CLOCK_SDC=$(OWN_SDC) PERIOD_NS=$(OWN_PERIOD_NS) CLOCK_WINDOW_PS=$(OWN_CLOCK_WINDOW_PS) NUM_CORES=$(OWN_THREADS) \
+	  CLOCK_ECO_MAP=$(OWN_ECO_MAP) CLOCK_ARRIVALS=$(@D)/$(corner).arrivals \
+	  CLOCK_REFERENCE=$(if $(OWN_CLOCK_REFERENCE),$(OWN_CLOCK_REFERENCE)/$(corner).arrivals) \
 	  timeout 1200 $(OWN_LAYOUT_RUN) scripts/clock.tcl > $(@D)/$(corner).log 2>&1 || status=1; \
-	  grep -E '^(clock|spare|FAIL)' $(@D)/$(corner).log || status=1;) } > $@.part; \
+	  grep -E '^(clock|spare|leaf|FAIL)' $(@D)/$(corner).log || status=1;) } > $@.part; \
 	  if [ $$status = 0 ]; then mv $@.part $@; else cat $@.part; exit 1; fi
 own-clock: $(OWN_RUN)/clock/result.txt
 	@cat $<
