@@ -26,7 +26,7 @@ FIXED_MAP := eco/fixed_class_map.tsv
 FIXED_SRC := $(FB)/src
 FIXED_RTL := $(addprefix $(FIXED_SRC)/,$(RTL))
 CB := build/$(DESIGN)_compact
-FIXED_STAGE := $(sort $(wildcard flow/eco_fixed/*.tcl flow/eco_fixed/*.py))
+FIXED_STAGE := $(addprefix flow/eco_fixed/,pins.tcl edit_def.py route.tcl splice.py chains.py final.tcl)
 
 # release 1.2, the speed grade at 1.25 GHz: release 1.1's patched copy laid out anew in a build folder of its own,
 # with its own threshold voltages, synthesis options, constraints at 800 ps and settings, read after the common ones.
@@ -437,7 +437,7 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	signoff run signoff/$(DESIGN)_compact.toml -j $(THREADS) --out build/signoff-compact || status=1; \
 	$(MAKE) own-compact || status=1; \
 	signoff run signoff/$(FIXED).toml -j $(THREADS) --out build/signoff-compact-eco || status=1; \
-	$(MAKE) own-compact-eco fixed-proof fixed-map-check || status=1; \
+	$(MAKE) own-compact-eco fixed-proof fixed-map-check fixed-net-diff fixed-paths || status=1; \
 	exit $$status
 
 # DRC window coverage (run record "DRC window coverage"): draws of release 1.2's and release 1.3's layouts until fewer
@@ -572,7 +572,7 @@ eco-liberty-diff-selftest: $(ECO_VIEWS)/$(ECO)_ss.lib views/$(DESIGN)_ss.lib scr
 # Its rtl, model and bench changes are one patch applied after release 1.1's to a copy; the fix is a scripted stage
 # of its own on release 1.3's final DEF, driven by the committed map of pin changes
 
-.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest fixed-picture fixed-paths fixed-class-paths
+.PHONY: fixed-source fixed-layout fixed-map-check fixed-map-selftest fixed-picture fixed-paths fixed-class-paths fixed-net-diff
 fixed-source: $(FIXED_SRC)/applied
 $(FB)/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(ECO_COPIED) FORCE
 	$(call sum,patch -p1)
@@ -615,12 +615,17 @@ $(FB)/6_final.odb: $(FB)/sums/eco
 	@echo "changed nets: $$(wc -l < $(FB)/eco/nets.txt)"; tr '\n' ' ' < $(FB)/eco/nets.txt; echo
 $(FB)/6_final.def $(FB)/6_final.v $(FB)/6_final.spef $(FB)/3_2_scan_chains.tsv: $(FB)/6_final.odb ;
 
-# the class paths into the address register on release 1.3's layout, read before the fix's clusters were chosen
-fixed-class-paths: $(CB)/6_final.odb $(CB)/6_final.handoff.spef flow/eco_fixed/class_paths.tcl
+# the nets whose pins or wires differ between release 1.3's and release 1.4's final DEFs must be the stage's list
+fixed-net-diff: $(CB)/6_final.def $(FB)/6_final.def scripts/eco_net_diff.py
+	python3 scripts/eco_net_diff.py $(CB)/6_final.def $(FB)/6_final.def $(FB)/eco/nets.txt
+
+# the class paths into the address register on release 1.3's layout, read before the fix's clusters were chosen, and
+# the same on release 1.4's layout
+fixed-class-paths: $(CB)/6_final.odb $(CB)/6_final.handoff.spef $(FB)/6_final.odb $(FB)/6_final.handoff.spef flow/eco_fixed/class_paths.tcl
 	@mkdir -p $(FB)/logs
-	RESULTS_DIR=$(CB) GRADE_SETTINGS=flow/settings_compact.tcl $(PNR_RUN) flow/eco_fixed/class_paths.tcl > $(FB)/logs/class_paths.log 2>&1 \
-	  || { tail -5 $(FB)/logs/class_paths.log; exit 1; }
-	@grep -E '^(path|hold)' $(FB)/logs/class_paths.log
+	@$(foreach build,$(CB) $(FB),echo "$(build)"; RESULTS_DIR=$(build) GRADE_SETTINGS=flow/settings_compact.tcl \
+	  $(PNR_RUN) flow/eco_fixed/class_paths.tcl > $(FB)/logs/class_paths_$(notdir $(build)).log 2>&1 \
+	  || { tail -5 $(FB)/logs/class_paths_$(notdir $(build)).log; exit 1; }; grep -E '^(path|hold)' $(FB)/logs/class_paths_$(notdir $(build)).log;)
 
 # the paths that the fix made or lengthened, at SS and FF, on release 1.4's whole sign-off
 fixed-paths: build/signoff-compact-eco/report.json scripts/eco_paths.tcl

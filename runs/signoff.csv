@@ -59,3 +59,18 @@ koala_sr_compact,setup_slack_ns,0.030764
 koala_sr_compact,synth_cells,27922
 koala_sr_compact,timed_endpoints,30157
 koala_sr_compact,wire_length_um,352637
+koala_sr_compact_eco,bench_cycles_per_pixel,2
+koala_sr_compact_eco,bench_idle_end_ns,18991.7
+koala_sr_compact_eco,bench_idle_start_ns,1211.71
+koala_sr_compact_eco,cell_area_um2,5651.66
+koala_sr_compact_eco,core_area_um2,26923.5
+koala_sr_compact_eco,die_area_um2,27556.6
+koala_sr_compact_eco,excepted_endpoints,0
+koala_sr_compact_eco,exceptions,2
+koala_sr_compact_eco,hold_slack_ns,0.01041
+koala_sr_compact_eco,period_ns,0.889
+koala_sr_compact_eco,power_mw,42.032
+koala_sr_compact_eco,setup_slack_ns,0.030759
+koala_sr_compact_eco,synth_cells,27915
+koala_sr_compact_eco,timed_endpoints,30169
+koala_sr_compact_eco,wire_length_um,353418

@@ -4,7 +4,10 @@ foreach lib $::env(PATHS_LIBS) {
 read_db $::env(PATHS_ODB)
 
 # the functional mode at one corner on the sign-off's extraction, with the constraints and derates that it timed
+# the sign-off writes its constraints in ns and pF, and the cell libraries are in ps and fF
+set_cmd_units -time ns -capacitance pF
 read_sdc $::env(PATHS_SDC)
+set_cmd_units -time ps -capacitance fF
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 read_spef $::env(PATHS_SPEF)

@@ -54,7 +54,7 @@ OWN_ECO_MAP ?=
 OWN_MAP_OPTION = $(if $(OWN_ECO_MAP),--map $(OWN_ECO_MAP) )
 
 .PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan \
-  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-stamp-selftest
+  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-fixed-mutants own-stamp-selftest
 
 # the design measured, its sources and its sign-off run; release 1.1 gives its own build and patched copy
 OWN_BUILD ?= $(B)
@@ -147,6 +147,16 @@ $(OWN)/gates.txt: $(OWN_STAMPS)/gates
 	  || { grep -E '^(FAIL|gate checks)' $@.part || tail -5 $@.part; exit 1; }
 	@mv $@.part $@
 own-gates: $(OWN)/gates.txt
+	@cat $<
+
+# release 1.4: mutants of the FIXED logic on the bench's FIXED cases
+$(OWN_STAMPS)/fixed_mutants: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_MODEL) $(OWN_BENCH) scripts/fixed_mutants.py FORCE
+	$(call own_stamp,$(OWN_SIMULATOR_VERSION) $(OWN_GATES_RUN))
+$(OWN)/fixed_mutants.txt: $(OWN_STAMPS)/fixed_mutants
+	python3 scripts/fixed_mutants.py $(OWN)/fixed_mutants '$(OWN_GATES_RUN)' $(patsubst %/,%,$(sort $(dir $(OWN_RTL)))) > $@.part \
+	  || { cat $@.part; exit 1; }
+	@mv $@.part $@
+own-fixed-mutants: $(OWN)/fixed_mutants.txt
 	@cat $<
 
 # activity of the three workloads on the netlist, then standard-cell power at the typical corner
@@ -363,7 +373,7 @@ $(OWN_STAMPS)/selftest: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_TESTS)
   scripts/sram_pins.tcl scripts/spare_map.py scripts/selftest.py FORCE
 	$(call own_stamp,$(PLACE_ROUTE_VERSION) $(OWN_SIMULATOR_VERSION) period $(OWN_PERIOD_NS),$(OWN_SELFTEST_READS))
 $(OWN)/selftest.txt: $(OWN_STAMPS)/selftest
-	python3 scripts/own_selftest.py $(OWN)/selftest $(patsubst %/,%,$(sort $(dir $(OWN_RTL)))) $(OWN_NETLIST) $(OWN_DEF) \
+	SELFTEST_BASE_MAP=$(OWN_ECO_MAP) python3 scripts/own_selftest.py $(OWN)/selftest $(patsubst %/,%,$(sort $(dir $(OWN_RTL)))) $(OWN_NETLIST) $(OWN_DEF) \
 	  $(OWN_CHAINS) $(OWN_POWER) $(OWN_ISOLATION) $(OWN_SDC) $(OWN_IDLE_LOG) > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
 own-selftest: $(OWN)/selftest.txt
@@ -435,4 +445,4 @@ own-compact-selftest: $(ECO_SRC)/applied
 
 # release 1.4 on build/koala_sr_compact_eco and its whole sign-off
 own-compact-eco: $(FIXED_SRC)/applied
-	$(MAKE) -k own own-floorplan GRADE=compact_eco
+	$(MAKE) -k own own-floorplan own-fixed-mutants GRADE=compact_eco

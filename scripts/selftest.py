@@ -136,7 +136,11 @@ def cluster(prefix, clock_tied=True, loaded=False):
 # release 1.4's map: a used spare flop takes the clock leaf of the shortest chain's first flop and, stitched, joins
 # the chain ahead of it; the eco map and chain file of such a change
 def eco_map(path, rows):
+    """A planted map; on a build that already has a map (SELFTEST_BASE_MAP), its rows come first."""
     lines = ["# planted map", "cell\tmaster\tpin\told_net\tnew_net\treason"]
+    base = os.environ.get("SELFTEST_BASE_MAP")
+    if base:
+        lines += [line.rstrip("\n") for line in open(base) if line.strip() and not line.startswith(("#", "cell\t"))]
     lines += ["\t".join(row + ("planted",)) for row in rows]
     open(path, "w").write("\n".join(lines) + "\n")
     return path

@@ -1,5 +1,5 @@
 # setup slack at SS of the paths from the classifier's class registers and coherence compare to the weights unit's
-# address register, on release 1.3's final database and its hand-off extraction, read before a cluster was chosen
+# address register, on a final database and its hand-off extraction: release 1.3's before a cluster was chosen
 source [file join [file dirname [info script]] .. settings.tcl]
 source [file join [file dirname [info script]] .. load.tcl]
 read_db $::env(RESULTS_DIR)/6_final.odb
