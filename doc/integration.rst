@@ -550,6 +550,66 @@ each cell's master, place and the three units with the most cells within
 figure is given without them (97.8%) and with them counted as ungated
 (97.4%).
 
+Release 1.4
+-----------
+
+Release 1.4 adds the fixed-class mode (control register FIXED at 0x07,
+interface document, section "Fixed-class mode") to release 1.3 as a
+metal-only change of its routed layout: release 1.3's spare cells were
+rewired, and the cells, their places, the fill, the ports, the pins, the
+outline and every wire and via on V5 and above are release 1.3's (run R19,
+run record "Release 1.4 metal-only fix"). It goes into release 1.3's slot
+with the same pins, under the name ``koala_sr_compact_eco`` for its views.
+
+Software rule. FIXED is a frame setting like WSET. Software loads class 0
+of a weight set before the first frame that uses that set with FIXED = 1,
+and writes FIXED, like WSET, before the frame that should use it; a write
+during a frame takes effect at the next one. Weight writes go on as
+before, and a word written during a frame with FIXED set lands at its own
+class. Nothing else changes at the ports, and with FIXED at 0 the block is
+release 1.3.
+
+``make compact_eco-views`` writes the views in
+``build/koala_sr_compact_eco/views``; the LEF, timing models, pin list,
+chain file and spare map are committed in ``views/``:
+
+=========================================  ==================================================
+View of release 1.4                        Content
+=========================================  ==================================================
+``koala_sr_compact_eco.lef``               Release 1.3's abstract, byte for byte (the
+                                           sign-off's ``rebuilt`` check compares it with
+                                           ``koala_sr_compact.lef``)
+``koala_sr_compact_eco.pins.tsv``          Release 1.3's pin list, byte for byte
+``koala_sr_compact_eco_ss.lib``,           New timing models (libraries
+``koala_sr_compact_eco_ff.lib``            ``koala_sr_compact_eco_ss`` and ``_ff``)
+``koala_sr_compact_eco.scan_chains.tsv``   New: the three used spare flops in chains 6, 7
+                                           and 8, nine chains of 560 and three of 559 flops
+``koala_sr_compact_eco.spares.tsv``        New: each spare cell used or free, with its nets
+``koala_sr_compact_eco.func.ss.sdc`` and   The clock at 889 ps and port budgets of 355 ps,
+so on                                      as release 1.3
+Netlist, SPEF, GDS                         New, sums in ``doc/release_sums_compact_eco.csv``
+=========================================  ==================================================
+
+``make GRADE=compact_eco handoff-check`` timed the 1,800 port slacks of the
+handed-off constraints on run R19's layout and extraction: all equal the
+sign-off's within 0.00 ps (``runs/handoff_constraints_compact_eco.csv``;
+the reference arrivals are in ``doc/handoff_arrivals_compact_eco.csv``).
+``make GRADE=compact_eco liberty-check`` compared the 36 figures of the
+timing models with the block's own timing: none differs by more than 2 ps
+and 1% (``doc/liberty_check_compact_eco.csv``).
+
+The chip can keep release 1.3's abstract and pin list. It takes release
+1.4's netlist, SPEF, GDS, chain file and timing models: compared with
+release 1.3's by ``scripts/liberty_diff.py``, the SS models agree within
+0.3 ps, and 128 table values of the FF model differ by more than 0.5 ps and
+1%, by at most 1.69 ps (``scan_en`` setup); none of the 36 check figures
+does (views of run R19). The supply bumps,
+their rule and the drop are release 1.3's (1.64% on ``VDD``, 1.42% on
+``VSS``, run R19). The clock tree's arrivals moved by at most 4 ps at SS
+on the three leaves that gained a spare flop, and its range and the port
+registers' offsets from the mean are release 1.3's within 0.2 ps (run
+record, section "Clock leaves").
+
 What is estimated or unchecked
 ------------------------------
 

@@ -71,6 +71,16 @@ R17  clean clone of       sign-off,       +30.8    0     +10.4  n/a       0     
 R18  clean clone of       sign-off,       +30.8    0     +10.4  2         0       5,652     release.rst; releases 1.0
      commit 56bdf9c       --release and                                                     to 1.3, same layouts as
                           own scripts                                                       R8, R9, R14 and R16
+Q1   release 1.4's first  stage timing    -38.0    n/a   n/a    n/a       n/a     5,652     compact_eco.rst; a scan
+     map                  and frozen                                                        branch on a functional
+                                                                                            net
+Q2   hold-buffer scan     sign-off, some  +30.8    0     +10.4  n/a       n/a     5,652     compact_eco.rst; routing:
+     links                checks                                                            Min_Area 7 on M2, 3 on M3
+Q3   open vias go with    routing and     n/a      n/a   n/a    n/a       n/a     5,652     compact_eco.rst; routing:
+     the stub             frozen                                                            Min_Area 5 on M2
+R19  commit 75b4401,      sign-off,       +30.8    0     +10.4  n/a       0       5,652     compact_eco.rst; release
+     release 1.4's        --record and                                                      1.4, 45 nets rerouted,
+     metal-only fix       own scripts                                                       SIGNOFF PASS
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -180,3 +190,12 @@ all four releases on the final DEFs of R8, R9, R14 and R16, then
 ``--release`` on each configuration. The row gives the release 1.3
 figures; the overflow is that of the derivative's rebuilt global route log
 (2 gcell edges, as in R16).
+
+Q1 to Q3 and R19 are layouts of release 1.4's metal-only stage on release
+1.3's final DEF (run record "Release 1.4 metal-only fix"). Q1's setup is
+the stage's own timing on the router's extraction; Q2's figures come from
+a sign-off run of frozen, electrical, slack, clocks, equiv, routing and
+LVS. No global route runs on the whole design in this stage, so there is
+no overflow to report. R19 is ``SIGNOFF PASS`` with 30 checks and
+``--record`` (final DEF 57d33a4b...), and the own scripts (``make
+own-compact-eco``).
