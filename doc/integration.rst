@@ -635,6 +635,12 @@ SRAM (whose GDS holds no SRAM layout, see above), 15 and 7 more lie on the
 die's edge, and 31 and 4 lie elsewhere in the logic
 (``scripts/drc_untaken_places.py``, run by ``make drc-coverage``).
 
+Release 1.4 changed wires in 29 windows of release 1.3's layout. Twenty
+draws of release 1.4's layout (run R19's and nineteen more) took 26 of them
+with no marker outside the stock rules; the other three, c05r08, c07r08 and
+c08r08 at y = 77.5 to 87.1 um, each at least half over an SRAM, were never
+taken and are unchecked by DRC (run record "Release 1.4 metal-only fix").
+
 For release 1.0, eighteen draws were taken on the layout of run R7, which
 is the release layout: the whole sign-off (seed 1) and ``signoff run
 signoff/koala_sr.toml -j 4 --only drc --seed N`` for N = 2 to 18, 10 to 14

@@ -288,6 +288,31 @@ that keeps its value through reset (its gate stays open one edge after
 reset, when it takes the reset shadow). The sign-off's equivalence check
 tells both apart from the RTL in a netlist.
 
+DRC windows of the changed wires
+--------------------------------
+
+``make drc-coverage-eco`` lists the windows that hold a changed wire, a new
+branch or a cut, from the stage's 45 nets (``scripts/drc_changed_windows.py``,
+``runs/drc_changed_windows_compact_eco.csv``): 29 of the 294 windows. The
+layout was then drawn until each had been taken or twenty draws had run,
+run R19's whole sign-off counted as the first (runs/drc_coverage.rst,
+section "Release 1.4"). Twenty draws ran, every one passed with no marker
+outside the stock rules, and they took 26 of the 29 windows. Three were
+never taken and are unchecked by DRC; all three lie at least half over an
+SRAM, where the scan branches of chains 6, 7 and 8 cross:
+
+=======  ====================  ====================  ===================
+Window   x (um)                y (um)                Changed elements
+=======  ====================  ====================  ===================
+c05r08   48.407 to 58.089      77.451 to 87.133      7 (1 net)
+c07r08   67.770 to 77.451      77.451 to 87.133      11 (3 nets)
+c08r08   77.451 to 87.133      77.451 to 87.133      3 (3 nets)
+=======  ====================  ====================  ===================
+
+Over the whole die the twenty draws took 204 of the 294 windows; release
+1.3's rule holds for the windows that the fix did not change, and its record
+lists release 1.3's own untaken windows.
+
 Proof
 -----
 
