@@ -301,6 +301,93 @@ gate check (53 of 53), scan shift through 12 chains and four-state run (0
 faults), operand isolation and floorplan and scan check passed; the
 derivative's check counted 30 spare flops, 270 spare gates and 30 ties.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 3aa3858. Its RTL, model and bench are release 1.1's
+with ``eco/fixed_class.patch`` applied after ``eco/bilinear.patch`` (commit
+75b4401), and its layout is release 1.3's final layout with the metal-only
+stage of ``flow/eco_fixed`` (commit d03c702 for the stage's sums; the
+stage's outputs are those of commit 75b4401), built by ``make
+fixed-layout`` in ``build/koala_sr_compact_eco``. Its views are committed
+as ``views/koala_sr_compact_eco*`` (commit 3cad448). The commits after
+d03c702 add records and documents only.
+
+Run R20
+~~~~~~~
+
+The release run is ``make signoff`` in a fresh clone of commit 3aa3858,
+with an empty ``HOME`` and build folder (only ``PATH``, ``HOME``, ``TERM``,
+``FLOW_HOME`` and ``PDK_ROOT`` set), followed by ``signoff run --release``
+on each of the five configurations on the same build, each with its own
+``--out``, three threads each. ``make signoff`` ran on 8 threads beside the
+last release 1.4 DRC draws (three at a time on two cores each) for its
+first 89 minutes and a memory measurement for its first 23; the
+``--release`` runs ran with nothing else on the machine. The clone sat next
+to the locked files, so the lock check ran in every sign-off. The run
+started at 22:17:36 UTC and ended at 00:32:18 UTC (2 h 14 min 42 s).
+
+Before the ``--release`` runs, one ``--release`` run of release 1.0 at
+three threads, the largest block, was measured on its own: the resident
+memory of its process group peaked at 11.3 GB, and stayed between 5 and 7
+GB for most of its 22 minutes, with short peaks of 9 to 11 GB. Five such
+peaks together would pass the machine's 47 GB, so the five runs were
+started 90 s apart, so that their peaks do not meet. The machine's used
+memory, sampled every 5 s, peaked at 44.3 GB (4.0 GB available) at 00:15:55
+UTC, and no run was stopped.
+
+==========================================  ============  ====  ===============================
+Step                                        Time          Exit  Verdict
+==========================================  ============  ====  ===============================
+``make signoff`` (five releases: flow,      104 min 37 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+views, checks, sign-offs, own scripts,                          (1.1), 31 (1.2), 31 (1.3) and
+proofs, map check, net diff, new paths)                         31 (1.4)
+``--release``, release 1.0 (from 00:04:08)  25 min 1 s    0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1 (from 00:05:38)  25 min 34 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.2 (from 00:07:08)  25 min 5 s    0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.3 (from 00:08:38)  21 min 50 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.4 (from 00:10:08)  22 min 0 s    0     ``SIGNOFF PASS``, 31 passed
+==========================================  ============  ====  ===============================
+
+The last lines of the ten sign-off runs::
+
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_eco: 31 passed; not applicable: antenna, levels, faults
+
+The final DEFs that ``make signoff`` built (SHA-256)::
+
+  d315c3d098a69e763c9eb38ec43ad4d22c4033dbb44c15fd985a4b597a8577b9  build/koala_sr/6_final.def
+  56d1d75b335c2817b30e267832dcf66fc5fae414af377fbe2fc259918a99123c  build/koala_sr_bilinear/6_final.def
+  e81b58c32fee9b432880a6cff54cd9a666276ee497184739357ad01996c4cd65  build/koala_sr_1g25/6_final.def
+  5feddbe23670aa6d60cb1d597d1e7e6e3d52d9a3e366051dd1f1a28b9d37b99a  build/koala_sr_compact/6_final.def
+  57d33a4b778e8b019c447358a70d29ba8eee3a7eef0e42496088e35fa48cd271  build/koala_sr_compact_eco/6_final.def
+
+They are the sums of runs R8, R9, R14, R16 and R19, and the clone's working
+tree held no change after the run. tb/pending was empty, so every release
+passed with no open item. In the same run ``make signoff`` printed::
+
+  eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+  fixed proof: release 1.1 and release 1.4 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+  map check: 75 rows, 18 spare cells used, 0 faults
+  net diff: 45 nets changed, 45 listed by the stage, the same
+
+The own scripts gave release 1.4 the figures of R19: 19.612 mW at full
+load, idle 5.6%, hd1080 28.4%, 19.522 mW with BILINEAR set and 19.020 mW
+with FIXED set, SRAM input hold 33.2 ps at FF, 0% SLVT, 97.8% of the flops
+gated (97.4% with the free spare flops as ungated), clock skew 31.0 ps at
+SS with the changed leaves' other sinks 1.5 to 4.0 ps later than on
+release 1.3, scan shift through 12 chains with 0 faults, the four-state
+run, the gate check (53 of 53), the floorplan and scan check and the FIXED
+mutants (11 of 11 killed, 2 equal at the ports).
+
 CI
 ~~
 
@@ -323,3 +410,11 @@ threads on the 15 cores. Its last step was the equivalence check of
 the derivative's placed netlist, which passed. An earlier CI run, at commit
 0c31e60 beside two of R17's ``--release`` runs and two DRC draws (about 20
 threads), had passed in 16 min 45 s; its log was lost with that machine.
+
+It now also builds release 1.4's doubly patched copy and runs ``signoff run
+signoff/koala_sr_compact_eco.toml --only lock,design,bench`` on it, the map's
+own check and its planted faults (``make fixed-map-check
+fixed-map-selftest``). In a fresh clone of commit 42baef3 with only
+``PATH``, an empty ``HOME`` and ``TERM`` set, ``.ci/run`` passed (exit 0) in
+12 min 43 s, from 00:33:29 to 00:46:12 UTC, after release run R20 ended and
+with nothing else running on the machine.
