@@ -1239,8 +1239,8 @@ frame with FIXED set reads class 0 of the frame's set, and a weight write,
 which takes the other leg, keeps its own address. The mask sits on the paths
 from the classifier's ``angle_q``, ``strong_4_q`` and coherence compare to
 ``addr_q``; in release 1.3's layout these had 145.7 ps of setup slack at SS or
-more (run record "Release 1.4", read on release 1.3's layout). The classifier's own registers are
-untouched.
+more (run record "Release 1.4 metal-only fix", read on release 1.3's
+layout). The classifier's own registers are untouched.
 
 In the layout the three copies are spare flops of clusters 12, 19 and 18,
 and 15 spare gates build the address decode, the two multiplexers with
