@@ -81,6 +81,9 @@ Q3   open vias go with    routing and     n/a      n/a   n/a    n/a       n/a   
 R19  commit 75b4401,      sign-off,       +30.8    0     +10.4  n/a       0       5,652     compact_eco.rst; release
      release 1.4's        --record and                                                      1.4, 45 nets rerouted,
      metal-only fix       own scripts                                                       SIGNOFF PASS
+R20  clean clone of       sign-off,       +30.8    0     +10.4  n/a       0       5,652     release.rst; releases 1.0
+     commit 3aa3858       --release and                                                     to 1.4, same layouts as
+                          own scripts                                                       R8, R9, R14, R16 and R19
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -199,3 +202,8 @@ LVS. No global route runs on the whole design in this stage, so there is
 no overflow to report. R19 is ``SIGNOFF PASS`` with 30 checks and
 ``--record`` (final DEF 57d33a4b...), and the own scripts (``make
 own-compact-eco``).
+
+R20 is the release run of release 1.4 (run record "Releases"): ``make
+signoff`` in a fresh clone of commit 3aa3858, which rebuilt and signed off
+all five releases on the final DEFs of R8, R9, R14, R16 and R19, then
+``--release`` on each configuration. The row gives the release 1.4 figures.
