@@ -76,20 +76,13 @@ LIBERTY_CSV := doc/liberty_check_1g25.csv
 else ifeq ($(GRADE),compact)
 # release 1.3, the compact derivative: release 1.1's patched copy at 889 ps, laid out anew in 80% of release 1.0's
 # area with spare cells. Its constraints are release 1.0's; its outline, macro rows, pins, grid and spares stand in
-# its own settings and in its own stage scripts under flow/compact, which take the place of the common ones by name
+# its own settings, which the common stage scripts read
 COMPACT_NAME := $(DESIGN)_compact
 B := build/$(COMPACT_NAME)
 LOGS := $(B)/logs
 SUMS := $(B)/sums
 SYNTH_RTL := $(ECO_RTL)
 export GRADE_SETTINGS := flow/settings_compact.tcl
-GRADE_STAGE_FILES := flow/compact/checks.tcl
-STAGE_SCRIPT_macros := flow/compact/macros.tcl
-STAGE_SCRIPT_pdn := flow/compact/pdn.tcl
-STAGE_SCRIPT_repair := flow/compact/repair.tcl
-STAGE_SCRIPT_spares := flow/compact/spares.tcl
-STAGE_SCRIPT_detail_place := flow/compact/detail_place.tcl
-STAGE_SCRIPT_final := flow/compact/final.tcl
 SPARE_STAGE := 1
 VIEW_NAME := $(COMPACT_NAME)
 SIGNOFF_CONFIG := signoff/$(COMPACT_NAME).toml
@@ -110,7 +103,6 @@ LOGS := $(B)/logs
 SUMS := $(B)/sums
 SYNTH_RTL := $(FIXED_RTL)
 export GRADE_SETTINGS := flow/settings_compact.tcl
-GRADE_STAGE_FILES := flow/compact/checks.tcl
 SPARE_STAGE := 1
 FIXED_STAGE_ONLY := 1
 SPARE_MAP_ARGS := --map $(FIXED_MAP)
@@ -124,8 +116,32 @@ HANDOFF_CSV := runs/handoff_constraints_compact_eco.csv
 HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_compact_eco.csv
 HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_compact_eco.csv
 LIBERTY_CSV := doc/liberty_check_compact_eco.csv
+else ifeq ($(GRADE),compact_lp)
+# release 1.5: release 1.4's patched copy laid out anew in release 1.3's slot for less power at full load. Its settings
+# are release 1.3's with its own after them, and its flow, functional and shift constraints are its own
+LP_NAME := $(DESIGN)_compact_lp
+B := build/$(LP_NAME)
+LOGS := $(B)/logs
+SUMS := $(B)/sums
+SYNTH_RTL := $(FIXED_RTL)
+FLOW_SDC := constraints/$(LP_NAME).flow.sdc
+SDC := $(FLOW_SDC) constraints/$(LP_NAME).func.sdc constraints/$(LP_NAME).shift.sdc constraints/$(DESIGN).ports.sdc
+export GRADE_SETTINGS := flow/settings_compact_lp.tcl
+GRADE_SETTINGS_BASE := flow/settings_compact.tcl
+SPARE_STAGE := 1
+VIEW_NAME := $(LP_NAME)
+SIGNOFF_CONFIG := signoff/$(LP_NAME).toml
+EARLY_OUT := build/signoff-early-compact-lp
+SIGNOFF_RUN := build/signoff-compact-lp
+HANDOFF := build/handoff-compact-lp
+LIBERTY_CHECK := build/liberty_check-compact-lp
+RELEASE_SUMS_CSV := doc/release_sums_compact_lp.csv
+HANDOFF_CSV := runs/handoff_constraints_compact_lp.csv
+HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_compact_lp.csv
+HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_compact_lp.csv
+LIBERTY_CSV := doc/liberty_check_compact_lp.csv
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the derived builds are 1g25, compact and compact_eco)
+$(error GRADE=$(GRADE): the derived builds are 1g25, compact, compact_eco and compact_lp)
 endif
 
 # platform views at the slow corner, low and regular threshold first
@@ -184,17 +200,16 @@ $(B)/1_synth.v: $(SUMS)/synth
 	LIB_FILES="$(SYNTH_LIB_FILES)" $(SYNTH_RUN) $(DESIGN) $(B) $(FLOW_SDC) $(SYNTH_RTL) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(LOGS)/synth.log
 
-# layout stages: name, input checkpoint, further inputs, output checkpoint; a derived build may run a stage script of
-# its own in place of flow/NAME.tcl
-stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+# layout stages: name, input checkpoint, further inputs, output checkpoint
 define stage
-$(SUMS)/$(1): $(call stage_script,$(1)) flow/settings.tcl $(GRADE_SETTINGS) $(GRADE_STAGE_FILES) flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
+$(SUMS)/$(1): flow/$(1).tcl flow/settings.tcl $(GRADE_SETTINGS_BASE) $(GRADE_SETTINGS) flow/load.tcl flow/checks.tcl $(PNR_HOOKS) $(B)/$(2) $(3) FORCE
 	$$(call sum,$$(PLACE_ROUTE_VERSION) $$(ASAP7_USE_VT) $$(LIB_FILES) $$(FAST_LIB_FILES))
 $(B)/$(4): $(SUMS)/$(1)
 	@mkdir -p $(LOGS)
-	$$(PNR_RUN) $(call stage_script,$(1)) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	$$(PNR_RUN) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@$$(call pnr_log_gate,$(LOGS)/$(1).log)
 endef
+
 # release 1.4's layout comes from its own stage alone
 ifneq ($(FIXED_STAGE_ONLY),1)
 $(eval $(call stage,floorplan,1_synth.v,,2_1_floorplan.odb))
@@ -424,6 +439,7 @@ ci:
 signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture compact-gds compact-views \
   compact-picture compact_eco-synth compact_eco-gds compact_eco-views fixed-picture
 	@status=0; \
+	$(MAKE) final-def-sums || status=1; \
 	$(MAKE) check || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff-full || status=1; \
 	$(MAKE) own || status=1; \
@@ -439,6 +455,21 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	signoff run signoff/$(FIXED).toml -j $(THREADS) --out build/signoff-compact-eco || status=1; \
 	$(MAKE) own-compact-eco fixed-proof fixed-map-check fixed-net-diff fixed-paths || status=1; \
 	exit $$status
+
+# the final layouts of releases 1.0 to 1.4 must equal their releases byte for byte: a moved cell under release 1.4's
+# frozen start would still pass its frozen check, since that check compares with the rebuilt start
+FINAL_DEF_SUMS ?= doc/final_def_sums.sha256
+final-def-sums:
+	sha256sum --check --strict $(FINAL_DEF_SUMS)
+
+# the comparison must fail on one wrong digit
+final-def-sums-selftest:
+	@mkdir -p build/final-def-sums-selftest
+	awk 'NR == 1 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(FINAL_DEF_SUMS) \
+	  > build/final-def-sums-selftest/wrong.sha256
+	@if $(MAKE) --no-print-directory final-def-sums FINAL_DEF_SUMS=build/final-def-sums-selftest/wrong.sha256; then \
+	  echo "final-def-sums-selftest: a wrong sum passed"; exit 1; else echo "final-def-sums-selftest: a wrong sum fails"; fi
+.PHONY: final-def-sums final-def-sums-selftest
 
 # DRC window coverage (run record "DRC window coverage"): draws of release 1.2's and release 1.3's layouts until fewer
 # than ten windows are untaken or twenty draws exist, DRC_PARALLEL at a time on two cores each, then the record in runs/;
@@ -652,6 +683,9 @@ compact-%: eco-source
 # and release 1.4's: make compact_eco-views builds its views on build/koala_sr_compact_eco
 compact_eco-%: fixed-source
 	$(MAKE) GRADE=compact_eco $*
+# and release 1.5's, from release 1.4's patched copy: make compact_lp-place
+compact_lp-%: fixed-source
+	$(MAKE) GRADE=compact_lp $*
 endif
 
 clean:

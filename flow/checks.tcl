@@ -18,9 +18,36 @@ proc check_supplies {args} {
   }
 }
 
-# every endpoint timed, every port delayed and every register clocked
+# every endpoint timed, every port delayed and every register clocked. A build with spare cells ties the spare flops'
+# clock pins and keeps them out of the clock tree, so they are the only registers that may be unclocked
 proc check_constraints {} {
-  if {![check_setup -verbose]} {
+  if {![info exists ::spare_cells]} {
+    if {![check_setup -verbose]} {
+      error "the constraints leave endpoints, ports or clocks untimed"
+    }
+    return
+  }
+  set ok [check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks]
+  set clocked [dict create]
+  foreach reg [all_registers -clock [all_clocks]] {
+    dict set clocked [get_full_name $reg] 1
+  }
+  set spares 0
+  set unclocked 0
+  foreach reg [all_registers] {
+    set name [get_full_name $reg]
+    if {[dict exists $clocked $name]} continue
+    if {[string match spare_* $name]} {
+      incr spares
+    } else {
+      incr unclocked
+      if {$unclocked <= 10} {
+        puts "unclocked register $name"
+      }
+    }
+  }
+  puts "spare flops without a clock: $spares"
+  if {!$ok || $unclocked} {
     error "the constraints leave endpoints, ports or clocks untimed"
   }
 }

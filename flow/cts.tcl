@@ -11,7 +11,7 @@ estimate_parasitics -placement
 
 # the tree from the clk pin, with the clock gates as the roots of their register groups
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  {*}[clock_tree_bounds $clock_max_skew $clock_max_slew]
+  {*}[clock_tree_bounds $clock_max_skew $clock_max_slew] {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
 # port delays count from the mean arrival of the built tree, so the constraints are read again

@@ -16,7 +16,10 @@ report_check_types -max_slew -max_capacitance -violators
 # repairs on the routed design, with the routes of changed nets redone
 set reports $::env(RESULTS_DIR)/reports
 global_route -start_incremental
-repair_design
+if {$eco_recover_power > 0} {
+  repair_timing -setup -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+}
+repair_design {*}$eco_repair_design_options
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement

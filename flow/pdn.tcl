@@ -26,9 +26,20 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# the srams' supply pins run on m4 under the m5 straps
-define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE
-add_pdn_connect -grid srams -layers {M4 M5}
+# the srams' supply pins run on m4 under the m5 straps. Where a bank pitch is set, the weight banks get m5 straps of
+# their own at that pitch in place of the core's, so that their m4 supply pins meet more m5 straps, joined to m6 above
+if {![info exists bank_m5_strap_pitch]} {
+  define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE
+  add_pdn_connect -grid srams -layers {M4 M5}
+} else {
+  define_pdn_grid -name line_buffers -macro -cells {fakeram_256x128} -voltage_domains CORE
+  add_pdn_connect -grid line_buffers -layers {M4 M5}
+  define_pdn_grid -name weight_banks -macro -cells {fakeram7_64x256} -voltage_domains CORE
+  add_pdn_stripe -grid weight_banks -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $bank_m5_strap_pitch \
+    -offset $m5_strap_offset
+  add_pdn_connect -grid weight_banks -layers {M4 M5}
+  add_pdn_connect -grid weight_banks -layers {M5 M6}
+}
 
 pdngen
 

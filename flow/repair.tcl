@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-read_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
+read_db $::env(RESULTS_DIR)/$repair_start
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use

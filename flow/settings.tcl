@@ -47,6 +47,9 @@ set clock_layers M4-M7
 # placement
 set place_density 0.62
 
+# repair before the tree starts from the last database of placement
+set repair_start 3_2_scan_stitch.odb
+
 # scan
 set scan_band 10.0
 
@@ -58,6 +61,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 # port registers must stay within 44 ps of the mean arrival, so the whole tree is held well inside that
 set clock_max_skew 25
 set clock_max_slew 50
+set clock_tree_options {}
 
 # global routing, capacity kept back for the router
 set routing_adjustment 0.25
@@ -71,6 +75,10 @@ set hold_margin 10
 # repair on the routed design
 set eco_setup_margin 5
 set eco_hold_margin 5
+# power recovery on the routed design, as the share of paths with slack to be sized down, and the setup slack that it keeps
+set eco_recover_power 0
+set eco_recover_margin 20
+set eco_repair_design_options {}
 
 # fill, without decap cells, whose metal can break spacing to the routes
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -38,6 +38,9 @@ set bank_m5_strap_pitch 2.7
 set pin_pitch 1.152
 set pin_group_gap 5.12
 
+# repair starts from the database with the spare cells
+set repair_start 3_2_spares.odb
+
 # spare cells for a later metal-only fix: 30 clusters of ten on a grid of six columns and five rows over the logic
 # band and the channels, in the regular threshold voltage and in masters that repair may use
 set spare_columns 6

@@ -1,11 +1,11 @@
-# spare cells for a later metal-only fix, in a stage of the compact derivative's own after scan stitching and before
+# spare cells for a later metal-only fix, in a stage of its own after scan stitching and before
 # repair. Each cluster holds the cells of spare_cells around one point, every input tied low by the cluster's own tie
 # cell, every output free. The gates and ties are dont_touch, so that repair neither sizes nor removes them; the
 # flop is left free, since a dont_touch flop stops the tree builder, and its clock, scan enable, scan input and data
 # are tied, so that it is in no chain and no clock tree
-source [file join [file dirname [info script]] .. settings.tcl]
-source [file join [file dirname [info script]] .. load.tcl]
-source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
 read_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
 
 set block [ord::get_db_block]
