@@ -28,6 +28,12 @@ FIXED_RTL := $(addprefix $(FIXED_SRC)/,$(RTL))
 CB := build/$(DESIGN)_compact
 FIXED_STAGE := $(addprefix flow/eco_fixed/,pins.tcl edit_def.py route.tcl splice.py chains.py final.tcl)
 
+# release 1.5, the low-power revision of the compact derivative: release 1.4's function in the RTL, with the power
+# change of its own patch after the other two, on a copy of its own
+LP_PATCH := eco/low_power.patch
+LP_SRC := build/$(DESIGN)_compact_lp/src
+LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
+
 # release 1.2, the speed grade at 1.25 GHz: release 1.1's patched copy laid out anew in a build folder of its own,
 # with its own threshold voltages, synthesis options, constraints at 800 ps and settings, read after the common ones.
 # A make call with GRADE=1g25 builds it; a stage of release 1.0 or 1.1 reads none of these, so their sums stay as
@@ -123,7 +129,7 @@ LP_NAME := $(DESIGN)_compact_lp
 B := build/$(LP_NAME)
 LOGS := $(B)/logs
 SUMS := $(B)/sums
-SYNTH_RTL := $(FIXED_RTL)
+SYNTH_RTL := $(LP_RTL)
 FLOW_SDC := constraints/$(LP_NAME).flow.sdc
 SDC := $(FLOW_SDC) constraints/$(LP_NAME).func.sdc constraints/$(LP_NAME).shift.sdc constraints/$(DESIGN).ports.sdc
 export GRADE_SETTINGS := flow/settings_compact_lp.tcl
@@ -471,6 +477,32 @@ final-def-sums-selftest:
 	  echo "final-def-sums-selftest: a wrong sum passed"; exit 1; else echo "final-def-sums-selftest: a wrong sum fails"; fi
 .PHONY: final-def-sums final-def-sums-selftest
 
+# power breakdown of a sign-off run by group, cell kind, unit and threshold voltage (run record of release 1.5), with
+# the hold buffers counted by name from the stages that add them, on the release and on release 1.0
+POWER_BREAKDOWN := build/power_breakdown
+BREAKDOWN_STAGES := 4_1_cts 5_1_global_route 5_3_eco
+TT_LIBERTY := $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/*_LVT_TT_nldm_*.lib* $(PLATFORM_DIR)/lib/NLDM/*_RVT_TT_nldm_*.lib*))
+.SECONDEXPANSION:
+$(POWER_BREAKDOWN)/%.tsv: build/$$(word 1,$$(subst ., ,$$*))/$$(word 2,$$(subst ., ,$$*)).odb scripts/stage_instances.tcl
+	@mkdir -p $(@D)
+	STAGE_DB=$< STAGE_OUT=$@.part $(PNR_RUN) scripts/stage_instances.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	@mv $@.part $@
+breakdown_stages = $(2) cts=$(POWER_BREAKDOWN)/$(1).4_1_cts.tsv $(2) global_route=$(POWER_BREAKDOWN)/$(1).5_1_global_route.tsv \
+  $(2) eco=$(POWER_BREAKDOWN)/$(1).5_3_eco.tsv
+breakdown_lists = $(foreach stage,$(BREAKDOWN_STAGES),$(POWER_BREAKDOWN)/$(1).$(stage).tsv)
+
+# release 1.4 (run R19) before the levers, on release 1.3's stages, which hold all its cells
+power-breakdown-r19: $(call breakdown_lists,$(DESIGN)_compact) $(call breakdown_lists,$(DESIGN)) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py build/signoff-compact-eco $(FB)/6_final.v $(call breakdown_stages,$(DESIGN)_compact,--stage) \
+	  --count-netlist $(B)/6_final.v $(call breakdown_stages,$(DESIGN),--count-stage) --liberty $(TT_LIBERTY) --csv runs/power_breakdown_r19.csv
+
+# release 1.5 after the levers, on its own stages
+power-breakdown-lp: $(call breakdown_lists,$(DESIGN)_compact_lp) $(call breakdown_lists,$(DESIGN)) scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py build/signoff-compact-lp build/$(DESIGN)_compact_lp/6_final.v \
+	  $(call breakdown_stages,$(DESIGN)_compact_lp,--stage) --release 1.5 \
+	  --count-netlist $(B)/6_final.v $(call breakdown_stages,$(DESIGN),--count-stage) --liberty $(TT_LIBERTY) --csv runs/power_breakdown_lp.csv
+.PHONY: power-breakdown-r19 power-breakdown-lp
+
 # DRC window coverage (run record "DRC window coverage"): draws of release 1.2's and release 1.3's layouts until fewer
 # than ten windows are untaken or twenty draws exist, DRC_PARALLEL at a time on two cores each, then the record in runs/;
 # release 1.2's first draw is its whole sign-off of make signoff (build/signoff-1g25). Hours of work, so not in make signoff.
@@ -683,9 +715,24 @@ compact-%: eco-source
 # and release 1.4's: make compact_eco-views builds its views on build/koala_sr_compact_eco
 compact_eco-%: fixed-source
 	$(MAKE) GRADE=compact_eco $*
-# and release 1.5's, from release 1.4's patched copy: make compact_lp-place
-compact_lp-%: fixed-source
+# and release 1.5's, from its own patched copy: make compact_lp-place
+compact_lp-%: lp-source
 	$(MAKE) GRADE=compact_lp $*
+
+# release 1.5's copy: the three patches in order
+lp-source: $(LP_SRC)/applied
+build/$(DESIGN)_compact_lp/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(LP_PATCH) $(ECO_COPIED) FORCE
+	$(call sum,patch -p1)
+$(LP_SRC)/applied: build/$(DESIGN)_compact_lp/sums/source
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(LP_SRC)
+	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch < $(FIXED_PATCH)
+	patch -d $(LP_SRC) -p1 --no-backup-if-mismatch < $(LP_PATCH)
+	touch $@
+$(LP_RTL): $(LP_SRC)/applied ;
+.PHONY: lp-source
 endif
 
 clean:

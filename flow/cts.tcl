@@ -7,6 +7,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+power_pricing
 estimate_parasitics -placement
 
 # the tree from the clk pin, with the clock gates as the roots of their register groups

@@ -5,6 +5,7 @@ read_db $::env(RESULTS_DIR)/3_3_repair.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+power_pricing
 
 detailed_placement
 optimize_mirroring

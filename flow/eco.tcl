@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+power_pricing
 
 # timing on the extracted routes
 read_spef $::env(RESULTS_DIR)/5_2_detail_route.spef
@@ -17,7 +18,7 @@ report_check_types -max_slew -max_capacitance -violators
 set reports $::env(RESULTS_DIR)/reports
 global_route -start_incremental
 if {$eco_recover_power > 0} {
-  repair_timing -setup -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+  repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
 }
 repair_design {*}$eco_repair_design_options
 repair_timing -setup -setup_margin $eco_setup_margin

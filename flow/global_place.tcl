@@ -5,6 +5,7 @@ read_db $::env(RESULTS_DIR)/2_6_pins.odb
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+power_pricing
 
 global_placement -timing_driven -routability_driven -density $place_density
 

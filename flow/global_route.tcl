@@ -8,6 +8,7 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+power_pricing
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports

@@ -32,6 +32,8 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
 proc clock_tree_bounds {skew slew} {
   return {}
 }
+proc power_pricing {} {
+}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }

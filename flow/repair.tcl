@@ -5,6 +5,7 @@ read_db $::env(RESULTS_DIR)/$repair_start
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use
+power_pricing
 estimate_parasitics -placement
 
 buffer_ports

@@ -46,6 +46,8 @@ set clock_layers M4-M7
 
 # placement
 set place_density 0.62
+# the percent of area that one percent of power is worth to placement and repair; 0 leaves power unpriced
+set area_per_power 0
 
 # repair before the tree starts from the last database of placement
 set repair_start 3_2_scan_stitch.odb

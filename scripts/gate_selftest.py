@@ -37,8 +37,8 @@ OPEN_GATES = [
     ("ksr_weights.sv", "u_cg_pending", "wgt_wr_valid", "pending_cg"),
     ("ksr_wb_ram.sv", "u_cg", "ce", "wb0_cg"),
     ("ksr_weights.sv", "u_cg", "arrive_q", "next_cg"),
-    ("ksr_weights.sv", "u_cg_shown", "wgt_step", "shown_cg"),
-    ("ksr_weights.sv", "u_cg_waiting", "wgt_step", "waiting_cg"),
+    ("ksr_weights.sv", "u_cg_shown", ("wgt_step", "wgt_step & wgt_load"), "shown_cg"),
+    ("ksr_weights.sv", "u_cg_waiting", ("wgt_step", "wgt_step & wgt_load"), "waiting_cg"),
     ("ksr_base.sv", "u_cg", "stage_enable[stage]", "base_cg"),
     ("ksr_recon.sv", "u_cg", "quarter_enable[quarter]", "quarter_cg"),
     ("ksr_outq.sv", "u_cg", "entry_en[i]", "entry_cg"),
@@ -84,13 +84,17 @@ MUTANTS = [
 RUN = "test=idle"
 
 
+# an enable may be given as the forms that the releases use, since release 1.5 loads the active weights at a load alone
 def hold(text, instance, enable, value):
-    blocks = [match for match in re.finditer(r"ksr_cg\s+(\w+)\s*\((.*?)\);", text, re.S)
-              if match[1] == instance and re.search(r"\.en\s*\(" + re.escape(enable) + r"\)", match[2])]
-    if len(blocks) != 1:
+    found = []
+    for form in enable if isinstance(enable, tuple) else (enable,):
+        pattern = r"\.en(\s*)\(" + re.escape(form) + r"\)"
+        found += [(match, pattern) for match in re.finditer(r"ksr_cg\s+(\w+)\s*\((.*?)\);", text, re.S)
+                  if match[1] == instance and re.search(pattern, match[2])]
+    if len(found) != 1:
         return None
-    block = blocks[0]
-    held = re.sub(r"\.en(\s*)\(" + re.escape(enable) + r"\)", r".en\1(1'b" + value + ")", block[0])
+    block, pattern = found[0]
+    held = re.sub(pattern, r".en\1(1'b" + value + ")", block[0])
     return text[:block.start()] + held + text[block.end():]
 
 

@@ -44,6 +44,19 @@ OWN_ECO_MAP ?= $(FIXED_MAP)
 OWN_CLOCK_REFERENCE ?= build/own-compact/final/clock
 endif
 
+# release 1.5 measures its own patched copy on its own layout in release 1.3's slot
+ifeq ($(GRADE),compact_lp)
+OWN ?= build/own-compact-lp
+OWN_RTL ?= $(LP_RTL)
+OWN_MODEL ?= $(LP_SRC)/model/ksr_model.sv
+OWN_BENCH ?= $(LP_SRC)/tb/koala_sr_tb.sv
+OWN_TESTS ?= $(LP_SRC)/tests
+OWN_MACRO_MODELS ?= $(addprefix $(LP_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)
+OWN_SIGNOFF ?= build/signoff-compact-lp
+OWN_PERIOD_NS ?= 0.889
+OWN_EXTRA_WORKLOADS ?= bilinear fixed
+endif
+
 OWN ?= build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
@@ -54,7 +67,7 @@ OWN_ECO_MAP ?=
 OWN_MAP_OPTION = $(if $(OWN_ECO_MAP),--map $(OWN_ECO_MAP) )
 
 .PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan \
-  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-fixed-mutants own-stamp-selftest
+  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-compact-lp own-compact-lp-selftest own-fixed-mutants own-lp-mutants own-stamp-selftest
 
 # the design measured, its sources and its sign-off run; release 1.1 gives its own build and patched copy
 OWN_BUILD ?= $(B)
@@ -157,6 +170,16 @@ $(OWN)/fixed_mutants.txt: $(OWN_STAMPS)/fixed_mutants
 	  || { cat $@.part; exit 1; }
 	@mv $@.part $@
 own-fixed-mutants: $(OWN)/fixed_mutants.txt
+	@cat $<
+
+# release 1.5: mutants of the active weights' pair select and load on the bench tests that change weights
+$(OWN_STAMPS)/lp_mutants: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_MODEL) $(OWN_BENCH) scripts/lp_mutants.py FORCE
+	$(call own_stamp,$(OWN_SIMULATOR_VERSION) $(OWN_GATES_RUN))
+$(OWN)/lp_mutants.txt: $(OWN_STAMPS)/lp_mutants
+	python3 scripts/lp_mutants.py $(OWN)/lp_mutants '$(OWN_GATES_RUN)' $(patsubst %/,%,$(sort $(dir $(OWN_RTL)))) > $@.part \
+	  || { cat $@.part; exit 1; }
+	@mv $@.part $@
+own-lp-mutants: $(OWN)/lp_mutants.txt
 	@cat $<
 
 # activity of the three workloads on the netlist, then standard-cell power at the typical corner
@@ -442,6 +465,13 @@ own-compact: $(ECO_SRC)/applied
 
 own-compact-selftest: $(ECO_SRC)/applied
 	$(MAKE) -k own-selftest own-check-selftest GRADE=compact
+
+# release 1.5 on build/koala_sr_compact_lp and its whole sign-off, and its own checks on planted faults after it
+own-compact-lp: $(LP_SRC)/applied
+	$(MAKE) -k own own-floorplan own-lp-mutants GRADE=compact_lp
+
+own-compact-lp-selftest: $(LP_SRC)/applied
+	$(MAKE) -k own-selftest own-check-selftest GRADE=compact_lp
 
 # release 1.4 on build/koala_sr_compact_eco and its whole sign-off
 own-compact-eco: $(FIXED_SRC)/applied
