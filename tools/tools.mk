@@ -145,3 +145,50 @@ fixed-proof: $(FIXED_PROOF)/base/exit $(FIXED_PROOF)/hold0/exit $(FIXED_PROOF)/h
 	@test "$$(cat $(FIXED_PROOF)/hold0/exit)" = 0 || { echo "fixed proof: held at 0, exit $$(cat $(FIXED_PROOF)/hold0/exit), not proved equal"; exit 1; }
 	@case "$$(cat $(FIXED_PROOF)/hold1/exit)" in 1|2) ;; *) echo "fixed proof: held at 1, exit $$(cat $(FIXED_PROOF)/hold1/exit), proved equal or refused"; exit 1;; esac
 	@echo "fixed proof: release 1.1 and release 1.4 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit $$(cat $(FIXED_PROOF)/hold1/exit))"
+
+# release 1.5: release 1.4's patched rtl and release 1.5's against release 1.5's synthesized netlist. The weight pairs
+# stay in their registers under the patch, so release 1.4's rtl is taken with registers free after a reset of four
+# cycles (mode reset), and release 1.5's own rtl register by register (mode replace). The first ends without an
+# answer (exit 2, no relation between the registers found), so this target is not part of the sign-off; the patch is
+# held by its assertions and the locked bench instead (run record of release 1.5)
+LP_PROOF = build/$(DESIGN)_compact_lp/proof
+LP_BUILD = build/$(DESIGN)_compact_lp
+LP_PROOF_NETLIST ?= $(LP_BUILD)/1_synth.v
+LP_PROOF_STAGES ?= $(LP_BUILD)/stages
+LP_PROOF_BUDGET := 1800
+lp_proof_sources = $(if $(filter fixed,$(1)),$(FIXED_RTL),$(LP_RTL))
+lp_proof_mode = $(if $(filter fixed,$(1)),reset,replace)
+$(LP_PROOF)/%/exit: $(LP_PROOF_NETLIST) $(FIXED_RTL) $(LP_RTL) tools/tools.mk tools/drop_ports.py
+	rm -rf $(LP_PROOF)/$*
+	mkdir -p $(LP_PROOF)/$*/in/rtl
+	cp $(call lp_proof_sources,$*) $(LP_PROOF)/$*/in/rtl/
+	$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out \
+	  -o $(LP_PROOF)/$*/in/ref.v $(LP_PROOF)/$*/in/rtl/*.sv > $(LP_PROOF)/$*/ref.log 2>&1 || { tail $(LP_PROOF)/$*/ref.log; exit 1; }
+	rm -rf $(LP_PROOF)/$*/in/rtl
+	python3 tools/drop_ports.py scan_out < $(LP_PROOF_NETLIST) > $(LP_PROOF)/$*/in/net.v
+	cp -r $(LP_PROOF_STAGES) $(LP_PROOF)/$*/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIB_FILES),'$(realpath $(lib))')))]"; \
+	  echo "mode: $(call lp_proof_mode,$*)"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(ECO_PROOF_THREADS)"; \
+	  echo "budget_wall_s: $(LP_PROOF_BUDGET)"; } > $(LP_PROOF)/$*/job.yaml
+	cd "$$(realpath $(LP_PROOF)/$*)" && { $(EQUIVALENCE) --config job.yaml > proof.log 2>&1; echo $$? > exit.new; }
+	tail -1 $(LP_PROOF)/$*/proof.log | cut -c1-200
+	mv $(LP_PROOF)/$*/exit.new $@
+
+lp-proof: $(LP_PROOF)/fixed/exit $(LP_PROOF)/own/exit
+	@test "$$(cat $(LP_PROOF)/own/exit)" = 0 || { echo "lp proof: release 1.5's rtl, exit $$(cat $(LP_PROOF)/own/exit), not proved equal"; exit 1; }
+	@test "$$(cat $(LP_PROOF)/fixed/exit)" = 0 || { echo "lp proof: release 1.4's rtl, exit $$(cat $(LP_PROOF)/fixed/exit), not proved equal"; exit 1; }
+	@echo "lp proof: release 1.4's and release 1.5's rtl proved equal to release 1.5's netlist (exit 0)"
+.PHONY: lp-proof
