@@ -21,7 +21,7 @@ RUNS = ["frames", "classes", "hd1080", "reset"]
 SEED = 1
 
 # the patch's own assertions, named in the table when a run fails on them
-ASSERTIONS = ["pair_load", "pair_turn", "pair_step", "shown_cg", "waiting_cg"]
+ASSERTIONS = ["pair_load", "pair_turn", "pair_hold", "pair_step", "pair_loaded", "pair_swapped", "pair_kept", "shown_cg", "waiting_cg"]
 
 STEP = "    if (wgt_step)\n      pair_q <= ~wgt_load & ~pair_q;"
 SELECT = "      pair_q <= ~wgt_load & ~pair_q;"
@@ -98,7 +98,13 @@ def run(folder, test, command):
         seen.append(verdict.group(1))
     elif not re.search(r"^BENCH PASS", text, re.M):
         seen.append("no verdict")
+    # the four-state run names a failed assertion by its line, the two-state run by its label
     fired = [label for label in ASSERTIONS if re.search(r"\." + label + r"\b", text)]
+    for file_name, line in sorted(set(re.findall(r"/rtl/(\w+\.sv):(\d+): \[ProcAssertFail\]", text))):
+        lines = (folder / "rtl" / file_name).read_text().splitlines()[:int(line)]
+        labels = [match[1] for row in reversed(lines) if (match := re.match(r"\s*(\w+): assert property", row))]
+        if labels and labels[0] not in fired:
+            fired.append(labels[0])
     if fired:
         seen.append("assert " + "+".join(fired))
     if not seen and result.returncode != 0:
