@@ -438,12 +438,15 @@ ci:
 	$(MAKE) fixed-source || status=1; \
 	signoff run signoff/$(FIXED).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-eco || status=1; \
 	$(MAKE) fixed-map-check fixed-map-selftest || status=1; \
+	$(MAKE) lp-source || status=1; \
+	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-lp || status=1; \
+	$(MAKE) GRADE=compact_lp place early check equiv || status=1; \
 	exit $$status
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
 signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture compact-gds compact-views \
-  compact-picture compact_eco-synth compact_eco-gds compact_eco-views fixed-picture
+  compact-picture compact_eco-synth compact_eco-gds compact_eco-views fixed-picture compact_lp-gds compact_lp-views compact_lp-picture
 	@status=0; \
 	$(MAKE) final-def-sums || status=1; \
 	$(MAKE) check || status=1; \
@@ -460,6 +463,9 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	$(MAKE) own-compact || status=1; \
 	signoff run signoff/$(FIXED).toml -j $(THREADS) --out build/signoff-compact-eco || status=1; \
 	$(MAKE) own-compact-eco fixed-proof fixed-map-check fixed-net-diff fixed-paths || status=1; \
+	$(MAKE) GRADE=compact_lp check || status=1; \
+	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --out build/signoff-compact-lp || status=1; \
+	$(MAKE) own-compact-lp || status=1; \
 	exit $$status
 
 # the final layouts of releases 1.0 to 1.4 must equal their releases byte for byte: a moved cell under release 1.4's
@@ -736,6 +742,6 @@ $(LP_RTL): $(LP_SRC)/applied ;
 endif
 
 clean:
-	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/signoff-ci build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 build/signoff-early-compact $(HANDOFF) $(LIBERTY_CHECK)
+	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/$(DESIGN)_compact_lp build/signoff-ci build/signoff-ci-compact-lp build/signoff-early-compact-lp build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 build/signoff-early-compact $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:

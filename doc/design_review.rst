@@ -14,7 +14,8 @@ the plan of release 1.2, the speed grade at 1.25 GHz. Findings H1 to H4 come
 from the review of the plan of release 1.3, the compact derivative with
 spare cells. Findings I1 to I5 come from the review of the plan of release
 1.4, the FIXED register made as a metal-only change with release 1.3's
-spare cells.
+spare cells. Findings J1 to J5 come from the review of the plan of release
+1.5, the low-power revision of the compact derivative.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -508,3 +509,74 @@ stand in runs/.
        nothing else running.
      - The release run's record with its start and end times
        (runs/release.rst).
+   * - J1
+     - The router's power recovery sizes a cell down when its extra delay
+       fits the path's slack and tests neither slew nor load. Release 1.3's
+       worst slew is already 308.8 of 320 ps on a hold buffer, and a buffer
+       that repair sized up for slew on a long net into an SRAM input, with
+       about 198 ps of setup slack, would drop a size and break
+       ``electrical``. The plan's only guard was setup at +20 ps.
+     - serious
+     - Recovery (the setting ``eco_recover_power``) is followed by slew and
+       capacitance repair and by hold repair at both corners in the same
+       stage, and no lever may leave a slew or load worse than release
+       1.4's worst.
+     - Sign-off ``slack``, ``clocks`` and ``electrical`` of the trial with
+       recovery (L3: worst slew in the record) and of the signed-off layout
+       (run R21), runs/compact_lp.rst.
+   * - J2
+     - The goal read the unlocked configuration's ``[power]`` workload, mode
+       and corner (a corner at 0.63 V cuts the figure by about a fifth with
+       no saving), and the plan spoke of the block's share of the chip's
+       budget while the figure counts standard cells only: a tenth of the
+       whole block would have needed 21.7% from the cells, since the SRAMs'
+       22.7 mW stay.
+     - serious
+     - The locked limits set ``mode = "func"``, ``workload =
+       "test=workload"`` and ``corner = "TT"``, and release 1.5's
+       configuration sets none of them. The request is the standard-cell
+       budget at full load, with the SRAM allowance unchanged.
+     - Sign-off ``goals`` on ``cell_power_mw`` (``power_mw -
+       macro_power_mw``) at most 17.40 mW (run R21: 16.405 mW).
+   * - J3
+     - The fallback for a change of when a register loads was an assertion
+       in the testbench, but the sign-off's ``design`` check refuses a
+       bench that reaches into the design, and the locked bench has no
+       hierarchical reference and uses its twelve runs already.
+     - serious
+     - The assertions go into the patched RTL module (``ksr_weights``): the
+       pair select holds without a step, flips at a step and clears at a
+       load, and the pair that the array sees and the pair that waits
+       follow release 1.4's swapping registers at every edge outside scan
+       shift.
+     - The locked bench on the patched copy (CI and run R21) and the
+       patch's mutants (``make own-lp-mutants``: 17 of 17 killed, each
+       failing run naming the assertions that fired, among them a planted
+       select that flips on every cycle, which no port-level test saw).
+   * - J4
+     - Folding flow/compact back changes scripts that releases 1.0 to 1.3
+       read. A fold that moved one cell of release 1.3 would rebuild
+       release 1.4 on the moved base, and its ``frozen`` check, which
+       compares with the rebuilt start, would still pass, so all six
+       releases would pass while release 1.4 was no longer a metal-only
+       change of the built base.
+     - serious
+     - The final DEF sums of releases 1.0 to 1.4 are committed
+       (doc/final_def_sums.sha256), ``make signoff`` compares them, and the
+       folds and every common-script change were made and the five releases
+       rebuilt and compared before release 1.5's own layout work.
+     - ``make final-def-sums`` (five sums equal after the folds and again
+       after the last common-script change); ``make
+       final-def-sums-selftest`` fails the comparison on one wrong digit;
+       the release run's sums (runs/release.rst).
+   * - J5
+     - "779 hold buffers in release 1.3 against 323 in release 1.0"
+       compared the ECO stages alone: release 1.0's predate the SRAM hold
+       margin, and the clock-tree stage's buffers are in neither count, so
+       the lever's reach was not shown.
+     - minor
+     - Hold buffers are counted by name on both final netlists from every
+       stage that adds them before the lever is ranked.
+     - The breakdown of runs/compact_lp.rst: 4,319 hold buffers in release
+       1.4 (1,908 tree, 1,632 global route, 779 ECO; 0.469 mW) and 4,279 in
+       release 1.0.

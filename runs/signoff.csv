@@ -74,3 +74,19 @@ koala_sr_compact_eco,setup_slack_ns,0.030759
 koala_sr_compact_eco,synth_cells,27915
 koala_sr_compact_eco,timed_endpoints,30169
 koala_sr_compact_eco,wire_length_um,353418
+koala_sr_compact_lp,bench_cycles_per_pixel,2
+koala_sr_compact_lp,bench_idle_end_ns,18991.7
+koala_sr_compact_lp,bench_idle_start_ns,1211.71
+koala_sr_compact_lp,cell_area_um2,5373.69
+koala_sr_compact_lp,cell_power_mw,16.4053
+koala_sr_compact_lp,core_area_um2,26923.5
+koala_sr_compact_lp,die_area_um2,27556.6
+koala_sr_compact_lp,excepted_endpoints,0
+koala_sr_compact_lp,exceptions,2
+koala_sr_compact_lp,hold_slack_ns,0.003693
+koala_sr_compact_lp,period_ns,0.889
+koala_sr_compact_lp,power_mw,39.0853
+koala_sr_compact_lp,setup_slack_ns,0.03225
+koala_sr_compact_lp,synth_cells,27862
+koala_sr_compact_lp,timed_endpoints,30173
+koala_sr_compact_lp,wire_length_um,325850
