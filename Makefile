@@ -509,6 +509,13 @@ power-breakdown-lp: $(call breakdown_lists,$(DESIGN)_compact_lp) $(call breakdow
 	  --count-netlist $(B)/6_final.v $(call breakdown_stages,$(DESIGN),--count-stage) --liberty $(TT_LIBERTY) --csv runs/power_breakdown_lp.csv
 .PHONY: power-breakdown-r19 power-breakdown-lp
 
+# capacitance per micron of each routing layer in the sign-off's extraction of release 1.4 (run R19), fitted over its
+# nets, for the choice of the clock layers
+layer-capacitance: scripts/layer_capacitance.py
+	python3 scripts/layer_capacitance.py --def build/signoff-compact-eco/layout/final.def --spef build/signoff-compact-eco/parasitics/TT.spef \
+	  --rules $(PLATFORM_DIR)/rcx_patterns.rules --lef $(TECH_LEF) --out runs/layer_capacitance_r19.txt
+.PHONY: layer-capacitance
+
 # DRC window coverage (run record "DRC window coverage"): draws of release 1.2's and release 1.3's layouts until fewer
 # than ten windows are untaken or twenty draws exist, DRC_PARALLEL at a time on two cores each, then the record in runs/;
 # release 1.2's first draw is its whole sign-off of make signoff (build/signoff-1g25). Hours of work, so not in make signoff.
@@ -521,6 +528,15 @@ drc-coverage:
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(GRADE_NAME).csv --def build/$(GRADE_NAME)/6_final.def $(DRC_LEFS)
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact.csv --def build/$(DESIGN)_compact/6_final.def $(DRC_LEFS)
 .PHONY: drc-coverage drc-coverage-eco
+
+# release 1.5 by release 1.3's rule: draws of its layout, its whole sign-off's draw counted first, until fewer than ten
+# windows are untaken or twenty draws have run, then the untaken windows by place
+drc-coverage-lp:
+	test -f build/signoff-compact-lp/report.json || { echo "drc-coverage-lp: run make signoff first (build/signoff-compact-lp)"; exit 1; }
+	PARALLEL=$(DRC_PARALLEL) CORES=2 scripts/drc_draws.sh -l "Release 1.5 (layout of run R21)" signoff/$(DESIGN)_compact_lp.toml 2 \
+	  default=build/signoff-compact-lp
+	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact_lp.csv --def build/$(DESIGN)_compact_lp/6_final.def $(DRC_LEFS)
+.PHONY: drc-coverage-lp
 
 # release 1.4: the windows that hold the fix's changed wires, then draws of its layout until each has been taken or
 # twenty draws have run, its whole sign-off's draw counted first; the other windows keep release 1.3's coverage

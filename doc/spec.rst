@@ -1282,3 +1282,51 @@ releases, check FIXED as well. Its own cases are the test ``fixed``
    * - Weight write during a FIXED frame
      - Classes 1 to 15 of an idle set rewritten during a FIXED frame, then
        read back by frames with FIXED at 0 (design review, row I2)
+
+Release 1.5
+-----------
+
+Release 1.5 is the low-power revision of the compact derivative. Its
+function is release 1.4's, with the FIXED register as ordinary logic, and
+it is laid out anew in release 1.3's slot with the same outline, ports,
+pins and pin order. The chip gives it a standard-cell budget at full load
+of at most 17.40 mW (the sign-off's ``power_mw - macro_power_mw`` on the
+test ``workload``, functional mode, TT), 90% of release 1.3's 19.33 mW;
+the SRAM allowance is unchanged. The RTL is release 1.1's patched copy with
+``eco/fixed_class.patch`` and then ``eco/low_power.patch`` applied to a
+copy of its own (``make lp-source``), so releases 1.0 to 1.4 keep their
+sources and layouts.
+
+The power patch changes how the weights unit holds the two active weight
+pairs. The array sees phases 0 and 1 in one cycle and phases 2 and 3 in
+the next. In release 1.4 the pair that the array saw and the pair that
+waited swapped registers at every array step, so 800 flops changed at
+every cycle of full load. In release 1.5 each pair stays in its own
+registers from one load to the next, and a select picks the pair that the
+array sees.
+
+==================================  ===================================  ===================
+Register                            Loaded                               Clock
+==================================  ===================================  ===================
+``g_active[p].shown_word_q``        ``next_q[p]`` at a weight load       load gate
+``g_active[p].waiting_word_q``      ``next_q[p+2]`` at a weight load     load gate
+``u_weights.pair_q``                0 at a load, inverted at a step      ``clk``, enable
+                                    without one; no reset                ``wgt_step``
+==================================  ===================================  ===================
+
+The array's weights are ``pair_q ? waiting_word_q : shown_word_q`` for each
+lane p. A load comes only with a step (``wgt_step`` is the valid cycle or
+the load), so a load shows the first pair of the next weights and hides
+the second, and each step after it shows the pair that waited, as release
+1.4's swap did. Like the words, the select has no reset: the first load of
+a frame sets it before a valid pixel uses the weights.
+
+Assertions in ``ksr_weights`` check the select (it clears at a load, flips
+at a step without one and holds otherwise) and, outside scan shift, that
+the pair that the array sees and the pair that waits follow release 1.4's
+swapping registers at every edge. The assertions of the top level on the
+active gates now ask for the load alone. The equivalence checker proves
+release 1.5's RTL against its netlist, but its proof of release 1.4's RTL
+against that netlist ends without an answer, so the change is held by
+these assertions on every run of the locked testbench and by the patch's
+mutants (``make own-lp-mutants``).

@@ -313,7 +313,7 @@ clock pins included. Four changes of the tree alone were tried.
   L9 (L10) they saved 0.007 mW for 3.5 ps, so they were left out.
 * The sign-off's extraction gives M3 and M4 the least capacitance on clock
   nets (0.130 and 0.131 fF/um against 0.138 on M5 and M6 and 0.157 on M7,
-  ``scripts/layer_capacitance.py`` on run R19's TT extraction), but the
+  ``make layer-capacitance`` on run R19's TT extraction, runs/layer_capacitance_r19.txt), but the
   spread is under 0.075 mW for the whole tree, and the flow prices M4 above
   M5, so the builder added 288 buffers when told so (L2d). The clock stays
   on M4 to M7.
@@ -334,12 +334,13 @@ the three repairs, whatever the margin given. L1's smaller margins removed
 2,075 buffers (0.33 mW). The sign-off of L5's layout (``--only
 slack,clocks,electrical``) found hold at FF 3.5 ps above zero and setup at
 +33.2 ps, so the padding was not needed, and the flow's own hold figure
-(+3.6 ps) agreed with the sign-off's within 0.2 ps. The scan links keep
-their buffers: they are the links between leaves whose arrivals differ by
-more than the flop's clock-to-output time less its hold time and the 8 ps
-of uncertainty, and chain order was not changed. The SRAM inputs keep the
-flow constraints' 20 ps beyond the uncertainty, which the repair meets
-with its own choice of cells.
+(+3.6 ps) agreed with the sign-off's within 0.2 ps. Most of the padding sat on
+scan links, which need a buffer only between leaves whose arrivals differ
+by more than the flop's clock-to-output time less its hold time and the
+8 ps of uncertainty. With the padding off, release 1.5 has 466 scan-link
+buffers against run R19's 2,371, so chain order and link length were not
+changed. The SRAM inputs keep the flow constraints' 20 ps beyond the
+uncertainty, and hold repair meets it with 569 buffers (1,055 in R19).
 
 Recovery and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,3 +379,74 @@ L9's settings with the patch are the revision's layout. Against release
 against the goal of 17.40 mW. Of this, about 0.45 mW comes from the new
 layout itself (L0), 0.33 mW from the hold padding (L5), 2.16 mW from the
 patch (L7r) and 0.19 mW from placement for power (L9).
+
+Breakdown after the levers
+--------------------------
+
+``make power-breakdown-lp`` breaks run R21, the sign-off of release 1.5,
+down in the same way (``runs/power_breakdown_lp.csv``), on release 1.5's
+own tree, global-route and ECO stages.
+
+==========================  ======  ======  =======  ======  =======
+Kind                        R19             R21              Change
+--------------------------  --------------  ---------------  -------
+\                           Cells   mW      Cells    mW      mW
+==========================  ======  ======  =======  ======  =======
+Clock-tree buffers          606     2.962   314      1.889   -1.073
+Clock gates                 79      0.283   79       0.355   +0.072
+Flops                       6,714   7.683   6,718    6.229   -1.454
+Hold buffers                4,319   0.469   1,394    0.100   -0.369
+Repair buffers              2,236   1.263   2,670    1.455   +0.192
+Port, tie and spare cells   744     0.026   744      0.027   +0.001
+Logic                       21,041  6.652   20,846   6.351   -0.301
+Standard cells              35,739  19.336  32,765   16.405  -2.931
+==========================  ======  ======  =======  ======  =======
+
+The weights unit's registers fell from 2.319 to 0.812 mW. The pair
+multiplexers and the select's fanout are logic that feeds the filter
+array's operand registers, so the array's combinational share rose from
+5.919 to 6.499 mW, and the clock gates of the weight pairs, which now
+stay shut between loads, moved power from the tree's leaves to the gates'
+own outputs. Hold buffers at the scan links fell from 2,371 to 466 and at
+the SRAM inputs from 1,055 to 569; no hold buffer was added by the ECO on
+the routed design. No cell is SLVT, and LVT cells are 28.8% of the cells
+(29.2% in R19).
+
+Sign-off
+--------
+
+Run R21 is ``signoff run signoff/koala_sr_compact_lp.toml --record`` at
+commit baa010a on the layout that commit bd0cae4's settings and patch
+built (the assertions that commit a71ff46 added to the patch leave the
+synthesized netlist byte for byte the same, so no stage ran again):
+``SIGNOFF PASS`` with 30 checks. The goal ``cell_power_mw`` reads 16.405 mW
+(``power_mw`` 39.085, ``macro_power_mw`` 22.680).
+
+================================  ====================  =============================
+Check (run R21)                   Limit                 Figure
+================================  ====================  =============================
+Standard-cell power, full load    at most 17.40 mW      16.405 mW (R19: 19.336)
+Setup at SS, 889 ps               >= 0                  +32.3 ps
+Hold at SS and FF                 >= 0                  +18.4 ps, +3.7 ps
+Port registers from the mean      44.45 ps (own 30)     12.2 ps at SS
+Clock slew at TT                  60 ps                 35.4 ps
+Slew and load                     Liberty limits        0 over, worst slew 276.5 ps
+                                                        (``hold6500``) at SS
+Static IR drop, VDD and VSS       3%                    1.57%, 1.43%
+Die area                          at most 27,630 um2    27,556.6 um2
+Ports, pins, pin order, outline   release 1.3's         0 changes (``frozen``)
+Pin list, abstract                release 1.3's         equal (``rebuilt``)
+Mutants caught (control)          sign-off's bar        93.3% (90.0%)
+================================  ====================  =============================
+
+The mutant draw left 0, 28, 91 and 94. Mutant 28 (``entry_q[50]`` of the
+window's first ring entry inverted) is release 1.4's mutant 27 under a new
+number, and 91 and 94 are the control draw's, unchanged since release 1.1.
+Mutant 0 holds the enable of the first lane's ``u_cg_waiting`` at 1, so
+the waiting words take the next weights at every edge. The locked bench
+does not see it: the next words change only when the next weights arrive,
+one cycle before a load, and no run puts a valid pixel on the waiting pair
+in that cycle. Its test is the own gate check, whose entry that holds the
+same gate open fails on ``waiting_cg``, and the patch's mutant
+``waiting_gate_every_step`` fails on the same assertion.
+
