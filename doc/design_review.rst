@@ -382,7 +382,7 @@ stand in runs/.
        chains that cannot shift.
      - serious
      - The spares are made in the derivative's own stage after stitching and
-       before repair (``flow/compact/spares.tcl``): 30 clusters, gates and
+       before repair (``flow/spares.tcl``): 30 clusters, gates and
        ties dont_touch, flops free with CLK, SE, SI and D tied. The check
        and the scan-shift script set ``spare_*`` flops aside by name, print
        their count, and fail unless each has CLK, SE and SI tied and no

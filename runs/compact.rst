@@ -9,11 +9,14 @@ the constraints are release 1.0's (``constraints/koala_sr_compact.*.sdc``
 hold them under the derivative's name for the hand-off views). ``make
 GRADE=compact`` (or ``make compact-TARGET``) builds it in
 ``build/koala_sr_compact``, with its own settings (``flow/settings_compact.tcl``,
-read after the common ones) and its own stage scripts in ``flow/compact``,
-which take the place of the common ones by name: macros, grid, spares,
-repair, detailed placement and the final stage. No file or variable that a
-stage of releases 1.0 to 1.2 reads or sums was changed, so their stage sums
-are as before.
+read after the common ones) and, when it was built, its own stage scripts
+in ``flow/compact``, which took the place of the common ones by name:
+macros, grid, spares, repair, detailed placement and the final stage. No
+file or variable that a stage of releases 1.0 to 1.2 reads or sums was
+changed, so their stage sums were as before. Release 1.5 folded these
+scripts back into the common ones as settings of ``settings_compact.tcl``
+and moved the spare stage to ``flow/spares.tcl``; the rebuilt final DEF of
+this release is unchanged (run record of release 1.5, section "Folds").
 
 This record covers the outline, the floorplan's derivation, the synthesis
 trials (run P3), the grid and bump trials (run P4) and the layout of commit
@@ -118,7 +121,7 @@ next-weight registers of ``u_wb2`` and ``u_wb3`` at their ``rd_out`` pins.
 Spare cells
 -----------
 
-``flow/compact/spares.tcl`` is a stage of the derivative's own between scan
+``flow/spares.tcl`` (``flow/compact/spares.tcl`` when it was built) is a stage of the derivative's own between scan
 stitching and repair. It places 30 clusters, each of two NAND2x1, two
 NOR2x1, two INVx2, one AOI22x1, one OAI22x1, one BUFx2 and one SDFHx1 scan
 flop, all in RVT, with one TIELOx1 that ties every input of the cluster
@@ -136,7 +139,8 @@ more, outside the line buffers' lane blockages (and their mouths up to the
 macros' keep-out), and more than 3 um from any next-weight register. The
 nearest two clusters stand 17.0 um apart; 4 clusters are in the shared and
 bank channels and 26 in the band. The derivative's own constraint check
-(``flow/compact/checks.tcl``) sets the 30 unclocked spare flops aside by
+(``flow/compact/checks.tcl`` when it was built, now the common check with
+spare cells set) sets the 30 unclocked spare flops aside by
 name and fails on any other unclocked register.
 
 The spare map, ``views/koala_sr_compact.spares.tsv`` (written by

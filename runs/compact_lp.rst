@@ -254,6 +254,43 @@ the script reads do not hold the SRAMs. Release
 1.0 has no power figure here. The reach of each lever is an estimate until a
 routed trial measures it.
 
+Folds and common scripts
+------------------------
+
+Release 1.3 ran five stage scripts of its own from ``flow/compact``
+(macros, grid, repair, detailed placement and the final stage) and its own
+check file. Before any layout of release 1.5, each difference became a
+setting that the common script reads, and the copies were removed.
+
+======================  ================================================================
+Common script           Setting of ``flow/settings_compact.tcl`` that it now reads
+======================  ================================================================
+``macros.tcl``          ``shared_channel_lane``: the fifth line buffer faces the west
+                        bank column's channel, and the shared channel is checked
+``pdn.tcl``             ``bank_m5_strap_pitch``: the weight banks' own m5 straps
+``repair.tcl``          ``repair_start``: repair starts from the database with the
+                        spare cells
+``checks.tcl``          ``spare_cells``: the constraint check sets the unclocked spare
+                        flops aside by name
+``detail_place.tcl``,   the same as the common scripts once the check reads
+``final.tcl``           ``spare_cells``
+======================  ================================================================
+
+The spare stage, which has no common counterpart, moved to
+``flow/spares.tcl``. The common scripts also gained the settings that
+release 1.5 uses, each off by default: ``clock_tree_options``,
+``eco_recover_power`` with its margin, ``eco_repair_design_options`` and
+``area_per_power`` (read by the router's hook ``power_pricing``). Releases
+1.0 to 1.4 were rebuilt and compared with the committed sums of their
+final DEFs (``make final-def-sums``) twice: after the folds, and after the
+last change of a common script. All five matched both times, so no fold
+was undone. ``make final-def-sums-selftest`` changes one digit of release
+1.0's sum and sees the comparison fail::
+
+  build/koala_sr/6_final.def: FAILED
+  sha256sum: WARNING: 1 computed checksum did NOT match
+  final-def-sums-selftest: a wrong sum fails
+
 Levers on routed layouts
 ------------------------
 
