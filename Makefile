@@ -468,7 +468,7 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	$(MAKE) own-compact-lp || status=1; \
 	exit $$status
 
-# the final layouts of releases 1.0 to 1.4 must equal their releases byte for byte: a moved cell under release 1.4's
+# the final layouts of the released versions must equal their releases byte for byte: a moved cell under release 1.4's
 # frozen start would still pass its frozen check, since that check compares with the rebuilt start
 FINAL_DEF_SUMS ?= doc/final_def_sums.sha256
 final-def-sums:
@@ -537,6 +537,7 @@ drc-coverage-lp:
 	  default=build/signoff-compact-lp
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact_lp.csv --def build/$(DESIGN)_compact_lp/6_final.def $(DRC_LEFS)
 .PHONY: drc-coverage-lp
+
 
 # release 1.4: the windows that hold the fix's changed wires, then draws of its layout until each has been taken or
 # twenty draws have run, its whole sign-off's draw counted first; the other windows keep release 1.3's coverage

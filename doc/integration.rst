@@ -610,6 +610,71 @@ on the three leaves that gained a spare flop, and its range and the port
 registers' offsets from the mean are release 1.3's within 0.2 ps (run
 record, section "Clock leaves").
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function laid out anew for less power in
+release 1.3's slot: the same outline (203.31 x 135.54 um), ports, pin
+places, pin order, clock, modes and SRAMs, under the name
+``koala_sr_compact_lp`` for its views (run R21, run record "Release 1.5
+low-power revision"). The weights unit holds its two active weight pairs
+without swapping them (specification, section "Release 1.5"); nothing
+changes at the ports, and the software rule of release 1.4 holds.
+
+================================  ==================  ==================
+Power at TT, standard cells       Release 1.4 (R19)   Release 1.5 (R21)
+================================  ==================  ==================
+Full load, sign-off               19.336 mW           16.405 mW
+Full load, own measurement        19.612 mW           16.611 mW
+Idle, own measurement             1.09 mW (5.6%)      0.954 mW (5.7%)
+1080p60, own measurement          5.57 mW (28.4%)     4.665 mW (28.1%)
+================================  ==================  ==================
+
+The SRAMs' share is unchanged (``macro_power_mw`` 22.680 mW against
+22.696), and the standard-cell budget of the chip for this block is
+17.40 mW at full load.
+
+``make compact_lp-views`` writes the views in
+``build/koala_sr_compact_lp/views``; the LEF, timing models, pin list,
+chain file and spare map are committed in ``views/``:
+
+=========================================  ==================================================
+View of release 1.5                        Content
+=========================================  ==================================================
+``koala_sr_compact_lp.lef``                Release 1.3's abstract, byte for byte: the
+                                           threshold voltages in use are the same, so the
+                                           obstructions that name their implant layers are
+                                           too
+``koala_sr_compact_lp.pins.tsv``           Release 1.3's pin list, byte for byte (the
+                                           sign-off's ``rebuilt`` check compares it)
+``koala_sr_compact_lp_ss.lib``,            New timing models: the shorter clock tree moves
+``koala_sr_compact_lp_ff.lib``             the insertion at SS from 244.9 to 201.0 ps (early)
+                                           and the port arcs with it
+``koala_sr_compact_lp.scan_chains.tsv``    New: ten chains of 560 flops and two of 559
+``koala_sr_compact_lp.spares.tsv``         New: 30 clusters placed again, all free
+``koala_sr_compact_lp.func.ss.sdc`` and    The clock at 889 ps and port budgets of 355 ps,
+so on                                      as release 1.3
+Netlist, SPEF, GDS                         New, sums in ``doc/release_sums_compact_lp.csv``
+=========================================  ==================================================
+
+``make GRADE=compact_lp handoff-check`` timed the 1,800 port slacks of the
+handed-off constraints on run R21's layout and extraction: all equal the
+sign-off's within 0.00 ps (``runs/handoff_constraints_compact_lp.csv``;
+the reference arrivals are in ``doc/handoff_arrivals_compact_lp.csv``).
+``make GRADE=compact_lp liberty-check`` compared the 36 figures of the
+timing models with the block's own timing: none differs by more than
+0.87 ps (``doc/liberty_check_compact_lp.csv``).
+
+The chip keeps release 1.3's abstract and pin list and takes release 1.5's
+netlist, SPEF, GDS, chain file and timing models. Every port arc of the
+models changed with the new tree: at SS the inputs' hold arcs fall by up
+to 54 ps and their setup arcs rise by up to 54 ps, and clock-to-output
+falls by up to 86 ps, so the chip's top-level timing must be run again
+with the new models. The drop is 1.57% on ``VDD`` and 1.43% on ``VSS``
+with release 1.3's bumps (run R21), the port registers lie within 12.2 ps
+of the mean arrival at SS, and the SRAM inputs keep at least 25.9 ps of
+hold at FF.
+
 What is estimated or unchecked
 ------------------------------
 

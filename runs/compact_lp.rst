@@ -284,7 +284,8 @@ release 1.5 uses, each off by default: ``clock_tree_options``,
 1.0 to 1.4 were rebuilt and compared with the committed sums of their
 final DEFs (``make final-def-sums``) twice: after the folds, and after the
 last change of a common script. All five matched both times, so no fold
-was undone. ``make final-def-sums-selftest`` changes one digit of release
+was undone. Release 1.5's own final DEF (94cbe2de..., run R21) joined the
+list once it was signed off. ``make final-def-sums-selftest`` changes one digit of release
 1.0's sum and sees the comparison fail::
 
   build/koala_sr/6_final.def: FAILED
@@ -408,6 +409,34 @@ step without a load flips it, and it has no reset, like the words. L7r
 saved 2.16 mW on L0 (registers 1.49, clock 0.38, since those registers'
 gates now open only at a load, logic 0.29) and gained 8 ps of setup slack.
 
+The locked bench passes on the patched copy (``signoff run
+signoff/koala_sr_compact_lp.toml --only lock,design,bench``, and in run
+R21). ``make lp-proof`` asked the equivalence checker to prove release
+1.4's patched RTL against release 1.5's synthesized netlist with registers
+free after a reset (mode ``reset``), and release 1.5's RTL against the same
+netlist. The second passed. The first ended without an answer after
+1,167 s (exit 2, "no relation between the registers was found"), and so
+did the weights unit alone in four variants of the job (with and without
+hints, with clock gates as enables, with the registers renamed), each
+within 4 minutes, outside the make targets. A 200-bit model of the two
+pairs, with and without clock gates, was proved equal in mode ``reset`` in
+seconds. An undecided proof is no pass, so the change is held the way the
+specification allows for a change of when registers load: the record
+above says why the outputs cannot differ, and assertions in
+``ksr_weights`` check it at every edge of every run. ``pair_load``,
+``pair_turn`` and ``pair_hold`` check the select, and ``pair_loaded``,
+``pair_swapped`` and ``pair_kept`` check that the pair that the array sees
+and the pair that waits follow release 1.4's swapping registers outside
+scan shift. These are written outside the generate loop: placed inside it,
+the two-state simulator of the sign-off's bench read past values of the
+loop's own signals from the wrong lane and failed every run.
+``make own-lp-mutants`` plants 17 faults in the patched logic and runs
+the frames, classes, hd1080 and reset tests on each: all 17 fail, each
+naming the assertions that fired, among them a select that flips on every
+cycle, which no port-level check saw until ``pair_hold`` was added. Four
+further changes are equal at the ports and pass, each with its reason in
+the script.
+
 Release 1.5
 ~~~~~~~~~~~
 
@@ -487,3 +516,33 @@ in that cycle. Its test is the own gate check, whose entry that holds the
 same gate open fails on ``waiting_cg``, and the patch's mutant
 ``waiting_gate_every_step`` fails on the same assertion.
 
+Own figures
+-----------
+
+``make own-compact-lp`` measured release 1.5's final layout with run R21's
+report. Its power comes from the simulator's activity on the routed netlist
+at 889 ps and the router's timer at TT, so it reads a little above the
+sign-off's (16.611 against 16.405 mW, +1.3%).
+
+==================================  ================  ================  ===============
+Figure (FIXED at 0)                 Release 1.4 R19   Release 1.5 R21   Target
+==================================  ================  ================  ===============
+Full load, standard cells           19.612 mW         16.611 mW         at most 17.65
+Idle (20,000 cycles)                1.09 mW, 5.6%     0.954 mW, 5.7%    at most 15% and
+                                                                        1.09 mW
+1080p60                             5.57 mW, 28.4%    4.665 mW, 28.1%   at most 40% and
+                                                                        5.57 mW
+Full load with FIXED set            19.020 mW         15.941 mW         none
+Full load with BILINEAR set         19.52 mW          16.514 mW         none
+==================================  ================  ================  ===============
+
+The other own figures: no SLVT cell; 6,571 of 6,718 flops behind clock
+gates (97.8%, or 97.4% with the 30 free spare flops counted as ungated);
+the SRAM inputs' hold at FF at least 25.9 ps (1,482 pins, none under
+20 ps); the clock at SS from 223.5 to 252.2 ps, with the 204 port
+registers from 13.1 ps early to 4.9 ps late against the mean; scan shift
+through ten chains of 560 flops and two of 559, 7,840 edges, 0 faults; the
+four-state run (3 reset edges, 258 cycles, 0 faults); the gate check (53 of
+53 bad inputs fail); and ``make own-compact-lp-selftest``, whose planted
+faults all fail. The utilization is 69.6%, with 36,389 cells of 5,479 um2.
+The floorplan and scan check passes with the 30 spare clusters free.

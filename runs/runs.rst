@@ -84,6 +84,13 @@ R19  commit 75b4401,      sign-off,       +30.8    0     +10.4  n/a       0     
 R20  clean clone of       sign-off,       +30.8    0     +10.4  n/a       0       5,652     release.rst; releases 1.0
      commit 3aa3858       --release and                                                     to 1.4, same layouts as
                           own scripts                                                       R8, R9, R14, R16 and R19
+L0   release 1.5's        sign-off        +27.3    0     +7.4   n/a       n/a     n/a       compact_lp.rst; release
+to   power trials         power (and                                                        1.4's RTL and then the
+L10                       timing for L3,                                                    patch, 16.398 to 19.717 mW
+                          L5)
+R21  commit baa010a,      sign-off,       +32.3    0     +3.7   n/a       0       5,374     compact_lp.rst; release
+     release 1.5          --record and                                                      1.5, 16.405 mW, SIGNOFF
+                          own scripts                                                       PASS
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -202,6 +209,14 @@ LVS. No global route runs on the whole design in this stage, so there is
 no overflow to report. R19 is ``SIGNOFF PASS`` with 30 checks and
 ``--record`` (final DEF 57d33a4b...), and the own scripts (``make
 own-compact-eco``).
+
+L0 to L10 are the trial layouts of release 1.5 (run record "Release 1.5
+low-power revision"), each in a build folder of its own and judged by the
+sign-off's power check; their row gives L0's setup and hold, the flow's
+own figures. R21 is ``SIGNOFF PASS`` with 30 checks and ``--record`` on
+the layout of L9's settings with the patch (final DEF 94cbe2de...), and
+the own scripts (``make own-compact-lp``). Its area is the
+sign-off's cell area.
 
 R20 is the release run of release 1.4 (run record "Releases"): ``make
 signoff`` in a fresh clone of commit 3aa3858, which rebuilt and signed off
