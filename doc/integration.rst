@@ -700,6 +700,12 @@ SRAM (whose GDS holds no SRAM layout, see above), 15 and 7 more lie on the
 die's edge, and 31 and 4 lie elsewhere in the logic
 (``scripts/drc_untaken_places.py``, run by ``make drc-coverage``).
 
+Release 1.5's layout was drawn twenty times by release 1.3's rule (run
+R21's whole sign-off and seeds 2 to 20, ``make drc-coverage-lp``): 197 of
+its 294 windows were taken with no marker outside the stock rules, and 97
+were never taken and are unchecked by DRC, 85 of them at least half over
+an SRAM (runs/drc_coverage.rst).
+
 Release 1.4 changed wires in 29 windows of release 1.3's layout. Twenty
 draws of release 1.4's layout (run R19's and nineteen more) took 26 of them
 with no marker outside the stock rules; the other three, c05r08, c07r08 and

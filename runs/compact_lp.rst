@@ -546,3 +546,16 @@ four-state run (3 reset edges, 258 cycles, 0 faults); the gate check (53 of
 53 bad inputs fail); and ``make own-compact-lp-selftest``, whose planted
 faults all fail. The utilization is 69.6%, with 36,389 cells of 5,479 um2.
 The floorplan and scan check passes with the 30 spare clusters free.
+
+DRC coverage
+------------
+
+``make drc-coverage-lp`` drew release 1.5's layout by release 1.3's rule:
+run R21's whole sign-off counts as the first draw, and seeds 2 to 20 ran
+three at a time on two cores each, 12 to 14 minutes a draw, until twenty
+draws existed (fewer than ten untaken windows was not reached). Every draw
+passed with no marker outside the stock rules. 197 of the 294 windows were
+taken at least once, and 97 never were: 85 of them lie at least half over
+an SRAM, 8 on the die's edge outside the SRAMs and 4 elsewhere. Those 97
+are unchecked by DRC; runs/drc_coverage.rst lists them by place.
+
