@@ -158,16 +158,16 @@ derivative's floorplan and judged at placement and at global route
 (``make compact-stage-report`` for the chosen one; the trial's own logs for
 the other):
 
-==============================  ==========  ==========  =========  =============  =============================
-Synthesis                       Synthesized Placed (ps) Utilization Global route  Worst path at placement
-                                cells                   at place   (ps, SS / FF
-                                                                   hold)
-==============================  ==========  ==========  =========  =============  =============================
-Release 1.0's (full adder,      27,931      +15.4       69%        +27.5 / +8.8   classifier ``cross_xy_q``
-LVT and RVT)                                                                      (square and sum of lanes)
-Release 1.2's (full adder kept  33,523      +40.0       72%        +27.7 / +11.1  classifier ``sum_xx_q``
+==============================  ===========  ===========  ===========  =============  =============================
+Synthesis                       Synthesized  Placed (ps)  Utilization  Global route   Worst path at placement
+                                cells                     at place     (ps, SS / FF
+                                                                       hold)
+==============================  ===========  ===========  ===========  =============  =============================
+Release 1.0's (full adder,      27,931       +15.4        69%          +27.5 / +8.8   classifier ``cross_xy_q``
+LVT and RVT)                                                                          (square and sum of lanes)
+Release 1.2's (full adder kept  33,523       +40.0        72%          +27.7 / +11.1  classifier ``sum_xx_q``
 out, longer search for delay)
-==============================  ==========  ==========  =========  =============  =============================
+==============================  ===========  ===========  ===========  =============  =============================
 
 Release 1.2's synthesis gains 24.6 ps at placement, but the worst path of
 release 1.0's is in the classifier, not in a chain of full adders, and both
@@ -210,7 +210,8 @@ G1, high, low                1.70%     1.77%     VDD (156.2, 76.1); VSS ``u_wb2`
                                                  (185.6, 23.9)
 G1, high, high               1.78%     2.01%     both (156.2, 76.1) bank channel       9.3% of M5
 G2, low, low                 1.62%     1.33%     both (156.5, 34.4) bank channel       18.7% of M5
-G2, low, high                1.59%     1.40%     VDD (156.2, 92.3); VSS (156.9, 123.9) 18.7% of M5
+G2, low, high                1.59%     1.40%     VDD (156.2, 92.3); VSS (156.9,        18.7% of M5
+                                                 123.9)
 G2, high, low                1.34%     1.69%     VDD (156.8, 34.6); VSS ``u_wb2``      18.7% of M5
                                                  (185.6, 23.9)
 ===========================  ========  ========  ====================================  ========================

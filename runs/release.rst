@@ -418,3 +418,93 @@ fixed-map-selftest``). In a fresh clone of commit 42baef3 with only
 ``PATH``, an empty ``HOME`` and ``TERM`` set, ``.ci/run`` passed (exit 0) in
 12 min 43 s, from 00:33:29 to 00:46:12 UTC, after release run R20 ended and
 with nothing else running on the machine.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 4453e8d (tag ``release-1.5``). Its RTL, model and
+bench are release 1.1's with ``eco/fixed_class.patch`` and then
+``eco/low_power.patch`` applied (the patch as of commit a71ff46), and its
+layout is built by ``make compact_lp-gds`` in ``build/koala_sr_compact_lp``
+with release 1.5's settings (commit bd0cae4). Its views are committed as
+``views/koala_sr_compact_lp*`` (commit baa010a). The commits after
+4453e8d add records and documents only.
+
+Run R22
+~~~~~~~
+
+The release run is ``make signoff`` in a fresh clone of commit 4453e8d at
+``/work/rel22``, beside the locked files, with an empty ``HOME`` and build
+folder (only ``PATH``, ``HOME`` and ``TERM`` set), followed by ``signoff
+run --release`` on each of the six configurations on the same build, each
+with its own ``--out``, at three threads each, in two rounds of three.
+``make signoff`` ran on 8 threads beside the last eight of release 1.5's
+DRC draws (three at a time on two cores each) for its first 70 minutes;
+the ``--release`` runs ran with nothing else on the machine. The lock check
+ran in every sign-off.
+
+The memory check is run R20's: one ``--release`` run of release 1.0, the
+largest block, peaked at 11.3 GB at three threads, so three at once stay
+under 34 GB of the machine's 47 GB, and each round started its three runs
+together. The machine's used memory was sampled every 10 s.
+
+The run started at 03:10:40 UTC and ended at 05:52:50 UTC (2 h 42 min
+10 s). The used memory peaked at 31.8 GB in the first round (05:11:06) and
+at 24.3 GB in the second (05:33:57), and no run was stopped.
+
+==========================================  ============  ====  ===============================
+Step                                        Time          Exit  Verdict
+==========================================  ============  ====  ===============================
+``make signoff`` (six releases: final DEF   118 min 54 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+sums, flow, views, checks, sign-offs, own                       (1.1), 31 (1.2), 31 (1.3), 31
+scripts, proofs, map check, net diff, new                       (1.4) and 31 (1.5)
+paths, release 1.5's mutants)
+``--release``, release 1.0 (from 05:09:35)  22 min 10 s   0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1 (from 05:09:35)  23 min 4 s    0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.2 (from 05:09:35)  22 min 32 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.3 (from 05:32:39)  18 min 59 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.4 (from 05:32:39)  19 min 36 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.5 (from 05:32:39)  20 min 11 s   0     ``SIGNOFF PASS``, 31 passed
+==========================================  ============  ====  ===============================
+
+The last lines of the twelve sign-off runs::
+
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_lp: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_lp: 31 passed; not applicable: antenna, levels, faults
+
+The final DEFs that ``make signoff`` built (SHA-256)::
+
+  d315c3d098a69e763c9eb38ec43ad4d22c4033dbb44c15fd985a4b597a8577b9  build/koala_sr/6_final.def
+  56d1d75b335c2817b30e267832dcf66fc5fae414af377fbe2fc259918a99123c  build/koala_sr_bilinear/6_final.def
+  e81b58c32fee9b432880a6cff54cd9a666276ee497184739357ad01996c4cd65  build/koala_sr_1g25/6_final.def
+  5feddbe23670aa6d60cb1d597d1e7e6e3d52d9a3e366051dd1f1a28b9d37b99a  build/koala_sr_compact/6_final.def
+  57d33a4b778e8b019c447358a70d29ba8eee3a7eef0e42496088e35fa48cd271  build/koala_sr_compact_eco/6_final.def
+  94cbe2deb2431b7a1fa525c12087c6d4a218d9a374357266430325d33e3fd93f  build/koala_sr_compact_lp/6_final.def
+
+They are the sums of runs R8, R9, R14, R16, R19 and R21, and ``make
+final-def-sums`` compared all six with the committed sums at the start of
+``make signoff``'s checks (each OK). The clone's working tree held no
+change after the run, and tb/pending was empty, so every release passed
+with no open item. In the same run ``make signoff`` printed::
+
+  eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+  fixed proof: release 1.1 and release 1.4 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+  map check: 75 rows, 18 spare cells used, 0 faults
+  net diff: 45 nets changed, 45 listed by the stage, the same
+  lp mutants: 17 of 17 killed, 4 equal at the ports and passing, 36 s
+
+Release 1.5's own figures equal run R21's: 16.611 mW at full load, 0.954
+mW idle (5.7%), 4.665 mW at 1080p60 (28.1%), 15.941 mW with FIXED set and
+16.514 mW with BILINEAR set; the gate check (53 of 53), scan shift through
+12 chains (0 faults), the four-state run (0 faults) and the floorplan and
+scan check passed.

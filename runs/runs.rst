@@ -91,6 +91,9 @@ L10                       timing for L3,                                        
 R21  commit baa010a,      sign-off,       +32.3    0     +3.7   n/a       0       5,374     compact_lp.rst; release
      release 1.5          --record and                                                      1.5, 16.405 mW, SIGNOFF
                           own scripts                                                       PASS
+R22  clean clone of       sign-off,       +32.3    0     +3.7   n/a       0       5,374     release.rst; releases 1.0
+     commit 4453e8d       --release and                                                     to 1.5, same layouts as
+                          own scripts                                                       R8, R9, R14, R16, R19, R21
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -217,6 +220,12 @@ own figures. R21 is ``SIGNOFF PASS`` with 30 checks and ``--record`` on
 the layout of L9's settings with the patch (final DEF 94cbe2de...), and
 the own scripts (``make own-compact-lp``). Its area is the
 sign-off's cell area.
+
+R22 is the release run of release 1.5 (run record "Releases"): ``make
+signoff`` in a fresh clone of commit 4453e8d, which rebuilt and signed off
+all six releases on the final DEFs of R8, R9, R14, R16, R19 and R21, then
+``--release`` on each configuration in two rounds of three. The row gives
+the release 1.5 figures.
 
 R20 is the release run of release 1.4 (run record "Releases"): ``make
 signoff`` in a fresh clone of commit 3aa3858, which rebuilt and signed off
