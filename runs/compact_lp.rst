@@ -214,9 +214,10 @@ Levers
 ~~~~~~
 
 The levers are ranked by the power they can reach, estimated from the
-figures above. Each is judged on a routed layout with the sign-off's power
-run before the next is taken. Their sum is close to the 1.936 mW needed, so
-the RTL lever may be needed too.
+figures above, and each was judged on a routed layout with the sign-off's
+power run (section "Levers on routed layouts"). Their estimated sum was
+close to the 1.936 mW needed, so the RTL lever was expected to be needed
+too.
 
 ====  ===============================================  ===========  =============================================
 Rank  Lever                                            Reach, mW    Basis (run R19)
