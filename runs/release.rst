@@ -508,3 +508,8 @@ mW idle (5.7%), 4.665 mW at 1080p60 (28.1%), 15.941 mW with FIXED set and
 16.514 mW with BILINEAR set; the gate check (53 of 53), scan shift through
 12 chains (0 faults), the four-state run (0 faults) and the floorplan and
 scan check passed.
+
+After the run, ``.ci/run`` in a fresh clone of commit c8d8ab7 with only
+``PATH``, an empty ``HOME`` and ``TERM`` set passed (exit 0) in 13 min
+18 s, from 05:58:19 to 06:11:37 UTC, with nothing else running. At commit
+b2bab9b, beside three DRC draws, it had taken the same 13 min 18 s.
