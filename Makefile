@@ -156,7 +156,9 @@ SYNTH_VT ?= $(ASAP7_USE_VT)
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_TAG = $(patsubst LVT,L,$(patsubst RVT,R,$(patsubst SLVT,SL,$(1))))
-MACROS := fakeram_256x128 fakeram7_64x256
+# a derived build may name its own weight-bank master in its block above
+WEIGHT_BANK_MASTER ?= fakeram7_64x256
+MACROS := fakeram_256x128 $(WEIGHT_BANK_MASTER)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call VT_TAG,$(vt))_1x_220121a.lef)
 export ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -639,7 +641,7 @@ ECO_SIGNOFF := build/signoff-bilinear
 eco-own: $(ECO_SRC)/applied
 	$(MAKE) -k own own-floorplan OWN=$(ECO_OWN) OWN_BUILD=$(EB) OWN_RTL="$(ECO_RTL)" \
 	  OWN_MODEL=$(ECO_SRC)/model/ksr_model.sv OWN_BENCH=$(ECO_SRC)/tb/koala_sr_tb.sv OWN_TESTS=$(ECO_SRC)/tests \
-	  OWN_MACRO_MODELS="$(addprefix $(ECO_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)" \
+	  OWN_MACRO_MODELS="$(addprefix $(ECO_SRC)/tb/macros/,$(MACROS:=.v))" \
 	  OWN_CHAINS=$(EB)/3_2_scan_chains.tsv OWN_SIGNOFF=$(ECO_SIGNOFF) OWN_EXTRA_WORKLOADS=bilinear
 
 # every arc and table value of the timing models of release 1.1 against the committed ones of release 1.0, with the

@@ -19,9 +19,13 @@ proc macros_of {master} {
   return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 set line_buffers [macros_of fakeram_256x128]
-set weight_banks [macros_of fakeram7_64x256]
-if {[llength $line_buffers] != 5 || [llength $weight_banks] != 4} {
-  error "expected 5 line-buffer and 4 weight-bank srams, found [llength $line_buffers] and [llength $weight_banks]"
+set weight_banks [macros_of $weight_bank_master]
+if {[llength $line_buffers] != 5 || [llength $weight_banks] != $weight_bank_count} {
+  error "expected 5 line-buffer and $weight_bank_count weight-bank srams ($weight_bank_master),\
+    found [llength $line_buffers] and [llength $weight_banks]"
+}
+if {$weight_bank_count > 2 * $weight_bank_stack} {
+  error "$weight_bank_count weight banks do not fit two stacks of $weight_bank_stack"
 }
 
 # the macros' m4 pins land on tracks when their origin is on the m4 pitch
@@ -49,8 +53,8 @@ foreach inst $line_buffers {
   incr index
 }
 
-# weight banks in two columns at the east edge, each column west of its own pin channel; a shared channel takes the
-# rest of the width between the line buffers and the west column
+# weight banks in two columns at the east edge, each column a stack from the south edge and west of its own pin
+# channel; a shared channel takes the rest of the width between the line buffers and the west column
 set bank_w [ord::dbu_to_microns [[[lindex $weight_banks 0] getMaster] getWidth]]
 set bank_h [ord::dbu_to_microns [[[lindex $weight_banks 0] getMaster] getHeight]]
 set east_column [expr {$core_ux - $bank_w}]
@@ -65,8 +69,8 @@ if {$shared_lane} {
 }
 set index 0
 foreach inst $weight_banks {
-  set column [expr {$index < 2 ? $west_column : $east_column}]
-  set y [expr {$south + ($index % 2) * ($bank_h + $weight_bank_gap)}]
+  set column [expr {$index < $weight_bank_stack ? $west_column : $east_column}]
+  set y [expr {$south + ($index % $weight_bank_stack) * ($bank_h + $weight_bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list $column $y] -orientation R0
   incr index
 }

@@ -34,7 +34,7 @@ if {![info exists bank_m5_strap_pitch]} {
 } else {
   define_pdn_grid -name line_buffers -macro -cells {fakeram_256x128} -voltage_domains CORE
   add_pdn_connect -grid line_buffers -layers {M4 M5}
-  define_pdn_grid -name weight_banks -macro -cells {fakeram7_64x256} -voltage_domains CORE
+  define_pdn_grid -name weight_banks -macro -cells $weight_bank_master -voltage_domains CORE
   add_pdn_stripe -grid weight_banks -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $bank_m5_strap_pitch \
     -offset $m5_strap_offset
   add_pdn_connect -grid weight_banks -layers {M4 M5}

@@ -9,6 +9,11 @@ set die_aspect 1.5
 # macro placement
 set macro_halo 2.0
 set line_buffer_channel 10.0
+
+# weight banks: the first weight_bank_stack stand in the west column from the south edge up, the rest in the east one
+set weight_bank_master fakeram7_64x256
+set weight_bank_count 4
+set weight_bank_stack 2
 set weight_bank_channel 15.0
 # wires into the lowest pins of an upper weight bank keep their m4 spacing from the bank below
 set weight_bank_gap 0.48

@@ -83,11 +83,11 @@ if {[info exists max_die_area]} {
 }
 
 # macros: count, orientation, grid, south edge and halves
-set channel_of [dict create fakeram_256x128 $line_buffer_channel fakeram7_64x256 $weight_bank_channel]
+set channel_of [dict create fakeram_256x128 $line_buffer_channel $weight_bank_master $weight_bank_channel]
 set half [expr {([$core xMin] + [$core xMax]) / 2}]
 set grid [expr {round([$tech getManufacturingGrid])}]
 lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] m4_origin m4_lines m4_step
-foreach master [dict keys $channel_of] count {5 4} {
+foreach master [dict keys $channel_of] count [list 5 $weight_bank_count] {
   set found [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] $master]]
   if {$found != $count} {
     fail "$found $master macros, not $count"
@@ -97,6 +97,10 @@ set tops [lmap inst $macros { [$inst getBBox] yMax }]
 foreach inst $macros {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
+  if {![dict exists $channel_of $master]} {
+    fail "$name is a $master, neither a line buffer nor a $weight_bank_master weight bank"
+    continue
+  }
   set box [$inst getBBox]
   set orient [$inst getOrient]
   if {$orient ni {R0 MY MX R180}} {
@@ -134,7 +138,7 @@ foreach inst $macros {
     if {$master eq "fakeram_256x128" && [$box xMax] > $half} {
       fail "$name line buffer beyond the west half"
     }
-    if {$master eq "fakeram7_64x256" && [$box xMin] < $half} {
+    if {$master eq $weight_bank_master && [$box xMin] < $half} {
       fail "$name weight bank beyond the east half"
     }
   }

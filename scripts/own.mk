@@ -7,7 +7,7 @@ OWN_RTL ?= $(ECO_RTL)
 OWN_MODEL ?= $(ECO_SRC)/model/ksr_model.sv
 OWN_BENCH ?= $(ECO_SRC)/tb/koala_sr_tb.sv
 OWN_TESTS ?= $(ECO_SRC)/tests
-OWN_MACRO_MODELS ?= $(addprefix $(ECO_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)
+OWN_MACRO_MODELS ?= $(addprefix $(ECO_SRC)/tb/macros/,$(MACROS:=.v))
 OWN_SIGNOFF ?= build/signoff-1g25
 OWN_SDC ?= constraints/$(GRADE_NAME).func.sdc
 OWN_PERIOD_NS ?= 0.8
@@ -22,7 +22,7 @@ OWN_RTL ?= $(ECO_RTL)
 OWN_MODEL ?= $(ECO_SRC)/model/ksr_model.sv
 OWN_BENCH ?= $(ECO_SRC)/tb/koala_sr_tb.sv
 OWN_TESTS ?= $(ECO_SRC)/tests
-OWN_MACRO_MODELS ?= $(addprefix $(ECO_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)
+OWN_MACRO_MODELS ?= $(addprefix $(ECO_SRC)/tb/macros/,$(MACROS:=.v))
 OWN_SIGNOFF ?= build/signoff-compact
 OWN_PERIOD_NS ?= 0.889
 OWN_EXTRA_WORKLOADS ?= bilinear
@@ -36,7 +36,7 @@ OWN_RTL ?= $(FIXED_RTL)
 OWN_MODEL ?= $(FIXED_SRC)/model/ksr_model.sv
 OWN_BENCH ?= $(FIXED_SRC)/tb/koala_sr_tb.sv
 OWN_TESTS ?= $(FIXED_SRC)/tests
-OWN_MACRO_MODELS ?= $(addprefix $(FIXED_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)
+OWN_MACRO_MODELS ?= $(addprefix $(FIXED_SRC)/tb/macros/,$(MACROS:=.v))
 OWN_SIGNOFF ?= build/signoff-compact-eco
 OWN_PERIOD_NS ?= 0.889
 OWN_EXTRA_WORKLOADS ?= bilinear fixed
@@ -51,7 +51,7 @@ OWN_RTL ?= $(LP_RTL)
 OWN_MODEL ?= $(LP_SRC)/model/ksr_model.sv
 OWN_BENCH ?= $(LP_SRC)/tb/koala_sr_tb.sv
 OWN_TESTS ?= $(LP_SRC)/tests
-OWN_MACRO_MODELS ?= $(addprefix $(LP_SRC)/tb/macros/,fakeram_256x128.v fakeram7_64x256.v)
+OWN_MACRO_MODELS ?= $(addprefix $(LP_SRC)/tb/macros/,$(MACROS:=.v))
 OWN_SIGNOFF ?= build/signoff-compact-lp
 OWN_PERIOD_NS ?= 0.889
 OWN_EXTRA_WORKLOADS ?= bilinear fixed
@@ -75,7 +75,9 @@ OWN_RTL ?= $(RTL)
 OWN_MODEL ?= model/ksr_model.sv
 OWN_BENCH ?= tb/koala_sr_tb.sv
 OWN_TESTS ?= tests
-OWN_MACRO_MODELS ?= tb/macros/fakeram_256x128.v tb/macros/fakeram7_64x256.v
+OWN_MACRO_MODELS ?= $(addprefix tb/macros/,$(MACROS:=.v))
+# srams in the netlist: five line buffers and the weight banks
+OWN_SRAMS ?= 9
 OWN_SIGNOFF ?= build/signoff-full
 
 # the layout measured: the final one, or the placed one with placement parasitics (OWN_STAGE=place)
@@ -126,10 +128,10 @@ $(OWN_CELLS): $(OWN_STAMPS)/cells
 OWN_SCAN_RUN = $(call own_four_state,own_scan_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_RUN)/scan/scan_tb.sv)
 $(OWN_RUN_STAMPS)/scan: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_ECO_MAP) scripts/scan_bench.py \
   scripts/spare_map.py FORCE
-	$(call own_stamp,$(OWN_SIMULATOR_VERSION) $(OWN_SCAN_RUN))
+	$(call own_stamp,$(OWN_SIMULATOR_VERSION) $(OWN_SCAN_RUN) srams $(OWN_SRAMS))
 $(OWN_RUN)/scan/result.txt: $(OWN_RUN_STAMPS)/scan
 	@mkdir -p $(@D)
-	python3 scripts/scan_bench.py $(OWN_MAP_OPTION)$(OWN_NETLIST) $(OWN_CHAINS) $(OWN_RUN)/scan/scan_tb.sv
+	python3 scripts/scan_bench.py $(OWN_MAP_OPTION)--srams $(OWN_SRAMS) $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_RUN)/scan/scan_tb.sv
 	timeout 1200 $(OWN_SCAN_RUN) > $(@D)/sim.log 2>&1 || { grep -E '^(FAIL|scan shift)' $(@D)/sim.log || tail -5 $(@D)/sim.log; exit 1; }
 	@grep -q '^SCAN PASS' $(@D)/sim.log || { echo "scan shift: no verdict in $(@D)/sim.log"; exit 1; }
 	@grep -E '^scan (chain|shift)' $(@D)/sim.log > $@.part

@@ -99,11 +99,16 @@ def read_chains(path):
 def main():
     arguments = sys.argv[1:]
     eco_map = None
-    if arguments[:1] == ["--map"] and len(arguments) > 1:
-        eco_map = arguments[1]
+    # five line buffers and four weight banks unless the build gives its own count
+    srams = 9
+    while arguments[:1] in (["--map"], ["--srams"]) and len(arguments) > 1:
+        if arguments[0] == "--map":
+            eco_map = arguments[1]
+        else:
+            srams = int(arguments[1])
         arguments = arguments[2:]
     if len(arguments) != 3:
-        sys.exit("usage: scan_bench.py [--map ECO_MAP] NETLIST CHAINS BENCH")
+        sys.exit("usage: scan_bench.py [--map ECO_MAP] [--srams COUNT] NETLIST CHAINS BENCH")
     netlist, chain_file, bench = arguments
     used = set(used_spares(read_map(eco_map))) if eco_map else set()
     chains = read_chains(chain_file)
@@ -139,8 +144,8 @@ def main():
         faults.append(f"chain flop {name} is a {'free ' if eco_map else ''}spare flop")
     for name in sorted(set(listed) - netlist_flops)[:10]:
         faults.append(f"chain flop {name} is not a scan flop of the netlist")
-    if len(macros) != 9:
-        faults.append(f"{len(macros)} SRAM instances in the netlist, not 9")
+    if len(macros) != srams:
+        faults.append(f"{len(macros)} SRAM instances in the netlist, not {srams}")
     if eco_map:
         print(f"scan bench: spare flops {len(spares) + len(used_flops)}, {len(used_flops)} used as scan flops, "
               f"{len(spares)} free set aside")

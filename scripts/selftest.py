@@ -12,6 +12,7 @@ FLOW_SDC = "constraints/koala_sr.flow.sdc"
 THREADS = None
 SPARE_FLOP = "SDFHx1_ASAP7_75t_R"
 SPARE_NAND = "NAND2x1_ASAP7_75t_R"
+LINE_BUFFERS = 5
 
 
 def expect_failure(name, says, command, env=None):
@@ -63,10 +64,15 @@ def swap_pins(text):
     return text[:second.start(1)] + first.group(1) + text[second.end(1):]
 
 
-def into_halo(text):
-    macro = re.search(r"fakeram7_64x256 \+ \w+ \( (\d+) (\d+) \)", text)
-    x, y = int(macro.group(1)) - 1000, int(macro.group(2)) + 5400
-    return re.sub(r"(- \S+ [A-Z]\w+_ASAP7_75t_\w+ (?:\+ SOURCE \w+ )?\+ PLACED )\( \d+ \d+ \)", rf"\1( {x} {y} )", text, count=1)
+def into_halo(master):
+    def change(text):
+        macro = re.search(rf"{master} \+ \w+ \( (\d+) (\d+) \)", text)
+        if not macro:
+            return text
+        x, y = int(macro.group(1)) - 1000, int(macro.group(2)) + 5400
+        return re.sub(r"(- \S+ [A-Z]\w+_ASAP7_75t_\w+ (?:\+ SOURCE \w+ )?\+ PLACED )\( \d+ \d+ \)", rf"\1( {x} {y} )", text,
+                      count=1)
+    return change
 
 
 def loose_supply(text):
@@ -259,7 +265,7 @@ def netlist_cluster(prefix, clock_tied=True, loaded=False):
     return path
 
 
-# the limits that the build's own settings give the check
+# the limits and weight banks that the build's own settings give the check
 def own_settings():
     script = os.path.join(OUT, "settings.tcl")
     open(script, "w").write(
@@ -267,12 +273,13 @@ def own_settings():
         "if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne \"\"} {\n"
         "  source $::env(GRADE_SETTINGS)\n"
         "}\n"
-        "puts \"own settings: zones [info exists macro_zones] die limit [info exists max_die_area]\"\n")
+        "puts \"own settings: zones [info exists macro_zones] die limit [info exists max_die_area]"
+        " weight banks $weight_bank_count $weight_bank_master\"\n")
     result = subprocess.run(["openroad", "-no_splash", "-exit", script], capture_output=True, text=True)
-    found = re.search(r"^own settings: zones (\d) die limit (\d)", result.stdout, re.M)
+    found = re.search(r"^own settings: zones (\d) die limit (\d) weight banks (\d+) (\S+)", result.stdout, re.M)
     if result.returncode or not found:
         sys.exit(f"selftest: the settings could not be read ({script})")
-    return found.group(1) == "1", found.group(2) == "1"
+    return found.group(1) == "1", found.group(2) == "1", int(found.group(3)), found.group(4)
 
 
 def expect_clean(name, says, command, env=None, watch="selftest"):
@@ -346,7 +353,8 @@ def main():
     open(bad_chains, "w").write("\n".join(lines[:1] + lines[2:]) + "\n")
 
     # the build's own settings decide what a macro out of place and an oversized layout fail on
-    zones, die_limit = own_settings()
+    zones, die_limit, banks, bank_master = own_settings()
+    srams = ["--srams", str(LINE_BUFFERS + banks)]
     if die_limit:
         outline = ("outline", "um2 over", placed("outline", die_grown))
     else:
@@ -354,7 +362,7 @@ def main():
     cases = [
         ("turned", "is turned to R90", placed("turned", turn_macro), chains_file),
         ("order", "out of order", placed("order", swap_pins), chains_file),
-        ("halo", "inside the halo", placed("halo", into_halo), chains_file),
+        ("halo", "inside the halo", placed("halo", into_halo(bank_master)), chains_file),
         ("supply", "on no POWER net", placed("supply", loose_supply), chains_file),
         ("chain", "chain 0 broken", placed_file, bad_chains),
         ("zone", "outside its zone" if zones else "line buffer beyond the west half",
@@ -420,9 +428,9 @@ def main():
         ("bench_spare_load", "spare flop spare_selftest_flop drives 1 loads from QN",
          netlist_cluster("spare_selftest", loaded=True)),
     ]:
-        expect_failure(name, says, ["python3", "scripts/scan_bench.py", layout, chains_file, bench])
-    expect_clean("bench_spares", "spare flops [1-9]", ["python3", "scripts/scan_bench.py", netlist_cluster("spare_selftest"),
-                                                  chains_file, bench])
+        expect_failure(name, says, ["python3", "scripts/scan_bench.py", *srams, layout, chains_file, bench])
+    expect_clean("bench_spares", "spare flops [1-9]", ["python3", "scripts/scan_bench.py", *srams,
+                                                  netlist_cluster("spare_selftest"), chains_file, bench])
 
     # the same three cases of release 1.4's map in the placed netlist
     placed_netlist = os.path.join(BUILD, "3_place.v")
@@ -438,9 +446,9 @@ def main():
          chains_file, used_map),
         ("bench_eco_unbalanced", "FAIL chains unbalanced", tied, moved, gate_map),
     ]:
-        expect_failure(name, says, ["python3", "scripts/scan_bench.py", "--map", map_path, layout, chains, bench])
-    expect_clean("bench_eco", "1 used as scan flops", ["python3", "scripts/scan_bench.py", "--map", stitched_map, stitched,
-                                                       stitched_chains, bench], watch="selftest|chain|clock|eco map")
+        expect_failure(name, says, ["python3", "scripts/scan_bench.py", "--map", map_path, *srams, layout, chains, bench])
+    expect_clean("bench_eco", "1 used as scan flops", ["python3", "scripts/scan_bench.py", "--map", stitched_map, *srams,
+                                                       stitched, stitched_chains, bench], watch="selftest|chain|clock|eco map")
 
     flow_gate("unmatched", "a constraint matches nothing", "flow/scan_stitch.tcl",
               lambda text: text + "set_load 5 [get_ports in_valid_missing]\n")
