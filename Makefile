@@ -34,6 +34,12 @@ LP_PATCH := eco/low_power.patch
 LP_SRC := build/$(DESIGN)_compact_lp/src
 LP_RTL := $(addprefix $(LP_SRC)/,$(RTL))
 
+# release 1.6, the eight-set derivative: release 1.5's copy with the two-bank weight memory of its own patch after the
+# three others, on a copy of its own
+SETS8_PATCH := eco/eight_sets.patch
+SETS8_SRC := build/$(DESIGN)_sets8/src
+SETS8_RTL := $(addprefix $(SETS8_SRC)/,$(RTL))
+
 # release 1.2, the speed grade at 1.25 GHz: release 1.1's patched copy laid out anew in a build folder of its own,
 # with its own threshold voltages, synthesis options, constraints at 800 ps and settings, read after the common ones.
 # A make call with GRADE=1g25 builds it; a stage of release 1.0 or 1.1 reads none of these, so their sums stay as
@@ -146,8 +152,33 @@ HANDOFF_CSV := runs/handoff_constraints_compact_lp.csv
 HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_compact_lp.csv
 HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_compact_lp.csv
 LIBERTY_CSV := doc/liberty_check_compact_lp.csv
+else ifeq ($(GRADE),sets8)
+# release 1.6: release 1.5's function with eight weight sets in two fakeram7_256x256 banks, laid out anew in release
+# 1.3's slot. Its settings are release 1.5's with its own after them, and its constraints are its own
+SETS8_NAME := $(DESIGN)_sets8
+B := build/$(SETS8_NAME)
+LOGS := $(B)/logs
+SUMS := $(B)/sums
+SYNTH_RTL := $(SETS8_RTL)
+FLOW_SDC := constraints/$(SETS8_NAME).flow.sdc
+SDC := $(FLOW_SDC) constraints/$(SETS8_NAME).func.sdc constraints/$(SETS8_NAME).shift.sdc constraints/$(DESIGN).ports.sdc
+WEIGHT_BANK_MASTER := fakeram7_256x256
+export GRADE_SETTINGS := flow/settings_sets8.tcl
+GRADE_SETTINGS_BASE := flow/settings_compact.tcl flow/settings_compact_lp.tcl
+SPARE_STAGE := 1
+VIEW_NAME := $(SETS8_NAME)
+SIGNOFF_CONFIG := signoff/$(SETS8_NAME).toml
+EARLY_OUT := build/signoff-early-sets8
+SIGNOFF_RUN := build/signoff-sets8
+HANDOFF := build/handoff-sets8
+LIBERTY_CHECK := build/liberty_check-sets8
+RELEASE_SUMS_CSV := doc/release_sums_sets8.csv
+HANDOFF_CSV := runs/handoff_constraints_sets8.csv
+HANDOFF_ARRIVALS_CSV := doc/handoff_arrivals_sets8.csv
+HANDOFF_SPEF_CSV := runs/handoff_delivered_spef_sets8.csv
+LIBERTY_CSV := doc/liberty_check_sets8.csv
 else ifneq ($(GRADE),)
-$(error GRADE=$(GRADE): the derived builds are 1g25, compact, compact_eco and compact_lp)
+$(error GRADE=$(GRADE): the derived builds are 1g25, compact, compact_eco, compact_lp and sets8)
 endif
 
 # platform views at the slow corner, low and regular threshold first
@@ -443,12 +474,16 @@ ci:
 	$(MAKE) lp-source || status=1; \
 	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-lp || status=1; \
 	$(MAKE) GRADE=compact_lp place early check equiv || status=1; \
+	$(MAKE) sets8-source || status=1; \
+	signoff run signoff/$(DESIGN)_sets8.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-sets8 || status=1; \
+	$(MAKE) GRADE=sets8 place early check equiv || status=1; \
 	exit $$status
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
 signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1g25-views 1g25-picture compact-gds compact-views \
-  compact-picture compact_eco-synth compact_eco-gds compact_eco-views fixed-picture compact_lp-gds compact_lp-views compact_lp-picture
+  compact-picture compact_eco-synth compact_eco-gds compact_eco-views fixed-picture compact_lp-gds compact_lp-views compact_lp-picture \
+  sets8-gds sets8-views sets8-picture
 	@status=0; \
 	$(MAKE) final-def-sums || status=1; \
 	$(MAKE) check || status=1; \
@@ -468,6 +503,9 @@ signoff: gds views eco-source eco-synth eco-gds eco-views eco-picture 1g25-gds 1
 	$(MAKE) GRADE=compact_lp check || status=1; \
 	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --out build/signoff-compact-lp || status=1; \
 	$(MAKE) own-compact-lp || status=1; \
+	$(MAKE) GRADE=sets8 check || status=1; \
+	signoff run signoff/$(DESIGN)_sets8.toml -j $(THREADS) --out build/signoff-sets8 || status=1; \
+	$(MAKE) own-sets8 || status=1; \
 	exit $$status
 
 # the final layouts of the released versions must equal their releases byte for byte: a moved cell under release 1.4's
@@ -539,6 +577,14 @@ drc-coverage-lp:
 	  default=build/signoff-compact-lp
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact_lp.csv --def build/$(DESIGN)_compact_lp/6_final.def $(DRC_LEFS)
 .PHONY: drc-coverage-lp
+
+# release 1.6 by the same rule
+drc-coverage-sets8:
+	test -f build/signoff-sets8/report.json || { echo "drc-coverage-sets8: run make signoff first (build/signoff-sets8)"; exit 1; }
+	PARALLEL=$(DRC_PARALLEL) CORES=2 scripts/drc_draws.sh -l "Release 1.6 (layout of run R23)" signoff/$(DESIGN)_sets8.toml 2 \
+	  default=build/signoff-sets8
+	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_sets8.csv --def build/$(DESIGN)_sets8/6_final.def $(DRC_LEFS)
+.PHONY: drc-coverage-sets8
 
 
 # release 1.4: the windows that hold the fix's changed wires, then draws of its layout until each has been taken or
@@ -758,9 +804,30 @@ $(LP_SRC)/applied: build/$(DESIGN)_compact_lp/sums/source
 	touch $@
 $(LP_RTL): $(LP_SRC)/applied ;
 .PHONY: lp-source
+
+# and release 1.6's: make sets8-place
+sets8-%: sets8-source
+	$(MAKE) GRADE=sets8 $*
+
+# release 1.6's copy: the four patches in order
+sets8-source: $(SETS8_SRC)/applied
+build/$(DESIGN)_sets8/sums/source: $(ECO_PATCH) $(FIXED_PATCH) $(LP_PATCH) $(SETS8_PATCH) $(ECO_COPIED) FORCE
+	$(call sum,patch -p1)
+$(SETS8_SRC)/applied: build/$(DESIGN)_sets8/sums/source
+	rm -rf $(SETS8_SRC)
+	mkdir -p $(SETS8_SRC)
+	tar -cf - $(ECO_COPIED) | tar -xf - -C $(SETS8_SRC)
+	patch -d $(SETS8_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(SETS8_SRC) -p1 --no-backup-if-mismatch < $(FIXED_PATCH)
+	patch -d $(SETS8_SRC) -p1 --no-backup-if-mismatch < $(LP_PATCH)
+	patch -d $(SETS8_SRC) -p1 --no-backup-if-mismatch < $(SETS8_PATCH)
+	touch $@
+$(SETS8_RTL): $(SETS8_SRC)/applied ;
+.PHONY: sets8-source
 endif
 
 clean:
-	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/$(DESIGN)_compact_lp build/signoff-ci build/signoff-ci-compact-lp build/signoff-early-compact-lp build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 build/signoff-early-compact $(HANDOFF) $(LIBERTY_CHECK)
+	rm -rf $(B) $(EB) $(GB) build/$(DESIGN)_compact build/$(DESIGN)_compact_lp build/$(DESIGN)_sets8 build/signoff-ci build/signoff-ci-compact-lp \
+	  build/signoff-early-compact-lp build/signoff-ci-sets8 build/signoff-early-sets8 build/signoff-ci-bilinear build/signoff-ci-1g25 build/signoff-early build/signoff-early-1g25 build/signoff-early-compact $(HANDOFF) $(LIBERTY_CHECK)
 
 FORCE:

@@ -57,6 +57,20 @@ OWN_PERIOD_NS ?= 0.889
 OWN_EXTRA_WORKLOADS ?= bilinear fixed
 endif
 
+# release 1.6 measures its own patched copy, with two weight banks, on its own layout in release 1.3's slot
+ifeq ($(GRADE),sets8)
+OWN ?= build/own-sets8
+OWN_RTL ?= $(SETS8_RTL)
+OWN_MODEL ?= $(SETS8_SRC)/model/ksr_model.sv
+OWN_BENCH ?= $(SETS8_SRC)/tb/koala_sr_tb.sv
+OWN_TESTS ?= $(SETS8_SRC)/tests
+OWN_MACRO_MODELS ?= $(addprefix $(SETS8_SRC)/tb/macros/,$(MACROS:=.v))
+OWN_SIGNOFF ?= build/signoff-sets8
+OWN_PERIOD_NS ?= 0.889
+OWN_EXTRA_WORKLOADS ?= bilinear fixed
+OWN_SRAMS ?= 7
+endif
+
 OWN ?= build/own
 OWN_THREADS := 4
 include tools/own_tools.mk
@@ -67,7 +81,7 @@ OWN_ECO_MAP ?=
 OWN_MAP_OPTION = $(if $(OWN_ECO_MAP),--map $(OWN_ECO_MAP) )
 
 .PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan \
-  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-compact-lp own-compact-lp-selftest own-fixed-mutants own-lp-mutants own-stamp-selftest
+  own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-compact-lp own-compact-lp-selftest own-sets8 own-sets8-selftest own-fixed-mutants own-lp-mutants own-sets8-mutants own-stamp-selftest
 
 # the design measured, its sources and its sign-off run; release 1.1 gives its own build and patched copy
 OWN_BUILD ?= $(B)
@@ -182,6 +196,16 @@ $(OWN)/lp_mutants.txt: $(OWN_STAMPS)/lp_mutants
 	  || { cat $@.part; exit 1; }
 	@mv $@.part $@
 own-lp-mutants: $(OWN)/lp_mutants.txt
+	@cat $<
+
+# release 1.6: mutants of the two-bank fetch, the write wait and the set bits, each killed by a bench run or an assertion
+$(OWN_STAMPS)/sets8_mutants: $(OWN_CELLS) $(OWN_MACRO_MODELS) $(OWN_RTL) $(OWN_MODEL) $(OWN_BENCH) scripts/sets8_mutants.py FORCE
+	$(call own_stamp,$(OWN_SIMULATOR_VERSION) $(OWN_GATES_RUN))
+$(OWN)/sets8_mutants.txt: $(OWN_STAMPS)/sets8_mutants
+	python3 scripts/sets8_mutants.py $(OWN)/sets8_mutants '$(OWN_GATES_RUN)' $(patsubst %/,%,$(sort $(dir $(OWN_RTL)))) > $@.part \
+	  || { cat $@.part; exit 1; }
+	@mv $@.part $@
+own-sets8-mutants: $(OWN)/sets8_mutants.txt
 	@cat $<
 
 # activity of the three workloads on the netlist, then standard-cell power at the typical corner
@@ -474,6 +498,13 @@ own-compact-lp: $(LP_SRC)/applied
 
 own-compact-lp-selftest: $(LP_SRC)/applied
 	$(MAKE) -k own-selftest own-check-selftest GRADE=compact_lp
+
+# release 1.6 on build/koala_sr_sets8 and its whole sign-off
+own-sets8: $(SETS8_SRC)/applied
+	$(MAKE) -k own own-floorplan own-sets8-mutants GRADE=sets8
+
+own-sets8-selftest: $(SETS8_SRC)/applied
+	$(MAKE) -k own-selftest own-check-selftest GRADE=sets8
 
 # release 1.4 on build/koala_sr_compact_eco and its whole sign-off
 own-compact-eco: $(FIXED_SRC)/applied

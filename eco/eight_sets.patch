@@ -1,0 +1,486 @@
+diff -ruN a/rtl/koala_sr.sv b/rtl/koala_sr.sv
+--- a/rtl/koala_sr.sv
++++ b/rtl/koala_sr.sv
+@@ -30,12 +30,12 @@
+   logic [11:0]         height;
+   logic [25:0]         strength;
+   logic [7:0]          coherence;
+-  logic [1:0]          wset;
++  logic [2:0]          wset;
+   logic                bilinear;
+   logic                fixed;
+ 
+   logic                wgt_wr_valid;
+-  logic [7:0]          wgt_wr_addr;
++  logic [8:0]          wgt_wr_addr;
+   logic [199:0]        wgt_wr_data;
+   logic                wgt_wr_busy;
+ 
+@@ -73,7 +73,7 @@
+   logic                wgt_step;
+   logic                wgt_load;
+   logic                fetch;
+-  logic [5:0]          fetch_addr;
++  logic [6:0]          fetch_addr;
+   logic                fetch_bilinear;
+   logic                fetch_fixed;
+   logic                weights_bilinear;
+@@ -319,8 +319,9 @@
+ 
+   // clock-gate enables that follow the array's valid cycles
+   // The base stages open in the valid cycle and in each of the next three. The
+-  // active weight registers open only when a patch's weights load, and their
+-  // pair select steps in every valid cycle and at that load.
++  // shown pair of active weights opens only when a patch's weights load, the
++  // waiting pair in the cycle after, and their pair select steps in every
++  // valid cycle and at that load.
+   base_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_base.g_stage[0].u_cg.en == pixel_valid);
+   base_cg_1: assert property (@(posedge clk) disable iff (!rst_n_q)
+     rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
+@@ -330,8 +331,8 @@
+     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) |-> u_base.g_stage[3].u_cg.en == $past(pixel_valid, 3));
+   shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
+     u_weights.g_active[0].u_cg_shown.en == wgt_load && u_weights.g_active[1].u_cg_shown.en == wgt_load);
+-  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
+-    u_weights.g_active[0].u_cg_waiting.en == wgt_load && u_weights.g_active[1].u_cg_waiting.en == wgt_load);
++  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |->
++    u_weights.g_active[0].u_cg_waiting.en == $past(wgt_load) && u_weights.g_active[1].u_cg_waiting.en == $past(wgt_load));
+   pair_step: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> wgt_step == (pixel_valid || wgt_load));
+ 
+ endmodule
+diff -ruN a/rtl/ksr_classify.sv b/rtl/ksr_classify.sv
+--- a/rtl/ksr_classify.sv
++++ b/rtl/ksr_classify.sv
+@@ -10,12 +10,12 @@
+   input  logic               col_first,
+   input  logic [25:0]        set_strength,
+   input  logic [7:0]         set_coherence,
+-  input  logic [1:0]         set_wset,
++  input  logic [2:0]         set_wset,
+   input  logic               set_bilinear,
+   input  logic               set_fixed,
+   input  logic [49:0]        prev_col,
+   output logic               fetch,
+-  output logic [5:0]         fetch_addr,
++  output logic [6:0]         fetch_addr,
+   output logic               fetch_bilinear,
+   output logic               fetch_fixed,
+   output logic               frame_fetched
+@@ -102,7 +102,7 @@
+   logic        setting_clk;
+   logic [25:0] strength_q;
+   logic [7:0]  coherence_q;
+-  logic [1:0]  wset_q;
++  logic [2:0]  wset_q;
+   logic        bilinear_q;
+   logic        fixed_q;
+ 
+diff -ruN a/rtl/ksr_config.sv b/rtl/ksr_config.sv
+--- a/rtl/ksr_config.sv
++++ b/rtl/ksr_config.sv
+@@ -18,12 +18,12 @@
+   output logic [11:0]  height,
+   output logic [25:0]  strength,
+   output logic [7:0]   coherence,
+-  output logic [1:0]   wset,
++  output logic [2:0]   wset,
+   output logic         bilinear,
+   output logic         fixed,
+ 
+   output logic         wgt_wr_valid,
+-  output logic [7:0]   wgt_wr_addr,
++  output logic [8:0]   wgt_wr_addr,
+   output logic [199:0] wgt_wr_data,
+   input  logic         wgt_wr_busy
+ );
+@@ -37,7 +37,7 @@
+   logic [4:0]  weight_due;
+   logic [4:0]  weight_due_next;
+   logic        header_due;
+-  logic [7:0]  address;
++  logic [8:0]  address;
+   logic        beat;
+   logic        control_write;
+ 
+@@ -52,7 +52,7 @@
+   logic [11:0] shadow_height;
+   logic [25:0] shadow_strength;
+   logic [7:0]  shadow_coherence;
+-  logic [1:0]  shadow_wset;
++  logic [2:0]  shadow_wset;
+   logic        shadow_bilinear;
+   logic        shadow_fixed;
+ 
+@@ -61,7 +61,7 @@
+   logic [11:0] next_height;
+   logic [25:0] next_strength;
+   logic [7:0]  next_coherence;
+-  logic [1:0]  next_wset;
++  logic [2:0]  next_wset;
+   logic        next_bilinear;
+   logic        next_fixed;
+ 
+@@ -107,7 +107,7 @@
+ 
+   always_ff @(posedge clk) begin
+     if (beat && header_due)
+-      address <= cfg_data[7:0];
++      address <= cfg_data[8:0];
+   end
+ 
+   assign wgt_wr_addr = address;
+@@ -152,13 +152,13 @@
+     next_bilinear = shadow_bilinear;
+     next_fixed = shadow_fixed;
+     if (control_write) begin
+-      case (address)
++      case (address[7:0])
+         8'h00: next_enable = cfg_data[0];
+         8'h01: if (width_legal) next_width = value_width;
+         8'h02: if (height_legal) next_height = value_height;
+         8'h03: next_strength = cfg_data[25:0];
+         8'h04: next_coherence = cfg_data[7:0];
+-        8'h05: next_wset = cfg_data[1:0];
++        8'h05: next_wset = cfg_data[2:0];
+         8'h06: next_bilinear = cfg_data[0];
+         8'h07: next_fixed = cfg_data[0];
+         default: ;
+diff -ruN a/rtl/ksr_wb_ram.sv b/rtl/ksr_wb_ram.sv
+--- a/rtl/ksr_wb_ram.sv
++++ b/rtl/ksr_wb_ram.sv
+@@ -3,7 +3,7 @@
+   input  logic         scan_en,
+   input  logic         ce,
+   input  logic         we,
+-  input  logic [5:0]   addr,
++  input  logic [7:0]   addr,
+   input  logic [255:0] wd,
+   output logic [255:0] rd
+ );
+@@ -21,7 +21,7 @@
+     .gclk    (ram_clk)
+   );
+ 
+-  fakeram7_64x256 u_ram (
++  fakeram7_256x256 u_ram (
+     .rd_out  (rd),
+     .addr_in (addr),
+     .we_in   (we),
+diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
+--- a/rtl/ksr_weights.sv
++++ b/rtl/ksr_weights.sv
+@@ -5,11 +5,11 @@
+   input  logic                rst_n_q,
+   input  logic                scan_en,
+   input  logic                fetch,
+-  input  logic [5:0]          fetch_addr,
++  input  logic [6:0]          fetch_addr,
+   input  logic                fetch_bilinear,
+   input  logic                fetch_fixed,
+   input  logic                wgt_wr_valid,
+-  input  logic [7:0]          wgt_wr_addr,
++  input  logic [8:0]          wgt_wr_addr,
+   input  logic [199:0]        wgt_wr_data,
+   output logic                wgt_wr_busy,
+   input  logic                wgt_step,
+@@ -23,7 +23,7 @@
+   // pending write
+   logic            pending_clk;
+   logic            pending_q;
+-  logic [7:0]      pending_addr_q;
++  logic [8:0]      pending_addr_q;
+   logic [BITS-1:0] pending_data_q;
+   logic            write_go;
+ 
+@@ -41,32 +41,36 @@
+ 
+   // sram port
+   // The pending write stays busy until the bank's clock edge has taken it, so
+-  // the data register never changes at that edge.
+-  logic [5:0] addr_q;
+-  logic [3:0] ce_q;
++  // the data register never changes at that edge. A fetch reads both banks in
++  // two cycles, so a write waits out the fetch cycle and the one after it.
++  logic [7:0] addr_q;
++  logic [1:0] ce_q;
+   logic       we_q;
+   logic       read_q;
+   logic       arrive_q;
++  logic       second_q;
+ 
+-  assign write_go = pending_q & ~we_q & ~fetch;
++  assign write_go = pending_q & ~we_q & ~fetch & ~read_q;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n_q) begin
+       pending_q <= 1'b0;
+-      ce_q <= 4'd0;
++      ce_q <= 2'd0;
+       we_q <= 1'b0;
+       read_q <= 1'b0;
+       arrive_q <= 1'b0;
++      second_q <= 1'b0;
+     end else begin
+       if (wgt_wr_valid)
+         pending_q <= 1'b1;
+       else if (we_q)
+         pending_q <= 1'b0;
+-      for (int bank = 0; bank < 4; bank++)
+-        ce_q[bank] <= fetch | (write_go & (pending_addr_q[1:0] == bank));
++      for (int bank = 0; bank < 2; bank++)
++        ce_q[bank] <= fetch | read_q | (write_go & (pending_addr_q[0] == bank));
+       we_q <= write_go;
+       read_q <= fetch;
+       arrive_q <= read_q;
++      second_q <= arrive_q;
+     end
+   end
+ 
+@@ -92,22 +96,27 @@
+ 
+   // In a frame with FIXED set, a fetch takes class 0 of the frame's set: the mask is on the fetch leg alone, so a
+   // weight write keeps its own address
+-  logic [5:0] fetch_class_addr;
++  logic [6:0] fetch_class_addr;
+ 
+-  assign fetch_class_addr = {fetch_addr[5:4], fetch_addr[3:0] & {4{~fetch_fixed}}};
++  assign fetch_class_addr = {fetch_addr[6:4], fetch_addr[3:0] & {4{~fetch_fixed}}};
+ 
++  // word j of a class holds phases 2j and 2j+1, one in each bank
+   always_ff @(posedge clk) begin
+     if (fetch)
+-      addr_q <= fetch_class_addr;
++      addr_q <= {fetch_class_addr, 1'b0};
++    else if (read_q)
++      addr_q[0] <= 1'b1;
+     else if (write_go)
+-      addr_q <= pending_addr_q[7:2];
++      addr_q <= {pending_addr_q[8:2], pending_addr_q[1]};
+   end
+ 
+   assign wgt_wr_busy = pending_q;
+ 
+   // banks and next weights
++  // Bank i holds the phases with column offset i. Its first word of a fetch
++  // (phase i) lands a cycle before its second (phase i + 2).
+   logic [255:0]    write_word;
+-  logic [255:0]    read_word [4];
++  logic [255:0]    read_word [2];
+   logic [BITS-1:0] next_q [4];
+ 
+   assign write_word = 256'(pending_data_q);
+@@ -132,44 +141,40 @@
+     .rd      (read_word[1])
+   );
+ 
+-  ksr_wb_ram u_wb2 (
+-    .clk     (clk),
+-    .scan_en (scan_en),
+-    .ce      (ce_q[2]),
+-    .we      (we_q),
+-    .addr    (addr_q),
+-    .wd      (write_word),
+-    .rd      (read_word[2])
+-  );
+-
+-  ksr_wb_ram u_wb3 (
+-    .clk     (clk),
+-    .scan_en (scan_en),
+-    .ce      (ce_q[3]),
+-    .we      (we_q),
+-    .addr    (addr_q),
+-    .wd      (write_word),
+-    .rd      (read_word[3])
+-  );
+-
+-  for (genvar bank = 0; bank < 4; bank++) begin : g_next
+-    logic            next_clk;
+-    logic [BITS-1:0] word_q;
++  for (genvar bank = 0; bank < 2; bank++) begin : g_next
++    logic            first_clk;
++    logic            second_clk;
++    logic [BITS-1:0] first_word_q;
++    logic [BITS-1:0] second_word_q;
+ 
+     ksr_cg u_cg (
+       .clk     (clk),
+       .en      (arrive_q),
+       .test_en (scan_en),
+-      .gclk    (next_clk)
++      .gclk    (first_clk)
+     );
+ 
+-    always_ff @(posedge next_clk) begin
+-      word_q <= read_word[bank][BITS-1:0];
++    ksr_cg u_cg_second (
++      .clk     (clk),
++      .en      (second_q),
++      .test_en (scan_en),
++      .gclk    (second_clk)
++    );
++
++    always_ff @(posedge first_clk) begin
++      first_word_q <= read_word[bank][BITS-1:0];
+     end
+ 
+-    assign next_q[bank] = word_q;
++    always_ff @(posedge second_clk) begin
++      second_word_q <= read_word[bank][BITS-1:0];
++    end
++
++    assign next_q[bank] = first_word_q;
++    assign next_q[bank+2] = second_word_q;
+ 
+     next_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
++    next_second_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
++      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(rst_n_q, 3) |-> u_cg_second.en == $past(fetch, 3));
+   end
+ 
+   // active weights
+@@ -178,14 +183,22 @@
+   // then 2 and 3. Each pair keeps its own registers from one load to the next,
+   // and a select register picks the pair that the array sees, so a step moves
+   // no weight bit. The select has no reset, like the words: the first load sets it.
++  // The waiting pair loads one cycle after the shown pair, since its words
++  // arrive from the second read, and the array first shows it at that edge.
+   logic [BITS-1:0] shown_q [2];
+   logic            pair_q;
++  logic            waiting_load_q;
+ 
+   always_ff @(posedge clk) begin
+     if (wgt_step)
+       pair_q <= ~wgt_load & ~pair_q;
+   end
+ 
++  // no reset, so that a load in a reset cycle fills both pairs as the shown one's gate does
++  always_ff @(posedge clk) begin
++    waiting_load_q <= wgt_step & wgt_load;
++  end
++
+   for (genvar phase = 0; phase < 2; phase++) begin : g_active
+     logic            shown_clk;
+     logic            waiting_clk;
+@@ -201,7 +214,7 @@
+ 
+     ksr_cg u_cg_waiting (
+       .clk     (clk),
+-      .en      (wgt_step & wgt_load),
++      .en      (waiting_load_q),
+       .test_en (scan_en),
+       .gclk    (waiting_clk)
+     );
+@@ -217,51 +230,67 @@
+     assign shown_q[phase] = pair_q ? waiting_word_q : shown_word_q;
+   end
+ 
+-  // the pair that the array sees and the pair that waits follow the swapping registers of release 1.4 edge for edge
+-  // outside scan shift: a load shows the first pair of the next weights and hides the second, a step without a load
+-  // shows the pair that waited, and every other edge keeps both
++  // the pair that the array sees and the pair that waits follow the swapping registers of release 1.5 outside scan
++  // shift, with the second pair a cycle later: a load shows the first pair of the next weights, the second pair takes
++  // the second read's words at the next edge, a step without a load shows the pair that waited, and every other edge
++  // keeps both
+   logic [BITS-1:0] hidden_q [2];
+ 
+   assign hidden_q[0] = pair_q ? g_active[0].shown_word_q : g_active[0].waiting_word_q;
+   assign hidden_q[1] = pair_q ? g_active[1].shown_word_q : g_active[1].waiting_word_q;
+ 
+   for (genvar phase = 0; phase < 2; phase++) begin : g_follow
++    logic [BITS-1:0] second_pair;
++
++    assign second_pair = pair_q ? shown_q[phase] : hidden_q[phase];
++
+     pair_loaded: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(wgt_step && wgt_load && !scan_en) |->
+-      shown_q[phase] === $past(next_q[phase]) && hidden_q[phase] === $past(next_q[phase+2]));
++      shown_q[phase] === $past(next_q[phase]));
++    pair_loaded_second: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
++      $past(wgt_step && wgt_load && !scan_en, 2) && $past(!scan_en) && !$isunknown(pair_q) |-> second_pair === $past(next_q[phase+2]));
+     pair_swapped: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
+-      $past(wgt_step && !wgt_load && !scan_en && !$isunknown(pair_q)) |-> shown_q[phase] === $past(hidden_q[phase]) && hidden_q[phase] === $past(shown_q[phase]));
++      $past(wgt_step && !wgt_load && !scan_en && !$isunknown(pair_q)) |->
++      shown_q[phase] === ($past(waiting_load_q) ? $past(next_q[phase+2]) : $past(hidden_q[phase])) && hidden_q[phase] === $past(shown_q[phase]));
+     pair_kept: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(!wgt_step && !scan_en && !$isunknown(pair_q)) |->
+-      shown_q[phase] === $past(shown_q[phase]) && hidden_q[phase] === $past(hidden_q[phase]));
++      shown_q[phase] === $past(shown_q[phase]) && hidden_q[phase] === ($past(waiting_load_q) ? $past(next_q[phase+2]) : $past(hidden_q[phase])));
+   end
+ 
+   assign weights = {shown_q[1], shown_q[0]};
+   assign weights_bilinear = shown_bilinear_q;
+ 
+   // clock-gate enables
+-  // A bank opens in the cycle after every fetch and in the cycle that writes a
+-  // pending word into it. The active registers step as ksr_window asks, which
+-  // the top level checks.
++  // A bank opens in the two cycles after every fetch and in the cycle that
++  // writes a pending word into it. The active registers step as ksr_window
++  // asks, which the top level checks.
+   pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
+   wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+-    rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
++    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_wb0.u_cg.en == ($past(fetch) || $past(fetch, 2) || (we_q && !pending_addr_q[0])));
+   wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+-    rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
+-  wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+-    rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
+-  wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+-    rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
+-  wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
++    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_wb1.u_cg.en == ($past(fetch) || $past(fetch, 2) || (we_q && pending_addr_q[0])));
++  wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch && !read_q) && !$past(we_q));
+ 
+   // the fetched flag holds until the next registers take the word
+   fetch_spacing: assert property (@(posedge clk) disable iff (!rst_n_q) fetch |-> !read_q && !arrive_q);
+ 
++  // two reads a fetch, word 0 and then word 1 of the class, with no write between or on them
++  fetch_apart: assert property (@(posedge clk) disable iff (!rst_n_q) fetch |-> !read_q && !arrive_q && !second_q);
++  first_read: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(fetch) |->
++    ce_q == 2'b11 && !we_q && addr_q == {$past(fetch_class_addr), 1'b0});
++  second_read: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(fetch, 2) |->
++    ce_q == 2'b11 && !we_q && addr_q == {$past(addr_q[7:1]), 1'b1});
++  write_apart: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && we_q |->
++    !$past(fetch) && !$past(fetch, 2) && $onehot(ce_q) && ce_q[pending_addr_q[0]]);
++  write_wait: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) &&
++    $past(pending_q && !we_q && !write_go) && $past(pending_q && !we_q && !write_go, 2) |-> !(pending_q && !we_q && !write_go));
++
+   // a load shows the first pair, and each step after it the other
+   pair_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(wgt_step && wgt_load && !scan_en) |-> !pair_q);
+   pair_turn: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
+     $past(wgt_step && !wgt_load && !scan_en && !$isunknown(pair_q)) |-> pair_q != $past(pair_q));
+   pair_hold: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(!wgt_step && !scan_en && !$isunknown(pair_q)) |-> pair_q == $past(pair_q));
+ 
+-  // next weights are loaded in the cycle before the active registers take them
++  // next weights are loaded in the cycle before the active registers take them, the second pair a cycle later
+   next_ready: assert property (@(posedge clk) disable iff (!rst_n_q) wgt_load |-> $past(arrive_q));
++  waiting_ready: assert property (@(posedge clk) disable iff (!rst_n_q) waiting_load_q |-> $past(second_q));
+ 
+ endmodule
+diff -ruN a/tb/macros/fakeram7_256x256.v b/tb/macros/fakeram7_256x256.v
+--- a/tb/macros/fakeram7_256x256.v
++++ b/tb/macros/fakeram7_256x256.v
+@@ -0,0 +1,26 @@
++module fakeram7_256x256 (
++  output reg [255:0] rd_out,
++  input      [7:0]   addr_in,
++  input              we_in,
++  input      [255:0] wd_in,
++  input              clk,
++  input              ce_in
++);
++
++  reg [255:0] mem [0:255];
++
++  // a write replaces the whole word
++  always @(posedge clk) begin
++    if (ce_in && we_in)
++      mem[addr_in] <= wd_in;
++  end
++
++  // read data exist only in the cycle after a read
++  always @(posedge clk) begin
++    if (ce_in && !we_in)
++      rd_out <= mem[addr_in];
++    else
++      rd_out <= {256{1'bx}};
++  end
++
++endmodule
