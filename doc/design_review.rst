@@ -15,7 +15,9 @@ from the review of the plan of release 1.3, the compact derivative with
 spare cells. Findings I1 to I5 come from the review of the plan of release
 1.4, the FIXED register made as a metal-only change with release 1.3's
 spare cells. Findings J1 to J5 come from the review of the plan of release
-1.5, the low-power revision of the compact derivative.
+1.5, the low-power revision of the compact derivative. Findings K1 to K5 come
+from the review of the plan of release 1.6, the eight-set derivative with
+two weight banks.
 
 A covering test is a testbench run (``test=NAME``), an assertion in the RTL
 or one of the project's own scripts. The results of the runs and scripts
@@ -580,3 +582,80 @@ stand in runs/.
      - The breakdown of runs/compact_lp.rst: 4,319 hold buffers in release
        1.4 (1,908 tree, 1,632 global route, 779 ECO; 0.469 mW) and 4,279 in
        release 1.0.
+   * - K1
+     - Four locked runs (``frames``, ``config`` and ``stress`` at seeds 1
+       and 2) put random bits into every field that release 1.5 ignores.
+       Weight headers are ``{4'h2, ignored[27:0], address[7:0]}``, and WSET
+       writes carry random bits above ``[1:0]``. The derivative reads header
+       bit 8 and WSET bit 2, so about half of each set's words would land in
+       set s + 4 and half of the frames would select it, and the scoreboard
+       would stop on a class that the stimulus never wrote. Listing the
+       cases as misses cannot help, because the bench check needs BENCH
+       PASS and the locked pending row gives only SIGNOFF OPEN, which a
+       release run refuses. Software for release 1.5 may set both bits.
+     - serious
+     - ``eco/eight_sets.patch`` makes one edit to the locked stimulus in the
+       copy, which starts header noise at bit 9 and WSET noise at bit 3.
+       The patched model follows both bits in every run, and the
+       derivative's own cases cover them. The specification records the
+       edit as the only change to the locked stimulus, and the interface
+       document states that older software setting either bit is not
+       compatible.
+     - CI's bench run of the derivative (``signoff run
+       signoff/koala_sr_sets8.toml --only lock,design,bench``, all twelve
+       runs at BENCH PASS), and a planted mutant that drops header bit 8
+       failing a case of the derivative.
+   * - K2
+     - The common scripts assumed four ``fakeram7_64x256`` banks. The macro
+       stage checked for four and placed them by index modulo 2, which
+       would stack ``u_wb1`` on ``u_wb0`` up to about y = 169 um against a
+       core top near 134.7 um. The grid, the floorplan check, the Makefile
+       and the own power and gate scripts named the old macro or four
+       banks. A change of them in place could move a cell of releases 1.0
+       to 1.5, and the plan had not repeated the order of J4.
+     - serious
+     - The bank count, the master and the placement become settings that
+       the derivative's settings file changes. Those common-script changes
+       come first, and releases 1.0 to 1.5 are rebuilt and compared with
+       their committed sums before the derivative's own layout work.
+     - ``make final-def-sums`` after the common-script changes, and the
+       derivative's floorplan check passing on its placement and failing
+       once on a planted overlap.
+   * - K3
+     - Release 1.5's pair select is held only by its assertions, since its
+       proof against release 1.4's RTL ended without an answer. A waiting
+       pair loaded one cycle after the shown pair breaks ``waiting_cg``,
+       ``pair_loaded`` and ``pair_swapped``, and one more cycle on the
+       pixel side changes ``weight_latency``, ``column_cg``, ``first_cg``
+       and ``second_cg``. Dropped or loosened, they would leave the
+       derivative's weight path without a check.
+     - serious
+     - The waiting pair loads one cycle after the shown pair, and the pixel
+       side is unchanged (specification, section "Release 1.6"). Each
+       assertion that this breaks is restated in ``eco/eight_sets.patch``
+       for the new timing and none is dropped. New assertions check the
+       two reads, the wait of a write and the waiting pair's load, and
+       each restated or new one must fail once on a planted edit.
+     - The patch's assertions firing on planted edits in the project's own
+       mutant script, and the patched runs passing with them in.
+   * - K4
+     - The sign-off takes at most twelve bench runs and the locked bench
+       uses twelve, so cases added as new runs would never run. The bench
+       time against the design file's limit was not recorded.
+     - minor
+     - The new cases join existing runs of the copy, and the bench time is
+       measured and stated.
+     - The bench record of the derivative's runs with their times.
+   * - K5
+     - The allowance of 5.0 mW per bank departs from the requirements'
+       2.5 mW per weight-bank SRAM. It keeps the 10 mW total and assumes
+       the same energy per read in a macro of four times the words, since
+       the kit's Liberty views differ only in area and address width. All
+       17.5 mW of SRAM allowance enters at the south edge, against 12.5 mW
+       there in release 1.5.
+     - minor
+     - The documents mark the allowance as an estimate. The drop on both
+       rails is judged with ``--only ir`` on the first routed layout
+       against a working budget of 2.8%.
+     - Sign-off ``ir`` of the derivative at or under 3% per rail, with the
+       worst point recorded.

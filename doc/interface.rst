@@ -171,6 +171,10 @@ Target  Packet                   Data beats
 other   Unknown                  0
 ======  =======================  ==========
 
+In release 1.6 a weight word header carries its address in bits ``[8:0]``
+and ignores bits ``[35:9]`` (section "Eight weight sets"). A control register
+header uses bits ``[7:0]`` in every release.
+
 A header with an unknown target is consumed alone and has no effect. The
 next beat with ``in_cfg`` high is a header again.
 
@@ -203,7 +207,8 @@ Address  Name         Field     Default  Legal values
 0x02     HEIGHT       [11:0]    2160     even, 4 to 4094
 0x03     STRENGTH     [25:0]    0        any
 0x04     COHERENCE    [7:0]     0        any
-0x05     WSET         [1:0]     0        any
+0x05     WSET         [1:0]     0        any (releases 1.0 to 1.5)
+0x05     WSET         [2:0]     0        any (from release 1.6)
 0x06     BILINEAR     [0]       0        0, 1 (from release 1.1)
 0x07     FIXED        [0]       0        0, 1 (from release 1.4)
 =======  ===========  ========  =======  ===================================
@@ -281,13 +286,13 @@ Weight words
 ------------
 
 A weight word write sets the taps of one phase of one class in one weight
-set. Its header address is ``{set[1:0], class[3:0], phase[1:0]}``. The word
-is 200 bits, and data beat k (k = 0 to 4) carries word bits
-``[40k+39:40k]``. Tap t is the signed 8-bit weight in word bits
-``[8t+7:8t]``, so each data beat holds five taps. Word bits
-``[199:8*TAPS]`` are ignored. The word is written to the weight bank of
-``phase`` at address ``{set, class}``, with the bank bits above 8*TAPS
-written 0.
+set. In releases 1.0 to 1.5 its header address is
+``{set[1:0], class[3:0], phase[1:0]}``. The word is 200 bits, and data beat
+k (k = 0 to 4) carries word bits ``[40k+39:40k]``. Tap t is the signed
+8-bit weight in word bits ``[8t+7:8t]``, so each data beat holds five taps.
+Word bits ``[199:8*TAPS]`` are ignored. In releases 1.0 to 1.5 the word is
+written to the weight bank of ``phase`` at address ``{set, class}``, with
+the bank bits above 8*TAPS written 0.
 
 The phase is p = 2j + i, where i is the column offset and j the row offset of
 the output pixel within the 2x2 output block of its input pixel.
@@ -331,11 +336,32 @@ k     dx   dy   TAPS 25  TAPS 24  TAPS 23  TAPS 22  TAPS 21
 
 The word is written after its fifth data beat, in the first cycle in which
 no class fetch reads the banks. A configuration beat right behind a weight
-word is held for three or four cycles, until that word has been written,
-and the beats behind it wait with it. A pixel beat is not held by a pending
-write. ``in_ready`` is low while the block's two-beat input buffer is full.
-Weight words are kept through reset and are undefined after power-up and
-after a scan test until they are written.
+word is held until that word has been written, for three or four cycles in
+releases 1.0 to 1.5 and for three to five in release 1.6, and the beats
+behind it wait with it. A pixel beat is not held by a pending write.
+``in_ready`` is low while the block's two-beat input buffer is full. Weight
+words are kept through reset and are undefined after power-up and after a
+scan test until they are written.
+
+Eight weight sets
+~~~~~~~~~~~~~~~~~
+
+Release 1.6 holds eight weight sets of 16 classes. WSET's field is
+``[2:0]``, and bits ``[31:3]`` of its data beat are ignored. A weight word's
+header address is ``{set[2:0], class[3:0], phase[1:0]}`` in bits ``[8:0]``,
+and header bits ``[35:9]`` are ignored. The banks and their addresses are
+given in the KOALA-SR specification, section "Release 1.6". With header bit
+8 and WSET bit 2 at 0 the block behaves exactly as release 1.5.
+
+Sets that differ only in bit 2 are separate sets, and every rule for sets
+applies to all eight. A write to set s + 4 during a frame that uses set s
+leaves that frame's weights as they are.
+
+Software for releases 1.0 to 1.5 that sets header bit 8 of a weight word or
+bit 2 of a WSET value is not compatible with release 1.6. The older
+releases ignore both bits, while release 1.6 takes them as bit 2 of the
+set, so such writes and frames reach sets 4 to 7. Software must clear both
+bits when it is to run on releases 1.0 to 1.5 and release 1.6 alike.
 
 Reset
 -----
@@ -404,7 +430,9 @@ resource.
    * - Weight write and class fetch in one cycle
      - The fetch goes ahead and the write waits for the first cycle without a
        fetch. A fetch is never delayed. Each fetch reads each bank word whole,
-       either before or after a write.
+       either before or after a write. In release 1.6 a fetch reads both banks
+       twice, and the write waits for both reads, so they see the banks
+       either both before or both after it.
    * - Weight write to a set used by the frame in progress
      - Which patches of the frame see the new word is not specified. Weights
        must be written to a set that no frame in progress uses, and WSET is

@@ -1330,3 +1330,302 @@ release 1.5's RTL against its netlist, but its proof of release 1.4's RTL
 against that netlist ends without an answer, so the change is held by
 these assertions on every run of the locked testbench and by the patch's
 mutants (``make own-lp-mutants``).
+
+Release 1.6
+-----------
+
+Release 1.6 is the eight-set derivative of release 1.5, for a chip whose
+picture modes switch between up to eight weight sets from frame to frame
+without reloading. Two ``fakeram7_256x256`` weight banks hold eight sets in
+place of release 1.5's four ``fakeram7_64x256`` banks and four sets. The
+function is otherwise release 1.5's, and so are the line buffers, the clock,
+the modes, the power budget and the targets. It is laid out anew in release
+1.3's slot with the same outline, ports, pins and pin order, as the level
+``koala_sr_sets8`` in a build of its own (``make GRADE=sets8``, or ``make
+sets8-TARGET``). The RTL is release 1.5's patched copy with
+``eco/eight_sets.patch`` applied after ``eco/bilinear.patch``,
+``eco/fixed_class.patch`` and ``eco/low_power.patch`` (``make
+sets8-source``), so releases 1.0 to 1.5 keep their sources and layouts.
+
+Weight sets
+~~~~~~~~~~~
+
+WSET's field is [2:0], and a weight word's header address is
+``{set[2:0], class[3:0], phase[1:0]}`` in bits [8:0] (KOALA-SR interface,
+section "Eight weight sets"). The configuration unit keeps nine header bits,
+and ``wgt_wr_addr`` is 9 bits wide. A control register header still decodes
+bits [7:0] alone, so its bit 8 has no effect and writes above 0x07 are
+ignored as before. The classifier's copy of WSET is 3 bits, and the fetch
+address ``fetch_addr`` is ``{WSET[2:0], class[3:0]}``, 7 bits. With header
+bit 8 and WSET bit 2 at 0 the block behaves exactly as release 1.5.
+
+Memories
+~~~~~~~~
+
+The line buffers are release 1.0's. Each weight bank holds the phases of one
+column offset i, and word j of a class holds phase p = 2j + i.
+
+==========  ====================  ==========================================  ==============================
+Instance    Macro                 Word                                        Address
+==========  ====================  ==========================================  ==============================
+``u_wb0``   ``fakeram7_256x256``  Phase 0 (j = 0) or phase 2 (j = 1), TAPS    ``{set[2:0], class[3:0], j}``
+                                  x 8 bits, the rest written 0
+``u_wb1``   ``fakeram7_256x256``  Phase 1 (j = 0) or phase 3 (j = 1), TAPS    ``{set[2:0], class[3:0], j}``
+                                  x 8 bits, the rest written 0
+==========  ====================  ==========================================  ==============================
+
+Eight sets of 16 classes in two words fill the 256 words of a bank. A weight
+word goes to bank ``phase[0]`` at word ``{set, class, phase[1]}``. A class
+fetch reads both banks twice in consecutive cycles, first word 0 (phases 0
+and 1, the pair that the array uses first) and then word 1 (phases 2 and 3).
+That is 4 x 8 x TAPS bits per fetch as before, 800 bits at TAPS = 25.
+
+The block contains seven macros, the five line buffers and the two weight
+banks. This departs from the requirements, which ask for four 64x256 weight
+banks, one per output phase, holding four sets, and nine macros in all. The
+wrappers hold ``ce_in`` low while ``scan_en`` is high, as before. The
+project's own behavioural model of ``fakeram7_256x256`` is written like that
+of ``fakeram7_64x256``. A write replaces the whole word, and read data exist
+only in the cycle after a read.
+
+Class to weights
+~~~~~~~~~~~~~~~~
+
+The second read takes one more cycle. Release 1.6 spends it on the waiting
+pair of active weights (phases 2 and 3), which loads one cycle after the
+shown pair, because the array uses phases 2 and 3 one cycle after phases 0
+and 1. The pixel side is unchanged, so the assertions ``weight_latency``,
+``column_cg``, ``first_cg`` and ``second_cg`` in ``ksr_window`` stay as
+they are. The table continues the one in section "Class to weights" from
+T+5, and a register named in a row is loaded at the end of that cycle.
+
+=====  =================================================================
+Cycle  Stage
+=====  =================================================================
+T+5    Coherence compare and class, fetch address ``{WSET[2:0], class}``
+       with j = 0 in the SRAM address register
+T+6    Read of word 0 of both banks
+T+7    Read of word 1 of both banks, first next weight registers
+       (phases 0 and 1)
+T+8    Second next weight registers (phases 2 and 3), shown pair of the
+       active weight registers
+T+9    Waiting pair of the active weight registers
+=====  =================================================================
+
+At full rate column 2pc+3 enters in T+2, so the shown pair is loaded after
+7 of the 13 cycles, as in release 1.5, and the waiting pair after 8. The
+array uses the shown pair from T+9 and the waiting pair from T+10. Counted
+from a fetch in cycle F (T+5), both banks' ``ce_in`` is high in F+1 and F+2,
+the first next weight registers load at the end of F+2 and the second at
+the end of F+3, ``wgt_load`` is high in F+3, and ``waiting_load_q`` is high
+in F+4.
+
+Weight writes
+~~~~~~~~~~~~~
+
+Fetches are at least four cycles apart, so at full rate the banks are read
+in two of every four cycles. A complete weight word waits in the pending
+register until a cycle that is neither a fetch cycle nor the cycle after one
+(``write_go``), and its bank takes it at the end of the next cycle. The
+write therefore never meets a read, a fetch is never delayed, and a word
+waits at most two cycles. Both reads of a fetch see the banks either before
+or after a write. A write enables only the bank of its phase.
+
+A configuration beat right behind a weight word's last data beat waits at
+the head of the skid buffer while ``wgt_wr_valid`` or ``wgt_wr_busy`` is
+high. The word is valid in the cycle after that beat is taken and pending
+from the next cycle until the cycle in which its bank takes it. The beat is
+therefore held for three cycles when the word does not wait, and for four
+or five when it waits one or two, against three or four in release 1.5.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+These rows take the place of the weight-bank, next weight and active weight
+rows of section "Clock-gate enables". The others are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Gate
+     - Registers
+     - Opens in
+   * - ``u_weights.u_wb0.u_cg``, ``u_wb1.u_cg``
+     - Weight-bank SRAM
+     - F+1 and F+2 (both banks), and the cycle that writes a pending word
+       into that bank. A write follows a cycle with the word pending that
+       is no fetch cycle, no cycle after a fetch and no write cycle.
+   * - ``u_weights.g_next[b].u_cg``
+     - First next weight register of bank b (phase b)
+     - F+2 (``arrive_q``)
+   * - ``u_weights.g_next[b].u_cg_second``
+     - Second next weight register of bank b (phase b + 2)
+     - F+3 (``second_q``)
+   * - ``u_weights.g_active[p].u_cg_shown``
+     - Shown word of lane p (phase p)
+     - The cycle in which a patch's weights load (``wgt_load``)
+   * - ``u_weights.g_active[p].u_cg_waiting``
+     - Waiting word of lane p (phase p + 2)
+     - The cycle after that load (``waiting_load_q``)
+
+``waiting_load_q`` has no reset, like the shown pair's enable, so a load in
+a reset cycle fills both pairs.
+
+Assertions
+~~~~~~~~~~
+
+Every assertion that the two banks and the new timing break is restated in
+``eco/eight_sets.patch`` rather than dropped. Only release 1.5's ``wb2_cg``
+and ``wb3_cg`` leave, with the banks that they named. The other assertions
+are unchanged, among them ``pair_load``, ``pair_turn``, ``pair_hold``,
+``pair_step``, ``shown_cg``, ``next_ready``, ``fetch_spacing`` and
+``pending_cg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - Assertion
+     - Module
+     - Status
+     - Checks
+   * - ``waiting_cg``
+     - ``koala_sr``
+     - restated
+     - The waiting gates open exactly one cycle after ``wgt_load``
+   * - ``pair_loaded``
+     - ``ksr_weights``
+     - restated
+     - After a load the array sees the first next weight words (phases 0
+       and 1)
+   * - ``pair_loaded_second``
+     - ``ksr_weights``
+     - restated
+     - One edge later the waiting pair holds the second next weight words
+       (phases 2 and 3). With ``pair_loaded`` it restates release 1.5's
+       ``pair_loaded``.
+   * - ``pair_swapped``
+     - ``ksr_weights``
+     - restated
+     - A step without a load shows the pair that waited, which is the
+       second pair just loaded when the step follows a load
+   * - ``pair_kept``
+     - ``ksr_weights``
+     - restated
+     - An edge without a step keeps both pairs, apart from the waiting
+       pair's own load
+   * - ``next_cg``
+     - ``ksr_weights``
+     - restated
+     - Each bank's first next weight gate opens two cycles after a fetch
+   * - ``wb0_cg``, ``wb1_cg``
+     - ``ksr_weights``
+     - restated
+     - A bank gate opens in the two cycles after a fetch and in the cycle
+       of its own write
+   * - ``wb_cg_write``
+     - ``ksr_weights``
+     - restated
+     - A write is issued only with a word pending, outside a fetch cycle
+       and the cycle after it, and not right after a write
+   * - ``next_second_cg``
+     - ``ksr_weights``
+     - new
+     - Each bank's second next weight gate opens three cycles after a fetch
+   * - ``fetch_apart``
+     - ``ksr_weights``
+     - new
+     - No fetch within three cycles after a fetch
+   * - ``first_read``
+     - ``ksr_weights``
+     - new
+     - In the cycle after a fetch both banks are read at word 0 of the
+       fetched class, with FIXED's mask applied
+   * - ``second_read``
+     - ``ksr_weights``
+     - new
+     - Two cycles after a fetch both banks are read at word 1 of the same
+       class
+   * - ``write_apart``
+     - ``ksr_weights``
+     - new
+     - A write cycle is neither read cycle of a fetch and enables only the
+       bank of its phase
+   * - ``write_wait``
+     - ``ksr_weights``
+     - new
+     - A pending word waits at most two cycles
+   * - ``waiting_ready``
+     - ``ksr_weights``
+     - new
+     - The waiting pair loads only in the cycle after the second words
+       arrive
+
+Each restated and new assertion must fail once on a planted edit of the
+logic that it checks. Mutants of the patched logic (header bit 8 dropped,
+the two banks or the two reads swapped, a write that ignores its bank's
+reads) must be killed, or a surviving one gets a better test.
+
+Power grid allowance
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank serves two reads per patch. The allowance for the static drop
+keeps the 10 mW of the four weight banks in the two macros, which departs
+from the requirements' 2.5 mW per weight-bank SRAM.
+
+==========================  =====  ===========  ===========
+Macro                       Count  Power (mW)   Total (mW)
+==========================  =====  ===========  ===========
+``fakeram_256x128``         5      1.5          7.5
+``fakeram7_256x256``        2      5.0          10.0
+==========================  =====  ===========  ===========
+
+The 5.0 mW per bank is an estimate. The kit's Liberty view of
+``fakeram7_256x256`` differs from that of ``fakeram7_64x256`` only in area
+and address width, so the same energy per read is assumed. The seven
+macros stand on the south edge, where all 17.5 mW enter.
+
+Verification
+~~~~~~~~~~~~
+
+Sets 0 to 3 must behave as in release 1.5. No equivalence proof can show
+this, because the memory map and the read schedule change, so the locked
+runs are the evidence. The locked testbench is not edited. Four of its runs
+(``frames``, ``config`` and ``stress`` at seeds 1 and 2) fill the fields
+that release 1.5 ignores with random bits, header bit 8 and WSET bit 2
+among them. On the derivative about half of each set's words and half of
+the frames of those runs would move to sets 4 to 7, and the frames would
+read words that the stimulus never wrote.
+
+``eco/eight_sets.patch`` therefore makes one edit to the locked stimulus in
+the derivative's copy. The noise leaves header bit 8 and WSET bit 2 at 0,
+since header noise starts at bit 9 and WSET noise at bit 3. This is the
+only change to the locked stimulus, and every other run and line stays as
+it is. The patched model follows header bit 8 and WSET bit 2 in every run.
+
+The sign-off takes at most twelve bench runs and the locked bench uses all
+twelve, so the derivative's cases join existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Check
+   * - Each set
+     - A frame on each of the eight sets, against the model
+   * - Sets 4 to 7
+     - Every class of each set
+   * - Sets differing in bit 2 alone
+     - Two such sets hold different words, and one is written during a
+       frame that uses the other, which keeps its own weights
+   * - Ignored fields
+     - Header bits [35:9] and WSET bits [31:3] set, with no effect
+   * - FIXED and BILINEAR
+     - Both modes on sets 4 to 7
+   * - Writes at full fetch rate
+     - Weight words back to back while fetches run at full rate
+
+INTEGRATOR: name the run that carries each case above, and give the bench
+time of the twelve runs against the design file's limit.
