@@ -1,3 +1,102 @@
+diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
+--- a/model/ksr_model.sv
++++ b/model/ksr_model.sv
+@@ -132,9 +132,9 @@
+     bit active_bilinear;
+     bit active_fixed;
+ 
+-    byte bank[256][TAPS];
+-    bit bank_known[256];
+-    longint bank_written_at[256];
++    byte bank[512][TAPS];
++    bit bank_known[512];
++    longint bank_written_at[512];
+ 
+     bit locked;
+     int owed;
+@@ -153,7 +153,7 @@
+     // statistics
+     longint beats_checked;
+     longint class_count[16];
+-    longint set_frames[4];
++    longint set_frames[8];
+     longint bilinear_frames;
+     longint bilinear_beats;
+     longint bilinear_weighted_beats;
+@@ -174,7 +174,7 @@
+     longint frames_abandoned;
+ 
+     function new();
+-      for (int a = 0; a < 256; a++) begin
++      for (int a = 0; a < 512; a++) begin
+         bank_known[a] = 0;
+         bank_written_at[a] = 0;
+         for (int t = 0; t < TAPS; t++) begin
+@@ -186,7 +186,7 @@
+       for (int c = 0; c < 16; c++) begin
+         class_count[c] = 0;
+       end
+-      for (int s = 0; s < 4; s++) begin
++      for (int s = 0; s < 8; s++) begin
+         set_frames[s] = 0;
+       end
+       bilinear_frames = 0;
+@@ -232,7 +232,7 @@
+       frames.delete();
+ 
+       // a word that may still have been waiting for its bank cycle
+-      for (int a = 0; a < 256; a++) begin
++      for (int a = 0; a < 512; a++) begin
+         if (bank_known[a] && cycle - bank_written_at[a] <= WRITE_SETTLE_CYCLES) begin
+           bank_known[a] = 0;
+           uncertain.push_back(a);
+@@ -242,7 +242,7 @@
+ 
+     // a scan test leaves every word undefined until it is written again
+     function void forget_weights();
+-      for (int a = 0; a < 256; a++) begin
++      for (int a = 0; a < 512; a++) begin
+         bank_known[a] = 0;
+       end
+       uncertain.delete();
+@@ -295,7 +295,7 @@
+         end
+         3: shadow_strength = int'(value[25:0]);
+         4: shadow_coherence = int'(value[7:0]);
+-        5: shadow_wset = int'(value[1:0]);
++        5: shadow_wset = int'(value[2:0]);
+         6: shadow_bilinear = value[0];
+         7: shadow_fixed = value[0];
+         default: ignored_writes++;
+@@ -311,8 +311,8 @@
+       // The base of a bilinear frame needs no weights, so its own set may be rewritten. The tests are nested
+       // because Verilator read current.bilinear through a null handle when they were joined by &&.
+       if (current != null) begin
+-        if (!current.bilinear && address[7:6] == current.wset) begin
+-          errors.push_back($sformatf("stimulus wrote weight word 0x%02h of set %0d while frame %0d uses that set",
++        if (!current.bilinear && address[8:6] == current.wset) begin
++          errors.push_back($sformatf("stimulus wrote weight word 0x%03h of set %0d while frame %0d uses that set",
+                                      address, current.wset, current.number));
+         end
+       end
+@@ -359,7 +359,7 @@
+           locked_beats++;
+         end else if (owed == 0) begin
+           header_target = int'(data[39:36]);
+-          header_address = int'(data[7:0]);
++          header_address = int'(data[8:0]);
+           if (header_target == TARGET_CONTROL) begin
+             owed = 1;
+           end else if (header_target == TARGET_WEIGHT) begin
+@@ -370,7 +370,7 @@
+           end
+         end else if (header_target == TARGET_CONTROL) begin
+           owed = 0;
+-          write_control(header_address, data[31:0]);
++          write_control(header_address % 256, data[31:0]);
+         end else begin
+           word[40 * (5 - owed) +: 40] = data;
+           owed--;
 diff -ruN a/rtl/koala_sr.sv b/rtl/koala_sr.sv
 --- a/rtl/koala_sr.sv
 +++ b/rtl/koala_sr.sv
@@ -454,6 +553,63 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
 +  waiting_ready: assert property (@(posedge clk) disable iff (!rst_n_q) waiting_load_q |-> $past(second_q));
  
  endmodule
+diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv
+--- a/tb/koala_sr_tb.sv
++++ b/tb/koala_sr_tb.sv
+@@ -111,7 +111,7 @@
+         REG_HEIGHT: field = 12;
+         REG_STRENGTH: field = 26;
+         REG_COHERENCE: field = 8;
+-        REG_WSET: field = 2;
++        REG_WSET: field = 3;
+         REG_BILINEAR: field = 1;
+         default: field = 32;
+       endcase
+@@ -154,7 +154,7 @@
+     function void write_weight_word(int address, bit [199:0] word);
+       bit [31:0] ignored;
+       ignored = junk();
+-      push(1, {4'h2, ignored[27:0], address[7:0]});
++      push(1, {4'h2, ignored[26:0], address[8:0]});
+       for (int k = 0; k < 5; k++) begin
+         push(1, word[40 * k +: 40]);
+       end
+@@ -944,8 +944,9 @@
+       text = {text, $sformatf(" %0d", model.class_count[c])};
+     end
+     $display("SUMMARY beats per class:%s", text);
+-    $display("SUMMARY frames per set: %0d %0d %0d %0d; residual saturated high %0d low %0d; output clamped high %0d low %0d",
++    $display("SUMMARY frames per set: %0d %0d %0d %0d %0d %0d %0d %0d; residual saturated high %0d low %0d; output clamped high %0d low %0d",
+              model.set_frames[0], model.set_frames[1], model.set_frames[2], model.set_frames[3],
++             model.set_frames[4], model.set_frames[5], model.set_frames[6], model.set_frames[7],
+              model.residual_high, model.residual_low, model.output_high, model.output_low);
+     $display("SUMMARY end-of-frame holds checked %0d, handshakes at reset edges %0d, transfers in the first cycle after reset %0d",
+              holds_checked, reset_edge_handshakes, first_cycle_transfers);
+@@ -1502,6 +1503,24 @@
+       if (model.set_frames[s] == 0) begin
+         fail($sformatf("weight set %0d never used", s));
+       end
++    end
++
++    // sets 4 to 7 differ from sets 0 to 3 in set bit 2 alone
++    stream.write_weight_set(4, STYLE_FULL);
++    stream.write_weight_set(5, STYLE_NEGATIVE);
++    stream.write_weight_set(6, STYLE_POSITIVE);
++    stream.write_weight_set(7, STYLE_MILD);
++    for (int s = 4; s < 8; s++) begin
++      stream.make_picture(48, 16, PICTURE_TEXTURE);
++      stream.middle_thresholds(strength, coherence);
++      stream.configure(48, 16, strength, coherence, s, 1);
++      stream.send_picture();
++    end
++    wait_done(5000);
++    for (int s = 4; s < 8; s++) begin
++      if (model.set_frames[s] == 0) begin
++        fail($sformatf("weight set %0d never used", s));
++      end
+     end
+     if (model.residual_high == 0 || model.residual_low == 0) begin
+       fail("residual saturation not reached both ways");
 diff -ruN a/tb/macros/fakeram7_256x256.v b/tb/macros/fakeram7_256x256.v
 --- a/tb/macros/fakeram7_256x256.v
 +++ b/tb/macros/fakeram7_256x256.v
