@@ -1627,5 +1627,13 @@ twelve, so the derivative's cases join existing runs.
    * - Writes at full fetch rate
      - Weight words back to back while fetches run at full rate
 
-INTEGRATOR: name the run that carries each case above, and give the bench
-time of the twelve runs against the design file's limit.
+The ``classes`` run carries the first three cases. After its four frames
+on sets 0 to 3 it writes sets 4 to 7 with other tap styles and runs a frame
+on each, so every set has a frame against the model, and sets 4 to 7 differ
+from sets 0 to 3 in set bit 2 alone. The run checks that each of the eight
+sets was used. Its frames reach every class over all eight sets, but not
+every class of each set, and no set is written during a frame that uses its
+bit-2 partner. The ignored-field case, FIXED and BILINEAR on sets 4 to 7
+and the writes at full fetch rate are not in the bench yet, so those rows
+are open. The twelve runs took 31 s of the design file's 40 s in the
+sign-off's bench check, compilation included.
