@@ -1,0 +1,88 @@
+Release 1.6 eight-set derivative
+================================
+
+Release 1.6 holds eight weight sets in two ``fakeram7_256x256`` banks in
+place of release 1.5's four ``fakeram7_64x256`` banks, in release 1.3's slot
+(203.31 x 135.54 um, core 201.04 x 133.92 um) with the same pins. One routed
+layout, S1, was made, and run R23 signed it off at every layout and timing
+check.
+
+Floorplan
+---------
+
+Release 1.3's east half held two bank columns, each a stack of two 46.8 um
+banks (94 um high) with its own 15 um pin channel, in 96.5 um of the half's
+100.5 um. A 33.25 x 84 um bank takes the place of one column with that
+column's channel, so the line buffers, the shared channel and the east
+channel stay where they were (``flow/settings_sets8.tcl``: two banks, one
+to a stack, zone 101.655 to 202.176 um in x). The banks end 10.1 um lower
+than release 1.3's stacks, and the logic band above the east half gains
+that height. Mirroring the banks to share one channel would free about
+15 um more, which the layout did not need.
+
+Each bank draws 5.0 mW over 1.8 times a small bank's height, 11% more
+current per um of height, so the M5 straps over the banks stand at 2.4 um
+instead of 2.7 um and each strap carries what it carried in release 1.3.
+
+.. image:: sets8_place.png
+   :width: 480
+
+In the placement picture the banks stand at x = 120.7 to 153.9 and 168.9 to
+202.2 um. The 800 next-weight registers sit in the channels at the banks'
+``rd_out`` pins, and the window and classifier near the address pins.
+``make GRADE=sets8 check`` on the placed design:
+
+::
+
+  die area 27556.6 um2 of at most 27630.0, core 496 rows by 3723 sites
+  utilization 66.1%
+  spare flops 30, spare gates 270, spare ties 30
+  scan chains 12 of 560 to 561 flops
+  floorplan check: pass
+
+The floorplan self-test (``make GRADE=sets8 check-selftest``) fails as it
+should on a bank turned by 90 degrees, a bank moved into another's halo,
+out of its zone and out of the outline.
+
+Timing choice
+-------------
+
+The second read of a fetch takes one more cycle. It is spent on the
+waiting pair, which the array uses one cycle after the shown pair, so the
+pixel side keeps release 1.5's timing and the 13-cycle bound holds
+(specification, section "Release 1.6").
+
+Trial S1 and sign-off
+---------------------
+
+Synthesis gave 27,750 cells and 6,725 registers. Placement ended with
++20.8 ps of setup slack after repair, and detailed routing with 0
+violations. Run R23 is ``signoff run signoff/koala_sr_sets8.toml -j 8
+--record`` on S1 (``build/signoff-sets8``); its ``record`` check failed in
+the first run only because ``runs/signoff.csv`` had no row for the
+derivative.
+
+=====================================  ===================  ==========
+Figure (run R23)                       Limit                Measured
+=====================================  ===================  ==========
+Setup slack, SS                        >= 0                 +41.1 ps
+Hold slack, SS and FF                  >= 0                 +18.8, +4.3 ps
+Standard-cell power, full load, TT     at most 17.40 mW     15.987 mW
+SRAM power (instances and allowance)                        22.576 mW
+Static IR drop, VDD                    2.8% working budget  1.50%
+Worst slew at SS                       308.8 ps             282.3 ps
+Port registers from the mean arrival   30 ps                12.0 ps
+Clock slew, TT                         60 ps                34.1 ps
+Die area                               at most 27,630 um2   27,556.6 um2
+Frozen ports, pins, pin order, outline 0 changes            0 changes
+=====================================  ===================  ==========
+
+The drop on ``VSS`` was 1.33% in the sign-off subset ``--only ir`` on S1.
+The bench took 31 s of its 40 s, compilation included.
+
+What was not run
+----------------
+
+The mutant script of the patch, the planted edits for each restated and
+new assertion, ``make own-sets8``, the DRC coverage draws and the release
+run have not run. They stand in ``signoff/pending``.
