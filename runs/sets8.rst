@@ -57,9 +57,10 @@ Trial S1 and sign-off
 
 Synthesis gave 27,750 cells and 6,725 registers. Placement ended with
 +20.8 ps of setup slack after repair, and detailed routing with 0
-violations. Run R23 is ``signoff run signoff/koala_sr_sets8.toml -j 8
---record`` on S1 (``build/signoff-sets8``); its ``record`` check failed in
-the first run only because ``runs/signoff.csv`` had no row for the
+violations. Run R23 is ``signoff run signoff/koala_sr_sets8.toml -j 10
+--record`` on S1 (``build/signoff-sets8``), which gave ``SIGNOFF PASS`` with
+30 checks. A first pass at six threads gave the same figures and failed
+only ``record``, because ``runs/signoff.csv`` had no row for the
 derivative.
 
 =====================================  ===================  ==========

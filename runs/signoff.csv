@@ -90,3 +90,19 @@ koala_sr_compact_lp,setup_slack_ns,0.03225
 koala_sr_compact_lp,synth_cells,27862
 koala_sr_compact_lp,timed_endpoints,30173
 koala_sr_compact_lp,wire_length_um,325850
+koala_sr_sets8,bench_cycles_per_pixel,2
+koala_sr_sets8,bench_idle_end_ns,18991.7
+koala_sr_sets8,bench_idle_start_ns,1211.71
+koala_sr_sets8,cell_area_um2,5291.08
+koala_sr_sets8,cell_power_mw,15.9872
+koala_sr_sets8,core_area_um2,26923.5
+koala_sr_sets8,die_area_um2,27556.6
+koala_sr_sets8,excepted_endpoints,0
+koala_sr_sets8,exceptions,2
+koala_sr_sets8,hold_slack_ns,0.00433
+koala_sr_sets8,period_ns,0.889
+koala_sr_sets8,power_mw,38.5636
+koala_sr_sets8,setup_slack_ns,0.041091
+koala_sr_sets8,synth_cells,27750
+koala_sr_sets8,timed_endpoints,29375
+koala_sr_sets8,wire_length_um,284133
