@@ -675,6 +675,103 @@ with release 1.3's bumps (run R21), the port registers lie within 12.2 ps
 of the mean arrival at SS, and the SRAM inputs keep at least 25.9 ps of
 hold at FF.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function with eight weight sets in two
+``fakeram7_256x256`` banks, laid out anew in release 1.3's slot: the same
+outline (203.31 x 135.54 um), ports, pin places, pin order, clock, modes and
+line buffers, under the name ``koala_sr_sets8`` for its views (layout S1,
+run R23, run record "Release 1.6 eight-set derivative"). The abstract
+(``koala_sr_sets8.lef``) and the pin list are byte for byte release 1.3's,
+so the chip's floorplan and top-level routing stay as they are.
+
+The block contains seven macros in place of nine:
+
+========================  =====  =====================  ===============================
+Macro                     Count  Size (um)              Power allowance at full load
+========================  =====  =====================  ===============================
+``fakeram_256x128``       5      Release 1.0's          1.5 mW each
+``fakeram7_256x256``      2      33.25 x 84, unturned,  5.0 mW each, an estimate
+                                 on the south edge
+========================  =====  =====================  ===============================
+
+The 5.0 mW per bank is an estimate. The kit's Liberty of
+``fakeram7_256x256`` differs from that of ``fakeram7_64x256`` only in area
+and address width, so it gives no better figure. The M5 straps over the
+banks stand at 2.4 um for that current. The static drop with release 1.3's
+bumps is 1.50% on ``VDD`` (run R23) and 1.33% on ``VSS`` (the sign-off's
+``--only ir`` on S1), against the chip's working budget of 2.8%.
+
+Software
+~~~~~~~~
+
+WSET's field is [2:0] and a weight word's header address is
+``{set[2:0], class[3:0], phase[1:0]}`` in bits [8:0] (KOALA-SR interface,
+section "Eight weight sets"). With header bit 8 and WSET bit 2 at 0 the
+block behaves as release 1.5. Software for releases 1.0 to 1.5 that sets
+either bit, which those releases ignore, is not compatible with release 1.6
+and must clear them. A weight word can wait up to two cycles for its bank,
+so a configuration beat right behind it is held for three to five cycles.
+
+Views
+~~~~~
+
+``make sets8-views`` writes the views in ``build/koala_sr_sets8/views``;
+the LEF, timing models, pin list, chain file and spare map are committed in
+``views/``:
+
+=======================================  ==================================================
+View of release 1.6                      Content
+=======================================  ==================================================
+``koala_sr_sets8.lef``                   Release 1.3's abstract, byte for byte
+``koala_sr_sets8.pins.tsv``              Release 1.3's pin list, byte for byte (the
+                                         sign-off's ``rebuilt`` check compares it)
+``koala_sr_sets8_ss.lib``,               New timing models, cell area 648.5 um2 less than
+``koala_sr_sets8_ff.lib``                release 1.5's (the macros' area)
+``koala_sr_sets8.scan_chains.tsv``       New: five chains of 561 flops and seven of 560
+``koala_sr_sets8.spares.tsv``            New: 30 clusters placed again, all free
+``koala_sr_sets8.func.ss.sdc`` and       The clock at 889 ps and port budgets of 355 ps,
+so on                                    as release 1.3
+Netlist, SPEF, GDS                       New, sums in ``doc/release_sums_sets8.csv``
+=======================================  ==================================================
+
+Against release 1.5's models, the port arcs moved by a few picoseconds.
+At SS the early clock insertion is 205.2 ps (201.0 in release 1.5), the
+``in_data`` hold arcs are up to 10.4 ps lower, and the ``out_valid``
+clock-to-output arcs are up to 21.4 ps higher. At FF no arc of the check's
+figures moved by more than 7.3 ps. The chip must run its top-level timing
+again with the new models. ``make GRADE=sets8 handoff-check`` timed the
+1,800 port slacks of the handed-off constraints on run R23's layout and
+extraction, and all equal the sign-off's within 0.00 ps
+(``runs/handoff_constraints_sets8.csv``). ``make GRADE=sets8
+liberty-check`` compared the 36 figures of the timing models with the
+block's own timing, and none differs by more than 0.74 ps
+(``doc/liberty_check_sets8.csv``).
+
+Power
+~~~~~
+
+The standard-cell figures are at TT. The sign-off's comes from run R23, the
+own measurements from ``make own-sets8`` on layout S1 (section "Own figures"
+of the run record).
+
+================================  ==================  ==================
+Power at TT, standard cells       Release 1.5 (R21)   Release 1.6 (S1)
+================================  ==================  ==================
+Full load, sign-off               16.405 mW           15.987 mW (R23)
+Full load, own measurement        16.611 mW           16.187 mW
+Idle, own measurement             0.954 mW (5.7%)     0.941 mW (5.8%)
+1080p60, own measurement          4.665 mW (28.1%)    4.552 mW (28.1%)
+Full load with FIXED set          15.941 mW           15.649 mW
+Full load with BILINEAR set       16.514 mW           16.097 mW
+================================  ==================  ==================
+
+The sign-off's SRAM share is 22.576 mW (22.680 mW in release 1.5), and the
+standard-cell budget of the chip for this block stays 17.40 mW at full load.
+The port registers lie within 12.0 ps of the mean arrival at SS (run R23),
+and the SRAM inputs keep at least 21.2 ps of hold at FF (own measurement).
+
 What is estimated or unchecked
 ------------------------------
 

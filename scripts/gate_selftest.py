@@ -38,7 +38,7 @@ OPEN_GATES = [
     ("ksr_wb_ram.sv", "u_cg", "ce", "wb0_cg"),
     ("ksr_weights.sv", "u_cg", "arrive_q", "next_cg"),
     ("ksr_weights.sv", "u_cg_shown", ("wgt_step", "wgt_step & wgt_load"), "shown_cg"),
-    ("ksr_weights.sv", "u_cg_waiting", ("wgt_step", "wgt_step & wgt_load"), "waiting_cg"),
+    ("ksr_weights.sv", "u_cg_waiting", ("wgt_step", "wgt_step & wgt_load", "waiting_load_q"), "waiting_cg"),
     ("ksr_base.sv", "u_cg", "stage_enable[stage]", "base_cg"),
     ("ksr_recon.sv", "u_cg", "quarter_enable[quarter]", "quarter_cg"),
     ("ksr_outq.sv", "u_cg", "entry_en[i]", "entry_cg"),
@@ -48,6 +48,11 @@ OPEN_GATES = [
     ("ksr_conv.sv", "u_first_cg", "stage_valid[0]", "first_gate"),
     ("ksr_conv.sv", "u_second_cg", "stage_valid[1]", "second_gate"),
     ("ksr_conv.sv", "u_final_cg", "stage_valid[2]", "final_gate"),
+]
+
+# release 1.6's second next weight gate, in the two-bank store alone
+TWO_BANK_GATES = [
+    ("ksr_weights.sv", "u_cg_second", "second_q", "next_second_cg"),
 ]
 
 # gates held closed, each with the assertion that asks for the load
@@ -84,7 +89,8 @@ MUTANTS = [
 RUN = "test=idle"
 
 
-# an enable may be given as the forms that the releases use, since release 1.5 loads the active weights at a load alone
+# an enable may be given as the forms that the releases use, since release 1.5 loads the active weights at a load
+# alone and release 1.6 the waiting pair a cycle later
 def hold(text, instance, enable, value):
     found = []
     for form in enable if isinstance(enable, tuple) else (enable,):
@@ -132,8 +138,12 @@ def main():
     source_folder = Path(sys.argv[3] if len(sys.argv) == 4 else "rtl")
     if not source_folder.is_dir():
         sys.exit(f"gate check: no rtl folder {source_folder}")
+    # the two-bank store is known by its macro, so that a missing gate fails and is never skipped
+    open_gates = OPEN_GATES
+    if "fakeram7_256x256" in (source_folder / "ksr_wb_ram.sv").read_text():
+        open_gates = OPEN_GATES + TWO_BANK_GATES
     cases = []
-    for gates, value, kind in ((OPEN_GATES, "1", "open"), (CLOSED_GATES, "0", "closed")):
+    for gates, value, kind in ((open_gates, "1", "open"), (CLOSED_GATES, "0", "closed")):
         for index, (file, instance, enable, label) in enumerate(gates):
             name = f"{kind}_{index:02d}_{Path(file).stem}_{instance}"
             cases.append((name, file, lambda text, instance=instance, enable=enable, value=value: hold(text, instance, enable, value), RUN, label))
