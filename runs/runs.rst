@@ -94,6 +94,10 @@ R21  commit baa010a,      sign-off,       +32.3    0     +3.7   n/a       0     
 R22  clean clone of       sign-off,       +32.3    0     +3.7   n/a       0       5,374     release.rst; releases 1.0
      commit 4453e8d       --release and                                                     to 1.5, same layouts as
                           own scripts                                                       R8, R9, R14, R16, R19, R21
+R23  release 1.6,         sign-off and    +41.1    0     +4.3   n/a       0       5,291     sets8.rst; release 1.6,
+     layout S1            --record                                                          15.987 mW, SIGNOFF PASS
+R24  commit 3297bfa,      sign-off and    +41.1    0     +4.3   n/a       0       5,291     sets8.rst; same layout as
+     layout S1 rebuilt    own scripts                                                       R23, SIGNOFF PASS
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -231,3 +235,9 @@ R20 is the release run of release 1.4 (run record "Releases"): ``make
 signoff`` in a fresh clone of commit 3aa3858, which rebuilt and signed off
 all five releases on the final DEFs of R8, R9, R14, R16 and R19, then
 ``--release`` on each configuration. The row gives the release 1.4 figures.
+
+R23 is release 1.6's sign-off with ``--record`` on its only layout, S1
+(run record "Release 1.6 eight-set derivative"; final DEF 519ac3e7...).
+R24 is a second whole sign-off of S1, rebuilt from the committed files
+with the same final DEF sum, whose report the own scripts read (``make
+own-sets8``) and whose DRC draw is the first of release 1.6's coverage.

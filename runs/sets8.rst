@@ -81,6 +81,71 @@ Frozen ports, pins, pin order, outline 0 changes            0 changes
 The drop on ``VSS`` was 1.33% in the sign-off subset ``--only ir`` on S1.
 The bench took 31 s of its 40 s, compilation included.
 
+Own figures
+-----------
+
+``make own-sets8`` measured layout S1, rebuilt from the committed files with
+the same final DEF sum as run R23's, against the report of a second whole
+sign-off of S1 (``signoff run signoff/koala_sr_sets8.toml -j 6``, run R24,
+``SIGNOFF PASS`` with the figures of R23). Its power comes from the
+simulator's activity on the routed netlist at 889 ps and the router's timer
+at TT, so it reads a little above the sign-off's (16.187 against
+15.987 mW, +1.3%).
+
+==================================  ================  ================  ===============
+Figure (FIXED at 0)                 Release 1.5 R21   Release 1.6 S1    Target
+==================================  ================  ================  ===============
+Full load, standard cells           16.611 mW         16.187 mW         at most 17.65
+Idle (20,000 cycles)                0.954 mW, 5.7%    0.941 mW, 5.8%    at most 15%
+1080p60                             4.665 mW, 28.1%   4.552 mW, 28.1%   at most 40%
+Full load with FIXED set            15.941 mW         15.649 mW         none
+Full load with BILINEAR set         16.514 mW         16.097 mW         none
+SLVT cells                          0%                0%                none
+Flops behind clock gates            97.8%             97.8%             none
+SRAM input hold at FF, least        25.9 ps           21.2 ps           at least 20 ps
+Port registers from the mean, SS    -13.1 to +4.9 ps  -13.4 to +6.7 ps  within 30 ps
+==================================  ================  ================  ===============
+
+The SRAM hold check read 1,070 input pins of the seven macros, the two
+weight banks included, none under 20 ps (152 more are tied to a constant).
+The clock at SS reaches the 6,725 flops from 232.0 to 255.4 ps. Scan shift
+ran through five chains of 561 flops and seven of 560, 13 passes and 7,854
+edges at 10 ns, with 0 faults. The four-state run (3 reset edges, 258
+cycles, 0 faults), the isolation count (no operand or carry-save tree net
+changes in a cycle without a pixel), and the floorplan and scan check
+passed. The gate check held each of 40 gates open and 4 closed, and planted
+three faults and six earlier mutant survivors. All 54 bad inputs fail on
+the named assertion, the new ``u_cg_second`` gate of the second next weight
+registers and the waiting pair's gate on ``waiting_load_q`` included.
+``make own-sets8-selftest`` ran the own scripts' self-tests and the floorplan
+check's: each of their 46 checks failed or passed as it should.
+
+Sign-off mutant draw
+--------------------
+
+The mutant draw of run R24 caught 29 of 30 mutants (control 18 of 20), and
+set aside mutants 13 and 14 by its own rule (they change only a RAM's idle
+pins, unused reads or order of words, or scan mode). Its survivors are 27,
+91 and 94, the same mutants as in releases 1.1 to 1.5:
+
+======  ==============================================  ==============================================
+Mutant  Change                                          Reason
+======  ==============================================  ==============================================
+27      ``u_window.g_ring[0].entry_q[50]`` inverted     Bit 50 is the column's ``second_column`` flag.
+                                                        Column 1 of a row always enters an odd ring
+                                                        entry, and entry 0 holds even ones only, so
+                                                        no legal input shows it (run record "Mutant
+                                                        survivors")
+91      ``select != 5'd0`` stuck at 1 in               Opens the line buffers' read gate in cycles
+        ``u_linebuf.read_any``                          without a read, so it is power only. The
+                                                        assertion ``read_cg`` catches it (gate check
+                                                        ``mutant_91_draw_1``), but the sign-off's
+                                                        mutant runs carry no assertion
+94      ``u_ctrl.slot_pixel`` stuck at 1                Differs only in flush, tail and idle slots,
+                                                        when the unpack register is always empty
+                                                        (run record "Mutant survivors")
+======  ==============================================  ==============================================
+
 What was not run
 ----------------
 
