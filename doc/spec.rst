@@ -1627,13 +1627,31 @@ twelve, so the derivative's cases join existing runs.
    * - Writes at full fetch rate
      - Weight words back to back while fetches run at full rate
 
-The ``classes`` run carries the first three cases. After its four frames
-on sets 0 to 3 it writes sets 4 to 7 with other tap styles and runs a frame
-on each, so every set has a frame against the model, and sets 4 to 7 differ
-from sets 0 to 3 in set bit 2 alone. The run checks that each of the eight
-sets was used. Its frames reach every class over all eight sets, but not
-every class of each set, and no set is written during a frame that uses its
-bit-2 partner. The ignored-field case, FIXED and BILINEAR on sets 4 to 7
-and the writes at full fetch rate are not in the bench yet, so those rows
-are open. The twelve runs took 31 s of the design file's 40 s in the
-sign-off's bench check, compilation included.
+The ``classes`` run carries a frame on each of the eight sets and every
+class of sets 4 to 7. After its four frames on sets 0 to 3 it writes sets 4
+to 7 with other tap styles, which differ from sets 0 to 3 in set bit 2
+alone, and runs frames on pictures chosen so that each set reaches all 16
+classes at its own thresholds. The run fails if a set is never used or a
+class of sets 4 to 7 is never reached.
+
+The ``frames`` run carries the bit-2 partners and the writes at full fetch
+rate, after its locked part. Set 5 is written again during a frame on set
+1, and set 2 during a frame on set 6, with weight words interleaved with
+the pixel beats. Each word follows two pixel beats and up to three
+one-beat headers of other targets, so 64 words arrive while the frame's
+pixels come at about 8.3 cycles per beat against 8 at full rate, and
+pending words wait zero, one or two cycles. Frames on sets 5 and 2 then
+read the new words. The run fails unless at least 64 words went to each
+partner during a frame on the other, and all 64 words of the interleaved
+stretch were taken within nine cycles per pixel beat.
+
+The ``config`` run carries the ignored fields and the two modes on sets 4
+to 7. It writes sets 4 to 7 with header bits [35:9] all set, selects each
+set with WSET bits [31:3] all set, and runs a normal, a FIXED and a
+BILINEAR frame on each. The run fails unless 256 such headers and four such
+WSET writes were seen and each frame used the set and mode it was given.
+Every frame of these runs is compared with the model.
+
+The twelve runs together simulate in 3.53 s (``rtl_simulation_s``)
+against the design file's 40 s. The sign-off's bench check, with the
+bench's build, took 43 s at four threads beside three DRC draws.

@@ -1,7 +1,7 @@
 diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
 --- a/model/ksr_model.sv
 +++ b/model/ksr_model.sv
-@@ -132,9 +132,9 @@
+@@ -132,14 +132,15 @@
      bit active_bilinear;
      bit active_fixed;
  
@@ -14,7 +14,13 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
  
      bit locked;
      int owed;
-@@ -153,7 +153,7 @@
+     int header_target;
+     int header_address;
++    bit header_filled;
+     bit [199:0] word;
+ 
+     ksr_frame frames[$];
+@@ -153,7 +154,7 @@
      // statistics
      longint beats_checked;
      longint class_count[16];
@@ -23,8 +29,13 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
      longint bilinear_frames;
      longint bilinear_beats;
      longint bilinear_weighted_beats;
-@@ -174,7 +174,7 @@
+@@ -172,9 +173,12 @@
+     longint locked_beats;
+     longint discarded_pixels;
      longint frames_abandoned;
++    longint partner_writes[2];
++    longint filled_headers;
++    longint filled_wsets;
  
      function new();
 -      for (int a = 0; a < 256; a++) begin
@@ -32,7 +43,7 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
          bank_known[a] = 0;
          bank_written_at[a] = 0;
          for (int t = 0; t < TAPS; t++) begin
-@@ -186,7 +186,7 @@
+@@ -186,7 +190,7 @@
        for (int c = 0; c < 16; c++) begin
          class_count[c] = 0;
        end
@@ -41,7 +52,17 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
          set_frames[s] = 0;
        end
        bilinear_frames = 0;
-@@ -232,7 +232,7 @@
+@@ -207,6 +211,9 @@
+       locked_beats = 0;
+       discarded_pixels = 0;
+       frames_abandoned = 0;
++      partner_writes = '{0, 0};
++      filled_headers = 0;
++      filled_wsets = 0;
+       reset(0);
+     endfunction
+ 
+@@ -232,7 +239,7 @@
        frames.delete();
  
        // a word that may still have been waiting for its bank cycle
@@ -50,7 +71,7 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
          if (bank_known[a] && cycle - bank_written_at[a] <= WRITE_SETTLE_CYCLES) begin
            bank_known[a] = 0;
            uncertain.push_back(a);
-@@ -242,7 +242,7 @@
+@@ -242,7 +249,7 @@
  
      // a scan test leaves every word undefined until it is written again
      function void forget_weights();
@@ -59,16 +80,21 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
          bank_known[a] = 0;
        end
        uncertain.delete();
-@@ -295,7 +295,7 @@
+@@ -295,7 +302,12 @@
          end
          3: shadow_strength = int'(value[25:0]);
          4: shadow_coherence = int'(value[7:0]);
 -        5: shadow_wset = int'(value[1:0]);
-+        5: shadow_wset = int'(value[2:0]);
++        5: begin
++          shadow_wset = int'(value[2:0]);
++          if (&value[31:3]) begin
++            filled_wsets++;
++          end
++        end
          6: shadow_bilinear = value[0];
          7: shadow_fixed = value[0];
          default: ignored_writes++;
-@@ -311,8 +311,8 @@
+@@ -311,10 +323,18 @@
        // The base of a bilinear frame needs no weights, so its own set may be rewritten. The tests are nested
        // because Verilator read current.bilinear through a null handle when they were joined by &&.
        if (current != null) begin
@@ -78,17 +104,28 @@ diff -ruN a/model/ksr_model.sv b/model/ksr_model.sv
 +          errors.push_back($sformatf("stimulus wrote weight word 0x%03h of set %0d while frame %0d uses that set",
                                       address, current.wset, current.number));
          end
++
++        // words of the set that differs from the frame's in bit 2 alone, by the bit of the written set
++        if (!current.bilinear && address[8:6] == (current.wset ^ 4)) begin
++          partner_writes[address[8]]++;
++        end
++      end
++      if (header_filled) begin
++        filled_headers++;
        end
-@@ -359,7 +359,7 @@
+       for (int t = 0; t < TAPS; t++) begin
+         bank[address][t] = byte'(word[8*t +: 8]);
+@@ -359,7 +379,8 @@
            locked_beats++;
          end else if (owed == 0) begin
            header_target = int'(data[39:36]);
 -          header_address = int'(data[7:0]);
 +          header_address = int'(data[8:0]);
++          header_filled = &data[35:9];
            if (header_target == TARGET_CONTROL) begin
              owed = 1;
            end else if (header_target == TARGET_WEIGHT) begin
-@@ -370,7 +370,7 @@
+@@ -370,7 +391,7 @@
            end
          end else if (header_target == TARGET_CONTROL) begin
            owed = 0;
@@ -556,7 +593,15 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
 diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv
 --- a/tb/koala_sr_tb.sv
 +++ b/tb/koala_sr_tb.sv
-@@ -111,7 +111,7 @@
+@@ -63,6 +63,7 @@
+     int picture[];
+     int width;
+     int height;
++    string failures[$];
+ 
+     function new(bit [31:0] seed);
+       random = new(seed);
+@@ -111,7 +112,7 @@
          REG_HEIGHT: field = 12;
          REG_STRENGTH: field = 26;
          REG_COHERENCE: field = 8;
@@ -565,7 +610,7 @@ diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv
          REG_BILINEAR: field = 1;
          default: field = 32;
        endcase
-@@ -154,7 +154,7 @@
+@@ -154,7 +155,7 @@
      function void write_weight_word(int address, bit [199:0] word);
        bit [31:0] ignored;
        ignored = junk();
@@ -574,7 +619,179 @@ diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv
        for (int k = 0; k < 5; k++) begin
          push(1, word[40 * k +: 40]);
        end
-@@ -944,8 +944,9 @@
+@@ -172,6 +173,18 @@
+       end
+     endfunction
+ 
++    // header bits 35 to 9 all set, which the block ignores
++    function void write_filled_set(int set, int style);
++      for (int address = 64 * set; address < 64 * set + 64; address++) begin
++        bit [199:0] word;
++        word = random_word(style);
++        push(1, {4'h2, 27'h7ff_ffff, 9'(address)});
++        for (int k = 0; k < 5; k++) begin
++          push(1, word[40 * k +: 40]);
++        end
++      end
++    endfunction
++
+     // words whose write may have been cut by a reset
+     function void rewrite_uncertain(ksr_model source);
+       while (source.uncertain.size() > 0) begin
+@@ -300,6 +313,114 @@
+       end
+     endfunction
+ 
++    // a picture whose patches take all sixteen classes at its own middle thresholds
++    function void covering_picture(int width, int height, output int strength, output int coherence);
++      ksr_frame f;
++      bit missing;
++      bit [15:0] seen;
++      for (int attempt = 0; attempt < 100 && seen != 16'hffff; attempt++) begin
++        make_picture(width, height, PICTURE_TEXTURE);
++        middle_thresholds(strength, coherence);
++        f = new(0, width, height, strength, coherence, 0);
++        f.pixel = picture;
++        f.received = width * height;
++        seen = '0;
++        for (int patch = 0; patch < width * height / 4; patch++) begin
++          seen[plan.classify(f, patch % (width / 2), patch / (width / 2), missing)] = 1;
++        end
++      end
++    endfunction
++
++    function void partner_frames();
++      int strength;
++      int coherence;
++      for (int s = 4; s < 8; s++) begin
++        write_weight_set(s, STYLE_MILD);
++      end
++      for (int s = 1; s < 8; s += 5) begin
++        make_picture(48, 16, PICTURE_TEXTURE);
++        middle_thresholds(strength, coherence);
++        configure(48, 16, strength, coherence, s, 1);
++        send_beats(0, 31);
++        for (int address = 0; address < 64; address++) begin
++          for (int k = 0; k < address % 4 && s == 1; k++) begin
++            push(1, {4'h3, 36'h0});
++          end
++          write_weight_word((s ^ 4) * 64 + address, random_word(STYLE_FULL));
++          if (s == 1) begin
++            send_beats(32 + 2 * address, 33 + 2 * address);
++          end
++        end
++        send_beats((s == 1) ? 160 : 32, 191);
++      end
++      for (int s = 5; s > 1; s -= 3) begin
++        make_picture(32, 8, PICTURE_TEXTURE);
++        middle_thresholds(strength, coherence);
++        configure(32, 8, strength, coherence, s, 1);
++        send_picture();
++      end
++    endfunction
++
++    function void check_partners(ksr_model m, longint words_at_rate, longint window);
++      if (m.partner_writes[1] < 64 || m.partner_writes[0] < 64) begin
++        failures.push_back("sets 1 and 5 or 2 and 6 not each written during a frame on the other");
++      end
++      if (words_at_rate < 64 || window <= 0 || window > 9 * 127) begin
++        failures.push_back($sformatf("%0d weight words between beats 32 and 159 of the frame on set 1, which took %0d cycles; 64 words in at most %0d cycles expected",
++                                     words_at_rate, window, 9 * 127));
++      end
++      for (int s = 5; s < 7; s++) begin
++        if (m.set_frames[s] == 0) begin
++          failures.push_back($sformatf("weight set %0d never used", s));
++        end
++      end
++    endfunction
++
++    function void upper_class_frames();
++      int strength;
++      int coherence;
++      write_weight_set(4, STYLE_FULL);
++      write_weight_set(5, STYLE_NEGATIVE);
++      write_weight_set(6, STYLE_POSITIVE);
++      write_weight_set(7, STYLE_MILD);
++      for (int s = 4; s < 8; s++) begin
++        covering_picture(48, 16, strength, coherence);
++        configure(48, 16, strength, coherence, s, 1);
++        send_picture();
++      end
++    endfunction
++
++    function void check_upper_classes(ksr_model m);
++      for (int s = 4; s < 8; s++) begin
++        if (m.set_frames[s] == 0) begin
++          failures.push_back($sformatf("weight set %0d never used", s));
++        end
++        for (int c = 0; c < 16; c++) begin
++          longint beats;
++          beats = 0;
++          foreach (m.history[n]) begin
++            if (m.history[n].wset == s) begin
++              beats += m.history[n].class_beats[c];
++            end
++          end
++          if (beats == 0) begin
++            failures.push_back($sformatf("class %0d of weight set %0d never reached", c, s));
++          end
++        end
++      end
++    endfunction
++
++    function void check_upper_settings(ksr_model m, int first);
++      for (int n = first; n < first + 12 && n < m.history.size(); n++) begin
++        if (m.history[n].wset != 4 + (n - first) / 3) begin
++          failures.push_back($sformatf("frame %0d ran on set %0d, %0d expected", n, m.history[n].wset, 4 + (n - first) / 3));
++        end
++      end
++      if (m.filled_headers < 256 || m.filled_wsets < 4) begin
++        failures.push_back("weight headers with bits 35 to 9 set or WSET writes with bits 31 to 3 set not taken");
++      end
++    endfunction
++
+     // a packet of any kind, well formed or cut short by the next pixel beat
+     function void random_packet(bit within_frame);
+       int choice;
+@@ -403,6 +524,14 @@
+     end
+   endfunction
+ 
++  // The checks of the new cases sit in the stream builder, outside the runs, because the simulator's compiler inlines
++  // every task of a run into one function, and that function's compile time sets the bench time.
++  function void take_bench_failures();
++    while (stream.failures.size() > 0) begin
++      fail(stream.failures.pop_front());
++    end
++  endfunction
++
+   function void take_model_errors(ksr_model source, string label);
+     while (source.errors.size() > 0) begin
+       fail({label, ": ", source.errors.pop_front()});
+@@ -460,6 +589,10 @@
+   longint reset_edge_handshakes = 0;
+   longint first_cycle_transfers = 0;
+ 
++  // weight words completed inside the throughput window
++  longint words_seen = 0;
++  longint words_at_rate = 0;
++
+   // end-of-frame hold
+   bit hold_watch = 0;
+   bit hold_first = 0;
+@@ -597,6 +730,11 @@
+         reset_edge_handshakes++;
+       end else begin
+         model.accept(in_cfg, in_data, cycle, info);
++        if (model.weight_writes != words_seen && model.frame_in_progress() && model.current.number == measure_frame
++            && model.current.received >= 4 * measure_first_beat && model.current.received <= 4 * measure_last_beat) begin
++          words_at_rate++;
++        end
++        words_seen = model.weight_writes;
+         take_model_errors(model, "model");
+         take_model_errors(stream.plan, "stimulus");
+         beats_in++;
+@@ -944,8 +1082,9 @@
        text = {text, $sformatf(" %0d", model.class_count[c])};
      end
      $display("SUMMARY beats per class:%s", text);
@@ -585,31 +802,87 @@ diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv
               model.residual_high, model.residual_low, model.output_high, model.output_low);
      $display("SUMMARY end-of-frame holds checked %0d, handshakes at reset edges %0d, transfers in the first cycle after reset %0d",
               holds_checked, reset_edge_handshakes, first_cycle_transfers);
-@@ -1502,6 +1503,24 @@
-       if (model.set_frames[s] == 0) begin
+@@ -953,6 +1092,8 @@
+              model.bilinear_frames, model.bilinear_beats, model.bilinear_weighted_beats);
+     $display("SUMMARY fixed frames %0d, beats checked at class 0 %0d, of which the computed class would change %0d",
+              model.fixed_frames, model.fixed_beats, model.fixed_visible_beats);
++    $display("SUMMARY words to the bit-2 partner of the frame's set %0d up %0d down, words in the window %0d, filled headers %0d, filled WSET writes %0d",
++             model.partner_writes[1], model.partner_writes[0], words_at_rate, model.filled_headers, model.filled_wsets);
+   endfunction
+ 
+   task automatic finish_run();
+@@ -1210,6 +1351,18 @@
+     stream.send_picture();
+     wait_done(5000);
+     check_modes(first, "1000010010");
++
++    // Set 5 is rewritten during a frame on set 1 with pixel beats at full rate, a word behind every two pixel beats,
++    // each led by up to three beats of an unknown target, so that the words meet the fetches in every phase and wait
++    // none, one or two cycles. Then set 2 is rewritten during a frame on set 6.
++    words_at_rate = 0;
++    measure_frame = model.frame_count;
++    measure_first_beat = 32;
++    measure_last_beat = 159;
++    stream.partner_frames();
++    wait_done(5000);
++    stream.check_partners(model, words_at_rate, measure_end - measure_start);
++    take_bench_failures();
+   endtask
+ 
+   task automatic run_config();
+@@ -1503,6 +1656,12 @@
          fail($sformatf("weight set %0d never used", s));
        end
-+    end
+     end
 +
 +    // sets 4 to 7 differ from sets 0 to 3 in set bit 2 alone
-+    stream.write_weight_set(4, STYLE_FULL);
-+    stream.write_weight_set(5, STYLE_NEGATIVE);
-+    stream.write_weight_set(6, STYLE_POSITIVE);
-+    stream.write_weight_set(7, STYLE_MILD);
-+    for (int s = 4; s < 8; s++) begin
-+      stream.make_picture(48, 16, PICTURE_TEXTURE);
-+      stream.middle_thresholds(strength, coherence);
-+      stream.configure(48, 16, strength, coherence, s, 1);
-+      stream.send_picture();
-+    end
++    stream.upper_class_frames();
 +    wait_done(5000);
-+    for (int s = 4; s < 8; s++) begin
-+      if (model.set_frames[s] == 0) begin
-+        fail($sformatf("weight set %0d never used", s));
-+      end
-     end
++    stream.check_upper_classes(model);
++    take_bench_failures();
      if (model.residual_high == 0 || model.residual_low == 0) begin
        fail("residual saturation not reached both ways");
+     end
+@@ -1839,6 +1998,31 @@
+     check_setting_frame(after_shadow + 1, "1", "0", "1");
+   endtask
+ 
++  // Sets 4 to 7 are written with header bits 35 to 9 set and chosen with WSET bits 31 to 3 set. Each runs a frame as
++  // it is, with FIXED and with BILINEAR, at STRENGTH 0.
++  task automatic run_upper_sets();
++    int first;
++    for (int s = 4; s < 8; s++) begin
++      stream.write_filled_set(s, STYLE_MILD);
++    end
++    first = model.frame_count;
++    stream.configure(32, 8, 0, 128, 4, 1);
++    for (int s = 4; s < 8; s++) begin
++      stream.write_control(REG_WSET, 32'hffff_fff8 | s);
++      for (int mode = 0; mode < 3; mode++) begin
++        stream.write_control(REG_FIXED, mode == 1);
++        stream.write_control(REG_BILINEAR, mode == 2);
++        fixed_picture(PICTURE_TEXTURE);
++        stream.send_picture();
++      end
++    end
++    stream.write_control(REG_BILINEAR, 0);
++    wait_done(5000);
++    check_settings(first, "01b01b01b01b");
++    stream.check_upper_settings(model, first);
++    take_bench_failures();
++  endtask
++
+   // main sequence
+   initial begin
+     model = new();
+@@ -1871,6 +2055,7 @@
+         run_config();
+         reset_block(5);
+         run_fixed();
++        run_upper_sets();
+       end
+       "reset": run_reset();
+       "wide": run_wide();
 diff -ruN a/tb/macros/fakeram7_256x256.v b/tb/macros/fakeram7_256x256.v
 --- a/tb/macros/fakeram7_256x256.v
 +++ b/tb/macros/fakeram7_256x256.v

@@ -63,23 +63,24 @@ violations. Run R23 is ``signoff run signoff/koala_sr_sets8.toml -j 10
 only ``record``, because ``runs/signoff.csv`` had no row for the
 derivative.
 
-=====================================  ===================  ==========
-Figure (run R23)                       Limit                Measured
-=====================================  ===================  ==========
-Setup slack, SS                        >= 0                 +41.1 ps
-Hold slack, SS and FF                  >= 0                 +18.8, +4.3 ps
-Standard-cell power, full load, TT     at most 17.40 mW     15.987 mW
-SRAM power (instances and allowance)                        22.576 mW
-Static IR drop, VDD                    2.8% working budget  1.50%
-Worst slew at SS                       308.8 ps             282.3 ps
-Port registers from the mean arrival   30 ps                12.0 ps
-Clock slew, TT                         60 ps                34.1 ps
-Die area                               at most 27,630 um2   27,556.6 um2
-Frozen ports, pins, pin order, outline 0 changes            0 changes
-=====================================  ===================  ==========
+======================================  ===================  ==============
+Figure (run R23)                        Limit                Measured
+======================================  ===================  ==============
+Setup slack, SS                         >= 0                 +41.1 ps
+Hold slack, SS and FF                   >= 0                 +18.8, +4.3 ps
+Standard-cell power, full load, TT      at most 17.40 mW     15.987 mW
+SRAM power (instances and allowance)                         22.576 mW
+Static IR drop, VDD                     2.8% working budget  1.50%
+Worst slew at SS                        308.8 ps             282.3 ps
+Port registers from the mean arrival    30 ps                12.0 ps
+Clock slew, TT                          60 ps                34.1 ps
+Die area                                at most 27,630 um2   27,556.6 um2
+Frozen ports, pins, pin order, outline  0 changes            0 changes
+======================================  ===================  ==============
 
 The drop on ``VSS`` was 1.33% in the sign-off subset ``--only ir`` on S1.
-The bench took 31 s of its 40 s, compilation included.
+The bench took 31 s of its 40 s, compilation included, with the bench of
+release 1.6's first patch.
 
 Own figures
 -----------
@@ -136,7 +137,7 @@ Mutant  Change                                          Reason
                                                         entry, and entry 0 holds even ones only, so
                                                         no legal input shows it (run record "Mutant
                                                         survivors")
-91      ``select != 5'd0`` stuck at 1 in               Opens the line buffers' read gate in cycles
+91      ``select != 5'd0`` stuck at 1 in                Opens the line buffers' read gate in cycles
         ``u_linebuf.read_any``                          without a read, so it is power only. The
                                                         assertion ``read_cg`` catches it (gate check
                                                         ``mutant_91_draw_1``), but the sign-off's
@@ -146,9 +147,66 @@ Mutant  Change                                          Reason
                                                         (run record "Mutant survivors")
 ======  ==============================================  ==============================================
 
+Mutants of the patch
+--------------------
+
+``make own-sets8-mutants`` (``scripts/sets8_mutants.py``) plants 29 edits
+in a copy of the patched RTL and runs ``frames``, ``config``, ``classes``,
+``hd1080`` and ``stress`` at seed 1 on each, after the unchanged RTL has
+passed all five. A mutant that names an assertion must also fail that
+assertion. All 29 were killed in 184 s. The list holds the six edits that
+release 1.6 asks for and one planted edit for each restated or new
+assertion, so each of those assertions was seen to fail once.
+
+====================================  ========================  ============================================
+Mutant                                Runs that failed          First check or assertion that fired
+====================================  ========================  ============================================
+``header_bit8_dropped``               frames, config, classes   Output compare (frame on set 1 during the
+                                                                partner writes)
+``wset_bit2_dropped``                 frames, config, classes   Output compare (frames on sets 6 and 4)
+``fetch_set_bit2_dropped``            frames, config, classes   Output compare (frames on sets 6 and 4)
+``write_set_bit2_dropped``            frames, config, classes   Output compare
+``write_word_from_bank_bit``          all five                  Output compare (unknown bits)
+``banks_swapped``                     all five                  Output compare
+``reads_swapped``                     all five                  ``first_read``, ``second_read``
+``next_pairs_crossed``                all five                  Output compare
+``second_read_skipped``               all five                  ``second_read``, ``wb0_cg``, ``wb1_cg``
+``second_read_at_word_0``             all five                  ``second_read``
+``write_in_second_read``              frames, config, stress    ``second_read``, ``write_apart``
+``write_in_first_read``               frames, stress            ``first_read``, ``write_apart``
+``write_right_after_write``           all five                  ``wb_cg_write``
+``write_to_both_banks``               all five                  ``write_apart``, ``wb0_cg``, ``wb1_cg``
+``write_to_other_bank``               all five                  ``write_apart``, ``wb0_cg``, ``wb1_cg``
+``write_waits_three``                 frames, stress            ``write_wait``
+``fixed_mask_dropped``                config                    Output compare (FIXED frame)
+``fixed_mask_skipped_at_read``        config                    ``first_read``
+``fetch_echo_three_cycles_later``     all five                  ``fetch_apart``, ``fetch_spacing``
+``next_gate_a_cycle_early``           all five                  ``next_cg``
+``next_second_gate_a_cycle_early``    all five                  ``next_second_cg``
+``bank0_gate_on_bank1``               all five                  ``wb0_cg``
+``bank1_gate_on_bank0``               all five                  ``wb1_cg``
+``waiting_gate_at_load``              all five                  ``waiting_cg``
+``waiting_load_on_arrival``           all five                  ``waiting_ready``, ``waiting_cg``
+``shown_takes_second_pair``           all five                  ``pair_loaded``
+``waiting_takes_first_pair``          all five                  ``pair_loaded_second``, ``pair_swapped``
+``mux_first_pair_only``               all five                  ``pair_loaded_second``, ``pair_swapped``
+``select_every_cycle``                all five                  ``pair_kept``, ``pair_hold``
+====================================  ========================  ============================================
+
+A copy of the script with one entry whose text is not in the RTL failed
+with ``FAIL stale_entry: the change does not apply once to ksr_weights.sv``
+and exit 1. The bench checks that each new case was exercised (each set
+used, each class of sets 4 to 7 reached, 64 partner words each way, 256
+filled headers and four filled WSET writes), and each of these checks
+failed once when its case was taken out of a trial copy of the bench.
+The writes at full fetch rate wait zero, one or two cycles in the ``frames``
+run, which a trial probe of the weights unit showed (20, 10 and 10 of 40
+words). The bench itself sees only the rate at the ports, and the
+assertions ``write_wait`` and ``write_apart`` hold the bound.
+
 What was not run
 ----------------
 
-The mutant script of the patch, the planted edits for each restated and
-new assertion, ``make own-sets8``, the DRC coverage draws and the release
-run have not run. They stand in ``signoff/pending``.
+The DRC coverage draws and the release run are open. After a reset the
+locked stimulus planner keeps only the words of sets 0 to 3, so no run uses
+sets 4 to 7 after a reset.
