@@ -578,12 +578,13 @@ drc-coverage-lp:
 	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_compact_lp.csv --def build/$(DESIGN)_compact_lp/6_final.def $(DRC_LEFS)
 .PHONY: drc-coverage-lp
 
-# release 1.6 by the same rule
+# release 1.6 by the same rule, with its own macros' outlines for the places of the untaken windows
 drc-coverage-sets8:
 	test -f build/signoff-sets8/report.json || { echo "drc-coverage-sets8: run make signoff first (build/signoff-sets8)"; exit 1; }
 	PARALLEL=$(DRC_PARALLEL) CORES=2 scripts/drc_draws.sh -l "Release 1.6 (layout of run R23)" signoff/$(DESIGN)_sets8.toml 2 \
 	  default=build/signoff-sets8
-	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_sets8.csv --def build/$(DESIGN)_sets8/6_final.def $(DRC_LEFS)
+	python3 scripts/drc_untaken_places.py --csv runs/drc_coverage_$(DESIGN)_sets8.csv --def build/$(DESIGN)_sets8/6_final.def \
+	  $(foreach macro,fakeram_256x128 fakeram7_256x256,--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 .PHONY: drc-coverage-sets8
 
 

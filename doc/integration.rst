@@ -803,6 +803,13 @@ its 294 windows were taken with no marker outside the stock rules, and 97
 were never taken and are unchecked by DRC, 85 of them at least half over
 an SRAM (runs/drc_coverage.rst).
 
+Release 1.6's layout was drawn twenty times by the same rule (run R24's
+whole sign-off on layout S1 and seeds 2 to 20, ``make drc-coverage-sets8``):
+194 of its 294 windows were taken with no marker outside the stock rules,
+and 100 were never taken and are unchecked by DRC, 84 of them at least half
+over a macro, 7 on the die's edge and 9 in the logic (run record "Release
+1.6 eight-set derivative", section "DRC coverage").
+
 Release 1.4 changed wires in 29 windows of release 1.3's layout. Twenty
 draws of release 1.4's layout (run R19's and nineteen more) took 26 of them
 with no marker outside the stock rules; the other three, c05r08, c07r08 and

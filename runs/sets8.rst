@@ -204,9 +204,39 @@ run, which a trial probe of the weights unit showed (20, 10 and 10 of 40
 words). The bench itself sees only the rate at the ports, and the
 assertions ``write_wait`` and ``write_apart`` hold the bound.
 
+DRC coverage
+------------
+
+``make drc-coverage-sets8`` drew layout S1 by release 1.3's rule: run R24's
+whole sign-off counts as the first draw, and seeds 2 to 20 ran three at a
+time on two cores each, 15 to 18 minutes a draw, until twenty draws
+existed (fewer than ten untaken windows was not reached). Every draw
+passed with no marker outside the stock rules. 194 of the 294 windows were
+taken at least once, and 100 never were and are unchecked by DRC: 84 of
+them lie at least half over one of the seven macros, 7 on the die's edge
+outside the macros, and 9 in the logic (run record "DRC window coverage",
+``runs/drc_coverage_koala_sr_sets8.csv``):
+
+======  ===================  ===================
+Window  x (um)               y (um)
+======  ===================  ===================
+c11r01  106.496 to 116.177   9.681 to 19.363
+c06r02  58.089 to 67.770     19.363 to 29.044
+c10r04  96.814 to 106.496    38.726 to 48.407
+c02r06  19.363 to 29.044     58.089 to 67.770
+c01r09  9.681 to 19.363      87.133 to 96.814
+c01r12  9.681 to 19.363      116.177 to 125.859
+c19r10  183.947 to 193.629   96.814 to 106.496
+c19r11  183.947 to 193.629   106.496 to 116.177
+c19r12  183.947 to 193.629   116.177 to 125.859
+======  ===================  ===================
+
+The edge windows never taken are c00r09, c00r10, c00r11, c00r12, c01r13,
+c20r10 and c20r12.
+
 What was not run
 ----------------
 
-The DRC coverage draws and the release run are open. After a reset the
+The release run is open. After a reset the
 locked stimulus planner keeps only the words of sets 0 to 3, so no run uses
 sets 4 to 7 after a reset.
