@@ -513,3 +513,110 @@ After the run, ``.ci/run`` in a fresh clone of commit c8d8ab7 with only
 ``PATH``, an empty ``HOME`` and ``TERM`` set passed (exit 0) in 13 min
 18 s, from 05:58:19 to 06:11:37 UTC, with nothing else running. At commit
 b2bab9b, beside three DRC draws, it had taken the same 13 min 18 s.
+
+Release 1.6
+-----------
+
+Release 1.6 is commit 373ca40 (tag ``release-1.6``). Its RTL, model and
+bench are release 1.5's with ``eco/eight_sets.patch`` applied after the
+three earlier patches (the RTL half as of commit 7f058c1, the model and
+bench as of 373ca40), and its layout is built by ``make sets8-gds`` in
+``build/koala_sr_sets8`` with release 1.6's settings (commit 7f058c1),
+layout S1 of run R23. Its views are committed as ``views/koala_sr_sets8*``
+(commit 77a93be). The commits after 373ca40 add records and documents, and
+the macro list of the DRC coverage target, which no build reads.
+
+Run R25
+~~~~~~~
+
+The release run is ``make signoff THREADS=8`` in a fresh clone of commit
+373ca40 at ``/work/rel25``, beside the locked files, with an empty ``HOME``
+and build folder (only ``PATH``, ``HOME`` and ``TERM`` set), followed by
+``signoff run --release -j 3`` on each of the seven configurations on the
+same build, each with its own ``--out``, in three rounds (releases 1.0 to
+1.2, 1.3 to 1.5, and 1.6). ``make signoff`` ran beside the last draws of
+release 1.6's DRC coverage (three at a time on two cores each) until
+23:18 and beside ``.ci/run`` from 23:22 to 23:42; the ``--release`` runs
+ran with nothing else on the machine. The lock check ran in every
+sign-off.
+
+The memory check is run R20's: one ``--release`` run of release 1.0, the
+largest block, peaked at 11.3 GB at three threads, so three at once stay
+under 34 GB of the machine's 47 GB. The machine's used memory was sampled
+every 10 s.
+
+``make signoff`` ran from 22:07:27 to 01:03:46 UTC (2 h 56 min 19 s, peak
+resident size of one process 7.7 GB) and exited 0. The ``--release`` runs
+ran from 01:07:19 to 02:18:38 UTC in three rounds with nothing else on
+the machine, and every one exited 0. The used memory peaked at 29.5 GB in
+the first round (01:10:19), 23.0 GB in the second (01:44:11) and 10.3 GB
+in the third (02:00:42), and no run was stopped.
+
+==========================================  ============  ====  ===============================
+Step                                        Time          Exit  Verdict
+==========================================  ============  ====  ===============================
+``make signoff`` (seven releases)           176 min 19 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+                                                                (1.1 to 1.6)
+``--release``, release 1.0 (from 01:07:19)  26 min 7 s    0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1 (from 01:07:19)  27 min 13 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.2 (from 01:07:19)  26 min 35 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.3 (from 01:34:32)  21 min 17 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.4 (from 01:34:32)  21 min 3 s    0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.5 (from 01:34:32)  22 min 28 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.6 (from 01:57:00)  21 min 38 s   0     ``SIGNOFF PASS``, 31 passed
+==========================================  ============  ====  ===============================
+
+The last lines of the fourteen sign-off runs::
+
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_lp: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_sets8: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS koala_sr_bilinear: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_1g25: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_compact_lp: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS koala_sr_sets8: 31 passed; not applicable: antenna, levels, faults
+
+The final DEFs that ``make signoff`` built (SHA-256)::
+
+  d315c3d098a69e763c9eb38ec43ad4d22c4033dbb44c15fd985a4b597a8577b9  build/koala_sr/6_final.def
+  56d1d75b335c2817b30e267832dcf66fc5fae414af377fbe2fc259918a99123c  build/koala_sr_bilinear/6_final.def
+  e81b58c32fee9b432880a6cff54cd9a666276ee497184739357ad01996c4cd65  build/koala_sr_1g25/6_final.def
+  5feddbe23670aa6d60cb1d597d1e7e6e3d52d9a3e366051dd1f1a28b9d37b99a  build/koala_sr_compact/6_final.def
+  57d33a4b778e8b019c447358a70d29ba8eee3a7eef0e42496088e35fa48cd271  build/koala_sr_compact_eco/6_final.def
+  94cbe2deb2431b7a1fa525c12087c6d4a218d9a374357266430325d33e3fd93f  build/koala_sr_compact_lp/6_final.def
+  519ac3e7a772f0faab633fac84c7ed0734bcf655bf0e75c46a4ef3216b657945  build/koala_sr_sets8/6_final.def
+
+They are the sums of runs R8, R9, R14, R16, R19, R21 and R23, and ``make
+final-def-sums`` compared all seven with the committed sums at the start of
+``make signoff``'s checks (each OK). The clone's working tree held no
+change after the run. In the same run ``make signoff`` printed::
+
+  eco proof: release 1.0 and release 1.1 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+  fixed mutants: 11 of 11 killed, 2 equal at the ports and passing
+  fixed proof: release 1.1 and release 1.4 held at 0 proved equal to one netlist (exit 0), held at 1 not proved (exit 2)
+  map check: 75 rows, 18 spare cells used, 0 faults
+  net diff: 45 nets changed, 45 listed by the stage, the same
+  lp mutants: 17 of 17 killed, 4 equal at the ports and passing, 46 s
+  sets8 mutants: 29 of 29 killed, 153 s
+
+Release 1.6's sign-off in ``make signoff`` gave the figures of run R23
+(setup +41.1 ps at SS, hold +18.8 ps at SS and +4.3 ps at FF,
+``cell_power_mw`` 15.987, drop 1.50%, port skew 12.0 ps, clock slew
+34.1 ps). Its own figures equal those of ``make own-sets8`` on S1: 16.187
+mW at full load, 0.941 mW idle (5.8%), 4.552 mW at 1080p60 (28.1%),
+15.649 mW with FIXED set and 16.097 mW with BILINEAR set; the gate check
+(54 of 54), scan shift through 12 chains (6,725 flops, 0 faults), the
+four-state run (0 faults) and the floorplan and scan check passed. The gate
+check of releases 1.0 to 1.5 passed 53 of 53 in each.
+
+``.ci/run`` in a fresh clone of commit 3e0f7ac (the release commit with the
+DRC coverage record and target) with only ``PATH``, an empty ``HOME`` and ``TERM`` set
+passed (exit 0) in 19 min 50 s, from 23:22:43 to 23:42:33 UTC, beside
+``make signoff``.

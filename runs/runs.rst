@@ -98,6 +98,9 @@ R23  release 1.6,         sign-off and    +41.1    0     +4.3   n/a       0     
      layout S1            --record                                                          15.987 mW, SIGNOFF PASS
 R24  commit 3297bfa,      sign-off and    +41.1    0     +4.3   n/a       0       5,291     sets8.rst; same layout as
      layout S1 rebuilt    own scripts                                                       R23, SIGNOFF PASS
+R25  clean clone of       sign-off,       +41.1    0     +4.3   n/a       0       5,291     release.rst; releases 1.0
+     commit 373ca40       --release and                                                     to 1.6, same layouts as
+                          own scripts                                                       R8 to R21 and R23
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -241,3 +244,9 @@ R23 is release 1.6's sign-off with ``--record`` on its only layout, S1
 R24 is a second whole sign-off of S1, rebuilt from the committed files
 with the same final DEF sum, whose report the own scripts read (``make
 own-sets8``) and whose DRC draw is the first of release 1.6's coverage.
+
+R25 is the release run of release 1.6 (run record "Releases"): ``make
+signoff`` in a fresh clone of commit 373ca40, which rebuilt and signed off
+all seven releases on the final DEFs of R8, R9, R14, R16, R19, R21 and R23,
+then ``--release`` on each configuration in three rounds. The row gives the
+release 1.6 figures.

@@ -237,6 +237,6 @@ c20r10 and c20r12.
 What was not run
 ----------------
 
-The release run is open. After a reset the
+The release run is R25 (run record "Releases"). After a reset the
 locked stimulus planner keeps only the words of sets 0 to 3, so no run uses
 sets 4 to 7 after a reset.
