@@ -109,8 +109,9 @@ Beats leave in raster order of the input pixels, row y = 0 to H-1 in turn
 and ``x0`` = 0, 2, 4, ..., W-2 within a row. A frame gives W/2 beats per
 input row and W*H/2 beats in all. The beats of one frame precede those of
 the next. The latency from a pixel beat to the output beats that use it is
-not specified. The output of input row y needs input rows up to y + 2, or
-the end of the frame for the last two rows.
+not specified. The output of input row y needs input rows up to y + 2 and
+the first pixel beat of row y + 3, which completes the row's last beat, or
+the end of the frame for the last three rows.
 
 Frames
 ------
@@ -144,7 +145,7 @@ is then over, the control registers take their shadow values, and
 ``in_ready`` falls at the edge that transfers the frame's last pixel beat,
 so no further beat is transferred until the frame is over.
 
-At full rate the hold lasts at least 4W + 4 cycles. It lasts longer while
+At full rate the hold lasts 4W + 38 cycles. It lasts longer while
 the output stream holds beats back, because the replicated rows and tail
 slots pass the same credit rule as pixels (see "Throughput").
 
@@ -338,10 +339,13 @@ The word is written after its fifth data beat, in the first cycle in which
 no class fetch reads the banks. A configuration beat right behind a weight
 word is held until that word has been written, for three or four cycles in
 releases 1.0 to 1.5 and for three to five in release 1.6, and the beats
-behind it wait with it. A pixel beat is not held by a pending write.
-``in_ready`` is low while the block's two-beat input buffer is full. Weight
-words are kept through reset and are undefined after power-up and after a
-scan test until they are written.
+behind it wait with it. With beats offered back to back, ``in_ready`` is
+then low for that many cycles after the second beat behind the word. A pixel
+beat is not held by a pending write. ``in_ready`` is low while the block's
+two-beat input buffer is full. Outside a frame and its end, the buffer
+passes one beat a cycle, so ``in_ready`` is low only while a configuration
+beat is held behind a weight word. Weight words are kept through reset and
+are undefined after power-up and after a scan test until they are written.
 
 Eight weight sets
 ~~~~~~~~~~~~~~~~~
@@ -390,7 +394,8 @@ Line-buffer contents                Kept, and not used by a later frame
 
 A weight word whose write is still waiting at the first reset edge is
 written whole or not at all. The sender rewrites every word whose packet was
-in flight at reset.
+cut by the reset or whose last data beat was transferred fewer than 8 cycles
+before the first reset edge.
 
 Reset ends at the first edge that samples ``rst_n`` high. In the cycle after
 that edge, ``in_ready`` is high and a beat offered then is transferred
@@ -412,8 +417,8 @@ specification, section "Flow control"). The pixels of input rows 0 and 1
 complete no beat and are charged nothing, so they pass the credit check
 whenever the output queue or its output register has a free place, also while
 ``out_ready`` is low. Only beats of the previous frame that fill the queue
-stop them. The input then stalls in row 2 once the charged beats fill the
-queue.
+stop them. With the queue empty, the input then stalls after the frame's
+first W/2 + 8 pixel beats, once the charged beats fill the queue.
 
 Where requests meet
 -------------------
@@ -484,8 +489,9 @@ resource.
        is lost, and ``in_ready`` stays low until the frame is over.
    * - Output backpressure in rows 0 to 2
      - Rows 0 and 1 are charged nothing and are taken while the queue has a
-       free place, which holds unless the previous frame's beats fill it. The
-       input stalls in row 2 until the queue drains.
+       free place, which holds unless the previous frame's beats fill it. With
+       the queue empty, the input stalls after the frame's first W/2 + 8 pixel
+       beats until the queue drains.
    * - Back-to-back frames
      - The next frame's first pixel beat is taken only after the previous
        frame is over. The last output beats of a frame do not depend on the

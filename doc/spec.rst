@@ -43,7 +43,7 @@ Throughput
 The block processes one input pixel every two cycles, 562.5 Mpixel/s at
 1.125 GHz. The active rate of 4K60 is 3840 x 2160 x 60 = 497.7 Mpixel/s,
 which leaves a margin of 13%. A 3840 x 2160 frame takes 2 x 3840 x 2160
-cycles for its pixels and at least 4W + 4 = 15,364 cycles for its end, or
+cycles for its pixels and 4W + 38 = 15,398 cycles for its end, or
 14.76 ms of the 16.67 ms frame period. Throughput does not depend on TAPS.
 
 Function
@@ -354,12 +354,13 @@ The classifier's settings inputs (``set_strength``, ``set_coherence`` and
 it copies when ``col_first`` passes.
 
 The slot that brings column k of input row y is centred on pixel x = k - 2
-of row y when k >= 2, and on x = W - 2 + k of row y - 1 when k < 2. Rows
-therefore follow each other without a bubble, and the window's edge
-multiplexers replicate the columns at both ends of a row. The two flush rows
-have y = H and H + 1. The two tail slots are centred on W - 2 and W - 1 of
-centre row H - 1. A slot completes an output beat when its centre x is odd
-and its centre row lies in 0 to H - 1.
+of centre row y - 2 when k >= 2, and on x = W - 2 + k of centre row y - 3
+when k < 2. Rows therefore follow each other without a bubble, and the
+window's edge multiplexers replicate the columns at both ends of a row. The
+two flush rows have y = H and H + 1, for centre rows H - 2 and H - 1. The
+two tail slots are centred on W - 2 and W - 1 of centre row H - 1. A slot
+completes an output beat when its centre x is odd and its centre row lies in
+0 to H - 1.
 
 The window side returns ``frame_fetched``, a pulse six cycles after the
 second tail slot's ``col_valid``, when the fetch for the frame's last patch
