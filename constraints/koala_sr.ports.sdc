@@ -4,9 +4,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the srams have typical views only
+# the srams have typical views only: 10% on their delays both ways, and on their setup checks, so that address, data
+# and enables must arrive 55 ps before the sram clock; their hold checks keep the view's 50 ps, since an early derate
+# below one would shorten them, and the layout's 20 ps margin at the sram inputs stands beyond that
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -15,3 +15,7 @@ set_clock_uncertainty -hold [expr {8 + $sram_hold_margin}] $sram_clocks
 
 # the layout flow leaves scan_en free, so that repair sees the shift paths with their hold beside the functional ones
 source [file join [file dirname [info script]] koala_sr.ports.sdc]
+
+# the released layouts were placed and routed with the sram setup checks at the view's 50 ps, and the flow keeps that
+# so that they rebuild byte for byte; sign-off checks the derated 55 ps
+set_timing_derate -late 1.00 -cell_check [get_lib_cells */fakeram*]

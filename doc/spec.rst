@@ -930,7 +930,11 @@ arrival, since a later register takes its lateness out of those 507 ps.
 An SRAM read takes 218 ps, 240 ps with derate, which leaves 622 ps for the
 wire to one register and its setup. No logic stands between an SRAM output
 and its register. Address, data and enables must arrive 50 ps (55 ps with
-derate) before the SRAM clock.
+derate) before the SRAM clock. The derate raises their setup checks and
+leaves their hold checks at the view's 50 ps, because a derate below one
+would shorten them. The layout flow repairs hold at these inputs to 20 ps
+beyond the clock's uncertainty, and it checks their setup at the view's 50
+ps, with which the released layouts were built.
 
 Synthesis and repair start from LVT and RVT cells and use SLVT only on
 paths that need it, to keep SLVT within 28% of cells. Every timing exception
