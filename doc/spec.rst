@@ -1040,6 +1040,12 @@ The project's own scripts cover what the sign-off command does not measure.
        shift
    * - Four-state simulation
      - No control output or control register unknown after reset
+   * - Scan test in mid-frame (``tests/scan_frame_tb.sv``)
+     - A frame stopped part way, then 200 shift cycles, or 12 that end
+       while the pipeline still drains, with and without capture cycles,
+       and the reset and reload that end a scan test. Every concurrent
+       assertion must hold throughout, and the same frame afterwards must
+       give the output beats that it gave before.
    * - Power
      - Standard-cell power of the three workloads on the routed design
    * - Gate check (``scripts/gate_selftest.py``)
@@ -1058,6 +1064,10 @@ four-state simulation (``make own-four-state``), the power script
 in ``make own`` on the routed design, and each fails on a planted bad input
 in ``make own-selftest``. Their figures stand in the run records "Scan
 shift", "Four-state reset run" and "Standard-cell power".
+
+The scan test in mid-frame (``make scan-frame``) also runs on the RTL
+alone, on the copy of every release with that copy's macro models, and
+fails if any copy fails.
 
 Standard-cell power is the total less the macro power. One script measures
 it on the routed design for all three workloads.
