@@ -472,11 +472,12 @@ ci:
 	signoff run signoff/$(FIXED).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-eco || status=1; \
 	$(MAKE) fixed-map-check fixed-map-selftest || status=1; \
 	$(MAKE) lp-source || status=1; \
-	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-lp || status=1; \
+	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-compact-lp || status=1; \
 	$(MAKE) GRADE=compact_lp place early check equiv || status=1; \
 	$(MAKE) sets8-source || status=1; \
-	signoff run signoff/$(DESIGN)_sets8.toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-sets8 || status=1; \
+	signoff run signoff/$(DESIGN)_sets8.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-sets8 || status=1; \
 	$(MAKE) GRADE=sets8 place early check equiv || status=1; \
+	$(MAKE) scan-frame || status=1; \
 	exit $$status
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails

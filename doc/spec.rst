@@ -684,15 +684,23 @@ closed outside them.
        beat moves from the queue to ``out_data``
 
 The rules of ``ksr_conv`` are checked as part of its operand isolation
-(section "Operand isolation"). Every other rule is checked by an assertion named
-after its gate (``read_cg`` for ``u_read_cg``, ``skid_cg`` for
-``g_skid[i].u_cg``) in the gate's module, or in ``koala_sr`` where its events
-come from other units (``base_cg``, ``shown_cg``, ``waiting_cg``). The
-assertions compare the gate's ``en`` pin with the rule, so they run in every
-testbench run. The window's first and second column gates must also stay
-closed from the second cycle of a reset on (``first_cg_reset``,
+(section "Operand isolation"). Every other rule is checked by an assertion
+named after its gate (``read_cg`` for ``u_read_cg``, ``skid_cg`` for
+``g_skid[i].u_cg``) in the gate's module, or in ``koala_sr`` where its
+events come from other units (``base_cg``, ``shown_cg``, ``waiting_cg``).
+The assertions compare the gate's ``en`` pin with the rule, so they run in
+every testbench run. The window's first and second column gates must also
+stay closed from the second cycle of a reset on (``first_cg_reset``,
 ``second_cg_reset``). The rules that look back over several cycles are not
-checked in the cycles that follow a reset by less than that depth.
+checked in the cycles that follow a reset by less than that depth. Because
+``scan_en`` opens every gate, no rule is checked while ``scan_en`` is high,
+and a rule that looks back n cycles is not checked in the n + 1 cycles after
+a shift cycle. Three rules of ``koala_sr`` (``base_cg``, ``shown_cg`` and
+``waiting_cg``) keep the reset condition alone in releases 1.0 to 1.5, as do
+``fetch_spacing`` in releases 1.1 to 1.5 and ``pair_step`` in release 1.5,
+because those releases' patches stay as released and hold their text. They
+compare registers that load in every cycle, and the scan test in mid-frame
+finds them true in shift. Release 1.6 gives them the shift condition too.
 
 Operand isolation
 ~~~~~~~~~~~~~~~~~

@@ -177,23 +177,23 @@ diff -ruN a/rtl/koala_sr.sv b/rtl/koala_sr.sv
 +  base_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
 +    !$past(scan_en) && rst_n_q |-> u_base.g_stage[0].u_cg.en == pixel_valid);
 +  base_cg_1: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
++    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
 +  base_cg_2: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) &&
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_base.g_stage[2].u_cg.en == $past(pixel_valid, 2));
 -  base_cg_3: assert property (@(posedge clk) disable iff (!rst_n_q)
 +  base_cg_3: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) &&
      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) |-> u_base.g_stage[3].u_cg.en == $past(pixel_valid, 3));
 -  shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
 +  shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && rst_n_q && $past(rst_n_q) |->
++    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |->
      u_weights.g_active[0].u_cg_shown.en == wgt_load && u_weights.g_active[1].u_cg_shown.en == wgt_load);
 -  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
 -    u_weights.g_active[0].u_cg_waiting.en == wgt_load && u_weights.g_active[1].u_cg_waiting.en == wgt_load);
 -  pair_step: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> wgt_step == (pixel_valid || wgt_load));
 +  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |->
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |->
 +    u_weights.g_active[0].u_cg_waiting.en == $past(wgt_load) && u_weights.g_active[1].u_cg_waiting.en == $past(wgt_load));
 +  pair_step: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
 +    !$past(scan_en) && rst_n_q |-> wgt_step == (pixel_valid || wgt_load));
@@ -420,7 +420,7 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
    logic [BITS-1:0] next_q [4];
  
    assign write_word = 256'(pending_data_q);
-@@ -132,45 +141,42 @@
+@@ -132,46 +141,43 @@
      .rd      (read_word[1])
    );
  
@@ -483,14 +483,15 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
 +    assign next_q[bank+2] = second_word_q;
  
      next_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-       !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
+       !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+       rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
 +    next_second_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
++      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) &&
 +      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(rst_n_q, 3) |-> u_cg_second.en == $past(fetch, 3));
    end
  
    // active weights
-@@ -179,14 +185,22 @@
+@@ -180,14 +186,22 @@
    // then 2 and 3. Each pair keeps its own registers from one load to the next,
    // and a select register picks the pair that the array sees, so a step moves
    // no weight bit. The select has no reset, like the words: the first load sets it.
@@ -513,7 +514,7 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
    for (genvar phase = 0; phase < 2; phase++) begin : g_active
      logic            shown_clk;
      logic            waiting_clk;
-@@ -202,7 +216,7 @@
+@@ -203,7 +217,7 @@
  
      ksr_cg u_cg_waiting (
        .clk     (clk),
@@ -522,7 +523,7 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
        .test_en (scan_en),
        .gclk    (waiting_clk)
      );
-@@ -218,45 +232,68 @@
+@@ -219,49 +233,69 @@
      assign shown_q[phase] = pair_q ? waiting_word_q : shown_word_q;
    end
  
@@ -570,52 +571,59 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
    pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
      !$past(scan_en) && rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
    wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
-+    !$past(scan_en) && !$past(scan_en, 2) &&
+-    !$past(scan_en) && !$past(scan_en, 2) &&
+-    rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
 +    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_wb0.u_cg.en == ($past(fetch) || $past(fetch, 2) || (we_q && !pending_addr_q[0])));
    wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
+-    !$past(scan_en) && !$past(scan_en, 2) &&
+-    rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
 -  wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
+-    !$past(scan_en) && !$past(scan_en, 2) &&
+-    rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
 -  wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
-+    !$past(scan_en) && !$past(scan_en, 2) &&
+-    !$past(scan_en) && !$past(scan_en, 2) &&
+-    rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
 +    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_wb1.u_cg.en == ($past(fetch) || $past(fetch, 2) || (we_q && pending_addr_q[0])));
    wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
-+    !$past(scan_en) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch && !read_q) && !$past(we_q));
+-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
++    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch && !read_q) && !$past(we_q));
  
    // the fetched flag holds until the next registers take the word
 -  fetch_spacing: assert property (@(posedge clk) disable iff (!rst_n_q) fetch |-> !read_q && !arrive_q);
 +  fetch_spacing: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && fetch |-> !read_q && !arrive_q);
 +
 +  // two reads a fetch, word 0 and then word 1 of the class, with no write between or on them
++  // the addresses compare with ===, since a fetch in the capture cycles after a shift can carry unknown class bits
 +  fetch_apart: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
 +    !$past(scan_en) && fetch |-> !read_q && !arrive_q && !second_q);
 +  first_read: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && rst_n_q && $past(rst_n_q) && $past(fetch) |->
-+    ce_q == 2'b11 && !we_q && addr_q == {$past(fetch_class_addr), 1'b0});
++    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(fetch) |->
++    ce_q == 2'b11 && !we_q && addr_q === {$past(fetch_class_addr), 1'b0});
 +  second_read: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(fetch, 2) |->
-+    ce_q == 2'b11 && !we_q && addr_q == {$past(addr_q[7:1]), 1'b1});
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(fetch, 2) |->
++    ce_q == 2'b11 && !we_q && addr_q === {$past(addr_q[7:1]), 1'b1});
 +  write_apart: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && we_q |->
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && we_q |->
 +    !$past(fetch) && !$past(fetch, 2) && $onehot(ce_q) && ce_q[pending_addr_q[0]]);
 +  write_wait: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) &&
++    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
 +    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) &&
 +    $past(pending_q && !we_q && !write_go) && $past(pending_q && !we_q && !write_go, 2) |-> !(pending_q && !we_q && !write_go));
  
    // a load shows the first pair, and each step after it the other
    pair_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(wgt_step && wgt_load && !scan_en) |-> !pair_q);
-@@ -264,7 +301,8 @@
+@@ -269,8 +303,10 @@
      $past(wgt_step && !wgt_load && !scan_en && !$isunknown(pair_q)) |-> pair_q != $past(pair_q));
    pair_hold: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(!wgt_step && !scan_en && !$isunknown(pair_q)) |-> pair_q == $past(pair_q));
  
 -  // next weights are loaded in the cycle before the active registers take them
 +  // next weights are loaded in the cycle before the active registers take them, the second pair a cycle later
-   next_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && wgt_load |-> $past(arrive_q));
-+  waiting_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && waiting_load_q |-> $past(second_q));
+   next_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
+     !$past(scan_en) && !$past(scan_en, 2) && wgt_load |-> $past(arrive_q));
++  waiting_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
++    !$past(scan_en) && !$past(scan_en, 2) && waiting_load_q |-> $past(second_q));
  
  endmodule
 diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv

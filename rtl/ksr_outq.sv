@@ -72,7 +72,7 @@ module ksr_outq #(
 
     // an entry is open only while a charged beat is owed, and always when one arrives for it
     entry_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_cg.en == ($past(beats_owed_next) && write_ptr == POINTER'(i)));
+      !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_cg.en == ($past(beats_owed_next) && write_ptr == POINTER'(i)));
     entry_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
       !$past(scan_en) && rst_n_q && beat_valid && write_ptr == POINTER'(i) |-> u_cg.en);
   end
@@ -123,7 +123,7 @@ module ksr_outq #(
   // the credit gate must never let a beat arrive at a full queue that is not being read
   // the output register is open while the queue holds a beat and in the cycle after one moves out
   out_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_out_cg.en == (count != 5'd0 || $past(load)));
+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_out_cg.en == (count != 5'd0 || $past(load)));
 
   no_overflow: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
     !$past(scan_en) && beat_valid && count == 5'(DEPTH) |-> load);

@@ -141,7 +141,8 @@ module ksr_weights #(
     assign next_q[bank] = word_q;
 
     next_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
+      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
   end
 
   // active weights
@@ -190,17 +191,22 @@ module ksr_weights #(
   pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
     !$past(scan_en) && rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
   wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
+    !$past(scan_en) && !$past(scan_en, 2) &&
+    rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
   wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
+    !$past(scan_en) && !$past(scan_en, 2) &&
+    rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
   wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
+    !$past(scan_en) && !$past(scan_en, 2) &&
+    rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
   wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
+    !$past(scan_en) && !$past(scan_en, 2) &&
+    rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
   wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
 
   // next weights are loaded in the cycle before the active registers take them
-  next_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && wgt_load |-> $past(arrive_q));
+  next_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
+    !$past(scan_en) && !$past(scan_en, 2) && wgt_load |-> $past(arrive_q));
 
 endmodule

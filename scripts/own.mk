@@ -80,7 +80,7 @@ include tools/own_tools.mk
 OWN_ECO_MAP ?=
 OWN_MAP_OPTION = $(if $(OWN_ECO_MAP),--map $(OWN_ECO_MAP) )
 
-.PHONY: own own-scan own-four-state own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan \
+.PHONY: own own-scan own-four-state scan-frame own-power own-power-sessions own-isolation own-isolation-count own-clock own-final own-selftest own-sram own-gates own-floorplan \
   own-idle-window own-check-selftest own-1g25 own-1g25-selftest own-compact own-compact-selftest own-compact-eco own-compact-lp own-compact-lp-selftest own-sets8 own-sets8-selftest own-fixed-mutants own-lp-mutants own-sets8-mutants own-stamp-selftest
 
 # the design measured, its sources and its sign-off run; release 1.1 gives its own build and patched copy
@@ -166,6 +166,46 @@ $(OWN_RUN)/four_state/result.txt: $(OWN_RUN_STAMPS)/four_state
 	@mv $@.part $@
 own-four-state: $(OWN_RUN)/four_state/result.txt
 	@cat $<
+
+# a scan test that starts in mid-frame, on the rtl copy of each release with that copy's macro models: release 1.0's
+# own, release 1.1's (which releases 1.2 and 1.3 share), and those of releases 1.4, 1.5 and 1.6. Every copy runs, and
+# the target fails at the end if one of them failed
+SCAN_FRAME := build/scan-frame
+SCAN_FRAME_BENCH ?= tests/scan_frame_tb.sv
+SCAN_FRAME_THREADS := 2
+SCAN_FRAME_TIMEOUT ?= 300
+SCAN_FRAME_RELEASES := 1.0 1.1 1.4 1.5 1.6
+SCAN_FRAME_SOURCE_1.0 ?= .
+SCAN_FRAME_SOURCE_1.1 ?= $(ECO_SRC)
+SCAN_FRAME_SOURCE_1.4 ?= $(FIXED_SRC)
+SCAN_FRAME_SOURCE_1.5 ?= $(LP_SRC)
+SCAN_FRAME_SOURCE_1.6 ?= $(SETS8_SRC)
+SCAN_FRAME_BANK_1.6 := fakeram7_256x256
+# release 1.6 also loads sets 4 to 7, which header bit 8 selects there and the older releases would take as sets 0 to 3
+SCAN_FRAME_OPTIONS_1.6 := +sets=8
+scan_frame_files = $(OWN_CELLS) \
+  $(addprefix $(SCAN_FRAME_SOURCE_$(1))/tb/macros/,fakeram_256x128.v $(or $(SCAN_FRAME_BANK_$(1)),fakeram7_64x256).v) \
+  $(addprefix $(SCAN_FRAME_SOURCE_$(1))/,$(RTL)) $(SCAN_FRAME_BENCH)
+
+# one line a release: the bench's summary, or the reason and the first failed assertion with the case that it fell
+# in, else the bench's first fault or the log's last line that is no warning
+scan_frame_release = log=$(SCAN_FRAME)/$(1)/sim.log; mkdir -p $(SCAN_FRAME)/$(1); \
+  timeout $(SCAN_FRAME_TIMEOUT) $(call own_scan_frame,scan_frame_tb,$(call scan_frame_files,$(1))) $(SCAN_FRAME_OPTIONS_$(1)) \
+    > $$log 2>&1; \
+  code=$$?; \
+  if [ $$code = 0 ] && grep -q '^SCAN-FRAME PASS' $$log; then \
+    echo "scan-frame $(1) ($(SCAN_FRAME_SOURCE_$(1))): pass, $$(grep '^scan-frame: [0-9]* sets' $$log | cut -d' ' -f2-)"; \
+  else \
+    case $$code in 0) reason='no verdict';; 124) reason='timed out after $(SCAN_FRAME_TIMEOUT) s';; *) reason="exit $$code";; esac; \
+    first=$$($(call own_assertion_lines,$$log) | awk '/^scan-frame: case [0-9]+, /{where = substr($$0, 13)} \
+      /^assertion /{print where ": " substr($$0, 11); exit}'); \
+    [ -n "$$first" ] || first=$$(grep -m1 '^FAIL' $$log || grep -iv 'warning' $$log | tail -1); \
+    echo "scan-frame $(1) ($(SCAN_FRAME_SOURCE_$(1))): FAIL, $$reason, $$first"; \
+    false; \
+  fi
+
+scan-frame: $(OWN_CELLS) $(ECO_SRC)/applied $(FIXED_SRC)/applied $(LP_SRC)/applied $(SETS8_SRC)/applied
+	@status=0; $(foreach release,$(SCAN_FRAME_RELEASES),{ $(call scan_frame_release,$(release)); } || status=1;) exit $$status
 
 # every gate held open, and each mutant that opens a gate more often, must fail the gate's enable assertion
 OWN_GATES_RUN = $(call own_four_state,koala_sr_tb,$(OWN_CELLS) $(OWN_MACRO_MODELS) {rtl} $(OWN_MODEL) $(OWN_BENCH)) +period_ns=$(OWN_PERIOD_NS)
