@@ -398,6 +398,19 @@ handoff-spef: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HA
 	python3 scripts/handoff_compare.py --view-name $(VIEW_NAME) $(SIGNOFF_RUN) $(VIEWS) $(HANDOFF)/delivered $(HANDOFF_SPEF_CSV) \
 	  "$(VIEW_MODES)" "$(VIEW_CORNERS)" $(HANDOFF)/delivered/arrivals.csv measure
 
+# the setup check at SS and the hold check at FF of one sram input in the last whole sign-off, with the library times
+# that its constraints apply (specification, section "Timing")
+SRAM_CHECK_PIN ?= u_weights.u_wb0.u_ram/we_in
+sram-checks: scripts/sram_checks.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json
+	@$(foreach check,SS:max FF:min,CHECK_ODB=$(SIGNOFF_RUN)/layout/final.odb \
+	  CHECK_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call lower_corner,$(word 1,$(subst :, ,$(check))))),$(call signoff_lib,$(lib)))" \
+	  CHECK_SDC=$(SIGNOFF_RUN)/timing/func/$(word 1,$(subst :, ,$(check)))/effective.sdc \
+	  CHECK_SPEF=$(SIGNOFF_RUN)/parasitics/$(word 1,$(subst :, ,$(check))).spef CHECK_PIN='$(SRAM_CHECK_PIN)' \
+	  CHECK_SIDE=$(word 2,$(subst :, ,$(check))) openroad -no_splash -threads 1 -exit scripts/sram_checks.tcl 2>&1 \
+	  | grep -E '^(Startpoint|Endpoint|Path Type)|library|uncertainty|slack' || exit 1;)
+lower_corner = $(subst SS,ss,$(subst FF,ff,$(1)))
+.PHONY: sram-checks
+
 # arcs of the timing models against the block's own timing at the same corner, on the sign-off's layout, extraction
 # and libraries, and on the flow's own final database and extraction
 LIBERTY_CHECK ?= build/liberty_check

@@ -776,11 +776,11 @@ What is estimated or unchecked
 ------------------------------
 
 The SRAMs have typical views only. The timing models read them at both
-corners, and the block's timing gives them a 10% derate, so every path into
-or out of an SRAM, and every arc of the models that such a path sets, is an
-estimate. Their power, and with it their share of the static drop, is the
-specification's assumption on top of their Liberty figures. The GDS holds
-no SRAM layout.
+corners, and the block's timing gives their delays and setup checks a 10%
+derate, so every path into or out of an SRAM, and every arc of the models
+that such a path sets, is an estimate. Their power, and with it their share
+of the static drop, is the specification's assumption on top of their
+Liberty figures. The GDS holds no SRAM layout.
 
 The DRC deck of the sign-off runs on a sample of the die's windows in each
 draw (74 of 368 on releases 1.0 to 1.2, 59 of 294 on release 1.3), weighted
