@@ -401,13 +401,14 @@ handoff-spef: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HA
 # the setup check at SS and the hold check at FF of one sram input in the last whole sign-off, with the library times
 # that its constraints apply (specification, section "Timing")
 SRAM_CHECK_PIN ?= u_weights.u_wb0.u_ram/we_in
+SRAM_CHECK_LINES := ^(Startpoint|Endpoint|Path Type)|library (setup|hold) time|clock uncertainty|slack [(]
 sram-checks: scripts/sram_checks.tcl $(SIGNOFF_RUN)/layout/final.odb $(SIGNOFF_RUN)/report.json
 	@$(foreach check,SS:max FF:min,CHECK_ODB=$(SIGNOFF_RUN)/layout/final.odb \
 	  CHECK_LIBS="$(foreach lib,$(HANDOFF_LIBS_$(call lower_corner,$(word 1,$(subst :, ,$(check))))),$(call signoff_lib,$(lib)))" \
 	  CHECK_SDC=$(SIGNOFF_RUN)/timing/func/$(word 1,$(subst :, ,$(check)))/effective.sdc \
 	  CHECK_SPEF=$(SIGNOFF_RUN)/parasitics/$(word 1,$(subst :, ,$(check))).spef CHECK_PIN='$(SRAM_CHECK_PIN)' \
 	  CHECK_SIDE=$(word 2,$(subst :, ,$(check))) openroad -no_splash -threads 1 -exit scripts/sram_checks.tcl 2>&1 \
-	  | grep -E '^(Startpoint|Endpoint|Path Type)|library|uncertainty|slack' || exit 1;)
+	  | grep -E '$(SRAM_CHECK_LINES)' || exit 1;)
 lower_corner = $(subst SS,ss,$(subst FF,ff,$(1)))
 .PHONY: sram-checks
 

@@ -620,3 +620,92 @@ check of releases 1.0 to 1.5 passed 53 of 53 in each.
 DRC coverage record and target) with only ``PATH``, an empty ``HOME`` and ``TERM`` set
 passed (exit 0) in 19 min 50 s, from 23:22:43 to 23:42:33 UTC, beside
 ``make signoff``.
+
+Sign-off again with the SRAM check derate
+-----------------------------------------
+
+The seven releases were signed off again on their released layouts after
+two changes that every release reads. The shared port constraints add
+``set_timing_derate -late 1.10 -cell_check`` on the SRAMs, because
+``-cell_delay`` had scaled their delay arcs but not their check arcs, so
+sign-off had checked address, data and enable setup against the view's
+50 ps instead of the specification's 55 ps. Hold keeps the view's 50 ps.
+The RTL's assertions skip scan shift (run record "Scan test in
+mid-frame"). The flow's constraints set the check derate back to one after
+the shared file: with it, global placement of release 1.0 already came out
+different, and release 1.4's metal-only stage no longer applied to a new
+release 1.3 layout. With it set back, the seven final DEFs rebuild byte
+for byte, so no layout, ECO or new run of the flow was needed.
+
+Run R26
+~~~~~~~
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 5eef347 at
+``/work/rel26``, beside the locked files, with an empty ``HOME`` and build
+folder (only ``PATH``, ``HOME`` and ``TERM`` set). Once its builds were
+done, ``signoff run --release -j 3`` ran on each of the seven
+configurations on the same build, each with its own ``--out``, two at a
+time beside it. ``.ci/run`` ran beside it from 12:31 to 12:51. The used
+memory, sampled every 10 s, peaked at 33,072 MiB (13:36:11).
+
+==========================================  ============  ====  ===============================
+Step                                        Time          Exit  Verdict
+==========================================  ============  ====  ===============================
+``make signoff`` (seven releases, from      154 min 13 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+12:31:34)                                                       (1.1 to 1.6)
+``--release``, release 1.0 (from 12:56:56)  28 min 2 s    0     ``SIGNOFF PASS``, 30 passed
+``--release``, release 1.1 (from 12:56:56)  28 min 20 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.2 (from 13:24:58)  25 min 20 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.3 (from 13:25:16)  20 min 49 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.4 (from 13:50:18)  21 min 4 s    0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.5 (from 13:46:05)  21 min 32 s   0     ``SIGNOFF PASS``, 31 passed
+``--release``, release 1.6 (from 14:11:22)  20 min 48 s   0     ``SIGNOFF PASS``, 31 passed
+==========================================  ============  ====  ===============================
+
+``make final-def-sums`` found all seven final DEFs equal to the committed
+sums (those of runs R8, R9, R14, R16, R19, R21 and R23), and the clone's
+working tree held no change after the run. Every sign-off figure equals
+that of the release's own run (setup at SS +45.1, +45.1, +41.8, +30.8,
++30.8, +32.2 and +41.1 ps, hold at FF +9.9, +9.9, +10.5, +10.4, +10.4,
++3.7 and +4.3 ps for releases 1.0 to 1.6), and so do the own figures of
+``make signoff`` (gate checks 53 of 53, 54 of 54 in release 1.6; the
+proofs of releases 1.1 and 1.4; mutants 11 of 11, 17 of 17 and 29 of 29),
+except the SRAM setup margins, which are 5.0 ps smaller.
+
+``make own`` and its derived targets, SRAM inputs in R26 (hold at FF
+against the view's 50 ps and the 20 ps margin, setup at SS against 55 ps):
+
+=======================  ===================  ===================
+Release                  Hold at FF, worst    Setup at SS, worst
+=======================  ===================  ===================
+1.0, 1.1                 26.7 ps              297.7 ps
+1.2                      34.9 ps              160.6 ps
+1.3, 1.4                 33.2 ps              193.4 ps
+1.5                      25.9 ps              319.2 ps
+1.6                      21.2 ps              341.2 ps
+=======================  ===================  ===================
+
+``make sram-checks`` on R26's sign-off of releases 1.0 and 1.6 shows the
+library times that the sign-off's constraints apply to
+``u_weights.u_wb0.u_ram/we_in``::
+
+  release 1.0, Path Type: max
+   -55.0 1033.6   library setup time
+          400.0   slack (MET)
+  release 1.0, Path Type: min
+    50.0  202.2   library hold time
+           82.4   slack (MET)
+  release 1.6, Path Type: max
+   -55.0 1038.2   library setup time
+          446.8   slack (MET)
+  release 1.6, Path Type: min
+    50.0  204.3   library hold time
+           65.8   slack (MET)
+
+On release 1.0's pin, the same sign-off constraints without the check
+derate read a setup time of 50.0 ps and a slack of +405.0 ps.
+
+The layout flow still checks SRAM setup at the view's 50 ps, since its
+constraints must stay as they were for the released layouts to rebuild.
+Only sign-off holds a layout to the 55 ps, and the released layouts keep
+at least 160.6 ps of SRAM setup slack.

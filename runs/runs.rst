@@ -101,6 +101,9 @@ R24  commit 3297bfa,      sign-off and    +41.1    0     +4.3   n/a       0     
 R25  clean clone of       sign-off,       +41.1    0     +4.3   n/a       0       5,291     release.rst; releases 1.0
      commit 373ca40       --release and                                                     to 1.6, same layouts as
                           own scripts                                                       R8 to R21 and R23
+R26  clean clone of       sign-off,       +41.1    0     +4.3   n/a       0       5,291     release.rst; releases 1.0
+     commit 5eef347,      --release and                                                     to 1.6 again, same
+     SRAM check derate    own scripts                                                       layouts as R25
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -250,3 +253,9 @@ signoff`` in a fresh clone of commit 373ca40, which rebuilt and signed off
 all seven releases on the final DEFs of R8, R9, R14, R16, R19, R21 and R23,
 then ``--release`` on each configuration in three rounds. The row gives the
 release 1.6 figures.
+
+R26 signed off all seven releases again (run record "Releases", section
+"Sign-off again with the SRAM check derate"): ``make signoff`` in a fresh
+clone of commit 5eef347, with SRAM setup checked at 55 ps and the
+assertions that skip scan shift, on the final DEFs of R25, then
+``--release`` on each configuration. The row gives the release 1.6 figures.
