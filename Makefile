@@ -472,27 +472,35 @@ equiv: $(B)/equiv/pass
 early: $(B)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(B)/3_place.def --out $(EARLY_OUT)
 
-# every step runs, and ci fails at the end if any of them failed
+# every step runs, and ci fails at the end if any of them failed. The patched copies are made first; then the
+# sign-off's bench runs, which only read them, go beside the make steps, which alone may rewrite a stage's sum
 ci:
 	@status=0; \
+	$(MAKE) eco-source fixed-source lp-source sets8-source || status=1; \
+	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-bench ci-layout || status=1; \
+	exit $$status
+
+ci-bench:
+	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci || status=1; \
-	$(MAKE) eco-source || status=1; \
 	signoff run signoff/$(ECO).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-bilinear || status=1; \
 	signoff run signoff/$(GRADE_NAME).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-1g25 || status=1; \
+	signoff run signoff/$(FIXED).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-eco || status=1; \
+	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-compact-lp || status=1; \
+	signoff run signoff/$(DESIGN)_sets8.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-sets8 || status=1; \
+	exit $$status
+
+ci-layout:
+	@status=0; \
 	$(MAKE) place equiv early check check-selftest eco-proof own-stamp-selftest || status=1; \
 	$(MAKE) GRADE=1g25 place early check || status=1; \
 	$(MAKE) GRADE=compact place early check equiv || status=1; \
-	$(MAKE) fixed-source || status=1; \
-	signoff run signoff/$(FIXED).toml -j $(THREADS) --only lock,design,bench --out build/signoff-ci-compact-eco || status=1; \
 	$(MAKE) fixed-map-check fixed-map-selftest || status=1; \
-	$(MAKE) lp-source || status=1; \
-	signoff run signoff/$(DESIGN)_compact_lp.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-compact-lp || status=1; \
 	$(MAKE) GRADE=compact_lp place early check equiv || status=1; \
-	$(MAKE) sets8-source || status=1; \
-	signoff run signoff/$(DESIGN)_sets8.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci-sets8 || status=1; \
 	$(MAKE) GRADE=sets8 place early check equiv || status=1; \
 	$(MAKE) scan-frame || status=1; \
 	exit $$status
+.PHONY: ci-bench ci-layout
 
 # the whole sign-off of each release on its final layout, then the own measurements, which read its report; it fails
 # at the end
