@@ -692,15 +692,19 @@ The assertions compare the gate's ``en`` pin with the rule, so they run in
 every testbench run. The window's first and second column gates must also
 stay closed from the second cycle of a reset on (``first_cg_reset``,
 ``second_cg_reset``). The rules that look back over several cycles are not
-checked in the cycles that follow a reset by less than that depth. Because
-``scan_en`` opens every gate, no rule is checked while ``scan_en`` is high,
-and a rule that looks back n cycles is not checked in the n + 1 cycles after
-a shift cycle. Three rules of ``koala_sr`` (``base_cg``, ``shown_cg`` and
-``waiting_cg``) keep the reset condition alone in releases 1.0 to 1.5, as do
-``fetch_spacing`` in releases 1.1 to 1.5 and ``pair_step`` in release 1.5,
-because those releases' patches stay as released and hold their text. They
-compare registers that load in every cycle, and the scan test in mid-frame
-finds them true in shift. Release 1.6 gives them the shift condition too.
+checked in the cycles that follow a reset by less than that depth.
+``scan_en`` opens every gate while the counters, queue pointers and port
+handshakes go on as in ``func``, so a shift can leave a state that no run
+from reset reaches, and the capture cycles of a scan test run on from it.
+No rule is therefore checked from the first shift edge of a scan test until
+the reset that ends it. The pass action of one immediate assertion in
+``koala_sr``, ``scan_test``, which holds by construction, switches the
+design's concurrent assertions off at every edge with ``scan_en`` high and
+on again at an edge in ``func`` that samples the registered reset low
+(``$assertcontrol``, assertion type 1). From there the rules see the reset
+as they see the one at power-up. Synthesis ignores assertions, so the
+block drives nothing. It is in every release, because the patches of
+releases 1.1 to 1.6 leave it as it is.
 
 Operand isolation
 ~~~~~~~~~~~~~~~~~
@@ -1051,9 +1055,14 @@ The project's own scripts cover what the sign-off command does not measure.
    * - Scan test in mid-frame (``tests/scan_frame_tb.sv``)
      - A frame stopped part way, then 200 shift cycles, or 12 that end
        while the pipeline still drains, with and without capture cycles,
-       and the reset and reload that end a scan test. Every concurrent
-       assertion must hold throughout, and the same frame afterwards must
-       give the output beats that it gave before.
+       and the reset and reload that end a scan test. Cases that offer the
+       frame's pixel beats in every cycle of a 559-cycle shift, which the
+       block takes, and then run 3,000 capture cycles at the functional
+       clock, and cases with three capture stretches (3,000, 1,500 and 750
+       cycles, at 889 ps and 10 ns in turn) with random pixel beats and
+       ``out_ready``, each stretch followed by a shift. Every concurrent
+       assertion must hold throughout, and the same frame after the reset
+       and reload must give the output beats that it gave before.
    * - Power
      - Standard-cell power of the three workloads on the routed design
    * - Gate check (``scripts/gate_selftest.py``)
@@ -1345,7 +1354,7 @@ the second, and each step after it shows the pair that waited, as release
 a frame sets it before a valid pixel uses the weights.
 
 Assertions in ``ksr_weights`` check the select (it clears at a load, flips
-at a step without one and holds otherwise) and, outside scan shift, that
+at a step without one and holds otherwise) and, outside scan tests, that
 the pair that the array sees and the pair that waits follow release 1.4's
 swapping registers at every edge. The assertions of the top level on the
 active gates now ask for the load alone. The equivalence checker proves

@@ -161,42 +161,27 @@ diff -ruN a/rtl/koala_sr.sv b/rtl/koala_sr.sv
    logic                fetch_bilinear;
    logic                fetch_fixed;
    logic                weights_bilinear;
-@@ -319,19 +319,26 @@
+@@ -333,8 +333,9 @@
  
    // clock-gate enables that follow the array's valid cycles
    // The base stages open in the valid cycle and in each of the next three. The
 -  // active weight registers open only when a patch's weights load, and their
 -  // pair select steps in every valid cycle and at that load.
--  base_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_base.g_stage[0].u_cg.en == pixel_valid);
--  base_cg_1: assert property (@(posedge clk) disable iff (!rst_n_q)
--    rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
--  base_cg_2: assert property (@(posedge clk) disable iff (!rst_n_q)
 +  // shown pair of active weights opens only when a patch's weights load, the
 +  // waiting pair in the cycle after, and their pair select steps in every
 +  // valid cycle and at that load.
-+  base_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && rst_n_q |-> u_base.g_stage[0].u_cg.en == pixel_valid);
-+  base_cg_1: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
-+  base_cg_2: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
-     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_base.g_stage[2].u_cg.en == $past(pixel_valid, 2));
--  base_cg_3: assert property (@(posedge clk) disable iff (!rst_n_q)
-+  base_cg_3: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) &&
+   base_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_base.g_stage[0].u_cg.en == pixel_valid);
+   base_cg_1: assert property (@(posedge clk) disable iff (!rst_n_q)
+     rst_n_q && $past(rst_n_q) |-> u_base.g_stage[1].u_cg.en == $past(pixel_valid));
+@@ -344,8 +345,8 @@
      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) |-> u_base.g_stage[3].u_cg.en == $past(pixel_valid, 3));
--  shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
-+  shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |->
+   shown_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
      u_weights.g_active[0].u_cg_shown.en == wgt_load && u_weights.g_active[1].u_cg_shown.en == wgt_load);
 -  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |->
 -    u_weights.g_active[0].u_cg_waiting.en == wgt_load && u_weights.g_active[1].u_cg_waiting.en == wgt_load);
--  pair_step: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> wgt_step == (pixel_valid || wgt_load));
-+  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |->
++  waiting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |->
 +    u_weights.g_active[0].u_cg_waiting.en == $past(wgt_load) && u_weights.g_active[1].u_cg_waiting.en == $past(wgt_load));
-+  pair_step: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && rst_n_q |-> wgt_step == (pixel_valid || wgt_load));
+   pair_step: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> wgt_step == (pixel_valid || wgt_load));
  
  endmodule
 diff -ruN a/rtl/ksr_classify.sv b/rtl/ksr_classify.sv
@@ -280,7 +265,7 @@ diff -ruN a/rtl/ksr_config.sv b/rtl/ksr_config.sv
    end
  
    assign wgt_wr_addr = address;
-@@ -154,13 +154,13 @@
+@@ -152,13 +152,13 @@
      next_bilinear = shadow_bilinear;
      next_fixed = shadow_fixed;
      if (control_write) begin
@@ -420,7 +405,7 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
    logic [BITS-1:0] next_q [4];
  
    assign write_word = 256'(pending_data_q);
-@@ -132,46 +141,43 @@
+@@ -132,44 +141,40 @@
      .rd      (read_word[1])
    );
  
@@ -482,16 +467,13 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
 +    assign next_q[bank] = first_word_q;
 +    assign next_q[bank+2] = second_word_q;
  
-     next_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-       !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
-       rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
-+    next_second_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) &&
+     next_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
++    next_second_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
 +      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(rst_n_q, 3) |-> u_cg_second.en == $past(fetch, 3));
    end
  
    // active weights
-@@ -180,14 +186,22 @@
+@@ -178,14 +183,22 @@
    // then 2 and 3. Each pair keeps its own registers from one load to the next,
    // and a select register picks the pair that the array sees, so a step moves
    // no weight bit. The select has no reset, like the words: the first load sets it.
@@ -514,7 +496,7 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
    for (genvar phase = 0; phase < 2; phase++) begin : g_active
      logic            shown_clk;
      logic            waiting_clk;
-@@ -203,7 +217,7 @@
+@@ -201,7 +214,7 @@
  
      ksr_cg u_cg_waiting (
        .clk     (clk),
@@ -523,7 +505,7 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
        .test_en (scan_en),
        .gclk    (waiting_clk)
      );
-@@ -219,49 +233,69 @@
+@@ -217,51 +230,67 @@
      assign shown_q[phase] = pair_q ? waiting_word_q : shown_word_q;
    end
  
@@ -568,62 +550,44 @@ diff -ruN a/rtl/ksr_weights.sv b/rtl/ksr_weights.sv
 +  // A bank opens in the two cycles after every fetch and in the cycle that
 +  // writes a pending word into it. The active registers step as ksr_window
 +  // asks, which the top level checks.
-   pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-     !$past(scan_en) && rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
-   wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && !$past(scan_en, 2) &&
+   pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
+   wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
 -    rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
 +    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_wb0.u_cg.en == ($past(fetch) || $past(fetch, 2) || (we_q && !pending_addr_q[0])));
-   wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && !$past(scan_en, 2) &&
+   wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
 -    rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
--  wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && !$past(scan_en, 2) &&
+-  wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
 -    rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
--  wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && !$past(scan_en, 2) &&
+-  wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
 -    rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+-  wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
 +    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_wb1.u_cg.en == ($past(fetch) || $past(fetch, 2) || (we_q && pending_addr_q[0])));
-   wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
--    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch && !read_q) && !$past(we_q));
++  wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch && !read_q) && !$past(we_q));
  
    // the fetched flag holds until the next registers take the word
--  fetch_spacing: assert property (@(posedge clk) disable iff (!rst_n_q) fetch |-> !read_q && !arrive_q);
-+  fetch_spacing: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && fetch |-> !read_q && !arrive_q);
-+
-+  // two reads a fetch, word 0 and then word 1 of the class, with no write between or on them
-+  // the addresses compare with ===, since a fetch in the capture cycles after a shift can carry unknown class bits
-+  fetch_apart: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && fetch |-> !read_q && !arrive_q && !second_q);
-+  first_read: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && $past(fetch) |->
-+    ce_q == 2'b11 && !we_q && addr_q === {$past(fetch_class_addr), 1'b0});
-+  second_read: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(fetch, 2) |->
-+    ce_q == 2'b11 && !we_q && addr_q === {$past(addr_q[7:1]), 1'b1});
-+  write_apart: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && we_q |->
-+    !$past(fetch) && !$past(fetch, 2) && $onehot(ce_q) && ce_q[pending_addr_q[0]]);
-+  write_wait: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
-+    rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) &&
-+    $past(pending_q && !we_q && !write_go) && $past(pending_q && !we_q && !write_go, 2) |-> !(pending_q && !we_q && !write_go));
+   fetch_spacing: assert property (@(posedge clk) disable iff (!rst_n_q) fetch |-> !read_q && !arrive_q);
  
++  // two reads a fetch, word 0 and then word 1 of the class, with no write between or on them
++  fetch_apart: assert property (@(posedge clk) disable iff (!rst_n_q) fetch |-> !read_q && !arrive_q && !second_q);
++  first_read: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(fetch) |->
++    ce_q == 2'b11 && !we_q && addr_q == {$past(fetch_class_addr), 1'b0});
++  second_read: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && $past(fetch, 2) |->
++    ce_q == 2'b11 && !we_q && addr_q == {$past(addr_q[7:1]), 1'b1});
++  write_apart: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && we_q |->
++    !$past(fetch) && !$past(fetch, 2) && $onehot(ce_q) && ce_q[pending_addr_q[0]]);
++  write_wait: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) &&
++    $past(pending_q && !we_q && !write_go) && $past(pending_q && !we_q && !write_go, 2) |-> !(pending_q && !we_q && !write_go));
++
    // a load shows the first pair, and each step after it the other
    pair_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(wgt_step && wgt_load && !scan_en) |-> !pair_q);
-@@ -269,8 +303,10 @@
+   pair_turn: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
      $past(wgt_step && !wgt_load && !scan_en && !$isunknown(pair_q)) |-> pair_q != $past(pair_q));
    pair_hold: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) $past(!wgt_step && !scan_en && !$isunknown(pair_q)) |-> pair_q == $past(pair_q));
  
 -  // next weights are loaded in the cycle before the active registers take them
 +  // next weights are loaded in the cycle before the active registers take them, the second pair a cycle later
-   next_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-     !$past(scan_en) && !$past(scan_en, 2) && wgt_load |-> $past(arrive_q));
-+  waiting_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-+    !$past(scan_en) && !$past(scan_en, 2) && waiting_load_q |-> $past(second_q));
+   next_ready: assert property (@(posedge clk) disable iff (!rst_n_q) wgt_load |-> $past(arrive_q));
++  waiting_ready: assert property (@(posedge clk) disable iff (!rst_n_q) waiting_load_q |-> $past(second_q));
  
  endmodule
 diff -ruN a/tb/koala_sr_tb.sv b/tb/koala_sr_tb.sv

@@ -302,6 +302,20 @@ module koala_sr #(
   // chains are stitched after placement
   assign scan_out = '0;
 
+  // Scan test. scan_en opens every clock gate while the counters, queue pointers and port handshakes go on, so a
+  // shift leaves a state that no run from reset reaches, and the capture cycles run on from it. The design's
+  // concurrent assertions are therefore off from the first shift edge until an edge in func samples rst_n_q low,
+  // and from there on they see the reset as they see the one at power-up. The immediate assertion below holds by
+  // construction; its pass action switches the concurrent assertions (assertion type 1) off (control 4) and on
+  // (control 3), and leaves itself on. Synthesis ignores assertions, so the block drives nothing.
+  always @(posedge clk)
+    scan_test: assert (1'b1) begin
+      if (scan_en)
+        $assertcontrol(4, 1);
+      else if (!rst_n_q)
+        $assertcontrol(3, 1);
+    end
+
   // clock-gate enables that follow the array's valid cycles
   // The base stages open in the valid cycle and in each of the next three. The
   // active weights step in every valid cycle and when a patch's weights load.

@@ -328,30 +328,23 @@ module ksr_classify (
   assign frame_fetched = frame_fetched_q;
 
   // the frame's end is reported six cycles after its second tail slot enters
-  fetched_pulse: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) && !$past(scan_en, 5) && !$past(scan_en, 6) && !$past(scan_en, 7) &&
+  fetched_pulse: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) && $past(rst_n_q, 5) && $past(rst_n_q, 6)
     |-> frame_fetched == $past(col_valid && col_tail && last_tail_q, 6));
 
   // clock-gate enables
   // A column completes a patch when its centre x is even, or when it is the
   // first tail slot, and its centre row lies in the picture.
-  lane_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && rst_n_q |-> u_cg_lane.en == col_valid);
-  setting_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q |-> u_cg_setting.en == col_valid);
-  product_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_cg_product.en == $past(col_valid));
-  store_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+  lane_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_lane.en == col_valid);
+  setting_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_setting.en == col_valid);
+  product_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_cg_product.en == $past(col_valid));
+  store_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_store.en == $past(col_valid, 2));
-  sum_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+  sum_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_sum.en == $past(col_valid && (col_tail ? !last_tail_q : !col_x[0])
                                                                   && (col_tail || (col_x < 12'd2 ? col_c > 13'sd0 : col_c >= 13'sd0)), 2));
-  term_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_cg_term.en == $past(u_cg_sum.en));
-  coherence_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+  term_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_cg_term.en == $past(u_cg_sum.en));
+  coherence_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg_coherence.en == $past(u_cg_sum.en, 2));
 
 endmodule

@@ -123,11 +123,9 @@ module ksr_config (
     assign wgt_wr_data[40 * k +: 40] = part;
 
     // part k is due from the beat before it until its own beat or a pixel beat
-    word_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) &&
+    word_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
       rst_n_q && u_cg.en |-> !control_due && $onehot(weight_due) && ($past(weight_due[k]) || $past(beat && (k == 0 ? header_due : weight_due[(k + 4) % 5]))));
-    word_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) &&
+    word_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q)
       rst_n_q && $past(rst_n_q && beat && !pixel_taken && (k == 0 ? header_due && cfg_data[39:36] == TARGET_WEIGHT : weight_due[(k + 4) % 5])) |-> u_cg.en);
   end
 
@@ -215,9 +213,8 @@ module ksr_config (
   end
 
   // clock-gate enables
-  shadow_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q |-> u_shadow_cg.en == (control_due || $past(!rst_n_q)));
-  active_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q |-> u_active_cg.en == (control_due || $past(frame_fetched) || $past(!rst_n_q)));
+  shadow_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_shadow_cg.en == (control_due || $past(!rst_n_q)));
+  active_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+    rst_n_q |-> u_active_cg.en == (control_due || $past(frame_fetched) || $past(!rst_n_q)));
 
 endmodule

@@ -282,14 +282,11 @@ module ksr_conv #(
              g_phase[1].g_sign[0].count, g_phase[1].g_sign[1].count, g_phase[1].g_sign[2].count}));
 
   // gate rules, each enable opening its gate at the next rising edge
-  pixel_gate: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && u_pixel_cg.en |-> valid && !row);
-  weight_gate: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && u_weight_cg.en |-> valid);
-  first_gate: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && u_first_cg.en |-> $past(valid));
-  second_gate: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && u_second_cg.en |-> $past(valid, 2));
-  final_gate: assert property (@(negedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) && u_final_cg.en |-> $past(valid, 3));
+  pixel_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_pixel_cg.en |-> valid && !row);
+  weight_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_weight_cg.en |-> valid);
+  first_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_first_cg.en |-> $past(valid));
+  second_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_second_cg.en |-> $past(valid, 2));
+  final_gate: assert property (@(negedge clk) disable iff (!rst_n_q) u_final_cg.en |-> $past(valid, 3));
 
   for (genvar phase = 0; phase < 2; phase++) begin : g_phase
     logic [WIDTH-1:0] node [NODES];

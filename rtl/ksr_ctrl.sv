@@ -143,7 +143,6 @@ module ksr_ctrl (
   assign slot_column = word_column;
 
   // the counters are clocked for each released slot and once more after every reset cycle
-  count_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q |-> u_count_cg.en == (slot_go || $past(!rst_n_q)));
+  count_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_count_cg.en == (slot_go || $past(!rst_n_q)));
 
 endmodule

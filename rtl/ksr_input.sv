@@ -117,8 +117,7 @@ module ksr_input (
 
     assign skid[i] = held;
 
-    skid_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && rst_n_q |-> u_cg.en == (in_ready && write_ptr == 1'(i)));
+    skid_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg.en == (in_ready && write_ptr == 1'(i)));
   end
 
   // in_ready falls with the frame's last pixel beat, which is the beat taken
@@ -226,9 +225,8 @@ module ksr_input (
   assign beats_owed_next = rst_n_q && owed_next != 5'd0;
 
   // clock-gate enables
-  unpack_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && u_unpack_cg.en |-> head_valid && (!unpack_valid || (slot_go && slot_pixel && unpack_index == 2'd3)));
-  unpack_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q && pop_unpack |-> u_unpack_cg.en);
+  unpack_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+    rst_n_q && u_unpack_cg.en |-> head_valid && (!unpack_valid || (slot_go && slot_pixel && unpack_index == 2'd3)));
+  unpack_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && pop_unpack |-> u_unpack_cg.en);
 
 endmodule

@@ -281,8 +281,7 @@ module ksr_linebuf (
 
     assign write_word[40 * j +: 40] = part;
 
-    write_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) &&
+    write_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
       rst_n_q && $past(rst_n_q, 2) && $past(rst_n_q, 3) |-> u_cg.en == $past(slot_go && !slot_tail && slot_column[j], 3));
   end
 
@@ -312,29 +311,22 @@ module ksr_linebuf (
   // clock-gate enables
   // A reset lasts at least two cycles, so a rule that looks back n cycles
   // samples the reset every second cycle of its window.
-  stage1_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && rst_n_q |-> u_stage1_cg.en == slot_go);
-  stage2_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_stage2_cg.en == $past(slot_go));
-  stage3_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+  stage1_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_stage1_cg.en == slot_go);
+  stage2_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_stage2_cg.en == $past(slot_go));
+  stage3_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_stage3_cg.en == $past(slot_go, 2));
-  access_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q |-> u_access_cg.en == (slot_go || $past(slot_go) || $past(!rst_n_q)));
-  read_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+  access_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_access_cg.en == (slot_go || $past(slot_go) || $past(!rst_n_q)));
+  read_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_read_cg.en == $past(slot_go && slot_read, 2));
-  col_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) &&
+  col_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) |-> u_col_cg.en == $past(slot_go, 3));
 
   // an sram opens to read the word that a slot starts, and in the next cycle to write back the word before it
-  lb_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q |-> $onehot0({u_lb4.u_cg.en, u_lb3.u_cg.en, u_lb2.u_cg.en, u_lb1.u_cg.en, u_lb0.u_cg.en}));
-  lb_cg_read: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) &&
+  lb_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+    rst_n_q |-> $onehot0({u_lb4.u_cg.en, u_lb3.u_cg.en, u_lb2.u_cg.en, u_lb1.u_cg.en, u_lb0.u_cg.en}));
+  lb_cg_read: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q && slot_go && slot_read) |-> {u_lb4.u_cg.en, u_lb3.u_cg.en, u_lb2.u_cg.en, u_lb1.u_cg.en, u_lb0.u_cg.en} == 5'(1) << $past(slot_word[10:8]));
-  lb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
+  lb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) && {u_lb4.u_cg.en, u_lb3.u_cg.en, u_lb2.u_cg.en, u_lb1.u_cg.en, u_lb0.u_cg.en} != 5'd0
     |-> $past(slot_go && slot_read) || $past(slot_go && slot_read, 2));
 

@@ -71,10 +71,9 @@ module ksr_outq #(
     assign entry[i] = held;
 
     // an entry is open only while a charged beat is owed, and always when one arrives for it
-    entry_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_cg.en == ($past(beats_owed_next) && write_ptr == POINTER'(i)));
-    entry_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && rst_n_q && beat_valid && write_ptr == POINTER'(i) |-> u_cg.en);
+    entry_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
+      rst_n_q && $past(rst_n_q) |-> u_cg.en == ($past(beats_owed_next) && write_ptr == POINTER'(i)));
+    entry_cg_load: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && beat_valid && write_ptr == POINTER'(i) |-> u_cg.en);
   end
 
   // read side, the only logic behind out_ready
@@ -122,10 +121,8 @@ module ksr_outq #(
 
   // the credit gate must never let a beat arrive at a full queue that is not being read
   // the output register is open while the queue holds a beat and in the cycle after one moves out
-  out_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_out_cg.en == (count != 5'd0 || $past(load)));
+  out_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_out_cg.en == (count != 5'd0 || $past(load)));
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && beat_valid && count == 5'(DEPTH) |-> load);
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n_q) beat_valid && count == 5'(DEPTH) |-> load);
 
 endmodule

@@ -54,8 +54,7 @@ module ksr_recon (
 
     assign beat[20*quarter +: 20] = held;
 
-    quarter_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) &&
+    quarter_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
       rst_n_q && $past(rst_n_q) |-> u_cg.en == $past(ahead_valid && {ahead_row, ahead_odd} == 2'(quarter)));
   end
 

@@ -140,9 +140,7 @@ module ksr_weights #(
 
     assign next_q[bank] = word_q;
 
-    next_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) &&
-      rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
+    next_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && $past(rst_n_q, 2) |-> u_cg.en == $past(fetch, 2));
   end
 
   // active weights
@@ -188,25 +186,18 @@ module ksr_weights #(
   // A bank opens in the cycle after every fetch and in the cycle that writes a
   // pending word into it. The active registers step as ksr_window asks, which
   // the top level checks.
-  pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
-  wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) &&
+  pending_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_pending.en == wgt_wr_valid);
+  wb0_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) |-> u_wb0.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd0)));
-  wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) &&
+  wb1_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) |-> u_wb1.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd1)));
-  wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) &&
+  wb2_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) |-> u_wb2.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd2)));
-  wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) &&
+  wb3_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) |-> u_wb3.u_cg.en == ($past(fetch) || (we_q && pending_addr_q[1:0] == 2'd3)));
-  wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
+  wb_cg_write: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) && we_q |-> $past(pending_q && !fetch) && !$past(we_q));
 
   // next weights are loaded in the cycle before the active registers take them
-  next_ready: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && wgt_load |-> $past(arrive_q));
+  next_ready: assert property (@(posedge clk) disable iff (!rst_n_q) wgt_load |-> $past(arrive_q));
 
 endmodule

@@ -107,8 +107,7 @@ module ksr_window (
 
     assign ring_q[entry] = entry_q;
 
-    ring_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) && rst_n_q && $past(rst_n_q) |-> u_cg.en == $past(col_valid && write_ptr_q == 2'(entry)));
+    ring_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q && $past(rst_n_q) |-> u_cg.en == $past(col_valid && write_ptr_q == 2'(entry)));
   end
 
   assign delayed = ring_q[read_ptr_q];
@@ -210,8 +209,7 @@ module ksr_window (
 
     assign column_q[dx] = taps_q;
 
-    column_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-      !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) && !$past(scan_en, 5) && !$past(scan_en, 6) && !$past(scan_en, 7) && !$past(scan_en, 8) && !$past(scan_en, 9) &&
+    column_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
       rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) && $past(rst_n_q, 5) && $past(rst_n_q, 7) && $past(rst_n_q, 8) |-> u_cg.en == $past(col_valid, 8));
 
     for (genvar dy = 0; dy < 5; dy++) begin : g_tap
@@ -229,15 +227,11 @@ module ksr_window (
   // clock-gate enables
   // A reset lasts at least two cycles, so a rule that looks back n cycles
   // samples the reset every second cycle of its window.
-  // scan_en opens every gate, so each rule of the design skips the shift cycles
-  // and, where it looks back n cycles, the n + 1 cycles after one.
-  stage_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en) !$past(scan_en) && rst_n_q |-> u_cg_stage.en == col_valid);
-  first_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) && !$past(scan_en, 5) && !$past(scan_en, 6) && !$past(scan_en, 7) && !$past(scan_en, 8) && !$past(scan_en, 9) &&
+  stage_cg: assert property (@(posedge clk) disable iff (!rst_n_q) rst_n_q |-> u_cg_stage.en == col_valid);
+  first_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) && $past(rst_n_q, 5) && $past(rst_n_q, 7) && $past(rst_n_q, 8)
     |-> u_cg_first.en == $past(col_valid && !col_tail && col_x == 12'd0, 8));
-  second_cg: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) && !$past(scan_en, 5) && !$past(scan_en, 6) && !$past(scan_en, 7) && !$past(scan_en, 8) && !$past(scan_en, 9) &&
+  second_cg: assert property (@(posedge clk) disable iff (!rst_n_q)
     rst_n_q && $past(rst_n_q) && $past(rst_n_q, 3) && $past(rst_n_q, 5) && $past(rst_n_q, 7) && $past(rst_n_q, 8)
     |-> u_cg_second.en == $past(col_valid && !col_tail && col_x == 12'd1, 8));
 
@@ -245,8 +239,6 @@ module ksr_window (
   first_cg_reset: assert property (@(posedge clk) !rst_n_q && $past(!rst_n_q) |-> !u_cg_first.en);
   second_cg_reset: assert property (@(posedge clk) !rst_n_q && $past(!rst_n_q) |-> !u_cg_second.en);
 
-  weight_latency: assert property (@(posedge clk) disable iff (!rst_n_q || scan_en)
-    !$past(scan_en) && !$past(scan_en, 2) && !$past(scan_en, 3) && !$past(scan_en, 4) && !$past(scan_en, 5) && !$past(scan_en, 6) && !$past(scan_en, 7) && !$past(scan_en, 8) && !$past(scan_en, 9) &&
-    wgt_load |-> $past(col_valid, 8));
+  weight_latency: assert property (@(posedge clk) disable iff (!rst_n_q) wgt_load |-> $past(col_valid, 8));
 
 endmodule

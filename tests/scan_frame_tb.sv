@@ -8,6 +8,8 @@ module scan_frame_tb;
   localparam int SHIFT_CYCLES = 200;
   localparam int SHORT_SHIFT_CYCLES = 12;
   localparam int CAPTURE_CYCLES = 4;
+  localparam int FULL_SHIFT_CYCLES = 559;
+  localparam int LONG_CAPTURE_CYCLES = 3000;
   localparam int RESET_SHIFT_EDGES = 4;
   localparam int RESET_FUNCTION_EDGES = 3;
   localparam int STRENGTH = 6000;
@@ -22,7 +24,20 @@ module scan_frame_tb;
     int capture;
     int wset;
     bit after_reset;
+    // pixel beats of the frame are offered back to back in every shift cycle
+    bit feed_shift;
+    // capture stretches, each followed by a shift: stretch k takes capture >> k cycles, at the functional clock
+    // when fast_capture is set and k is even, else at the shift clock
+    int stretches;
+    bit fast_capture;
+    // in capture, pixel beats are offered in random cycles and out_ready is random
+    bit busy_capture;
   } scan_case_t;
+
+  function automatic scan_case_t plain_case(int width, int height, int stop, int shift, int capture, int wset,
+                                            bit after_reset);
+    return '{width, height, stop, shift, capture, wset, after_reset, 0, capture > 0, 0, 0};
+  endfunction
 
   logic clk = 0;
   logic rst_n = 0;
@@ -240,9 +255,13 @@ module scan_frame_tb;
   endtask
 
   // the frame stops after frame.stop pixel beats and shift starts in the next cycle. the clock slows from the last
-  // transfer edge on, so scan_en rises half a shift period ahead of the first shift edge
+  // transfer edge on, so scan_en rises half a shift period ahead of the first shift edge. With feed_shift the
+  // frame's next pixel beats are offered in every shift cycle, and with busy_capture in random capture cycles; a
+  // beat counts as transferred when in_ready was high at the falling edge before the rising edge
   task automatic shift_in_frame(scan_case_t frame, int number);
     int sent = 0;
+    int beats = frame.width * frame.height / 4;
+    int moved = 0;
     bit taken;
     beat_mode = IGNORE;
     while (sent < frame.stop) begin
@@ -260,17 +279,70 @@ module scan_frame_tb;
     release_input();
     scan_en = 1;
     $display("scan-frame: case %0d, shift edges 1 to %0d from %0.3f ns", number, frame.shift, $realtime + SHIFT_HALF);
-    repeat (frame.shift) begin
-      scan_in = 12'($urandom);
-      @(negedge clk);
-    end
+    for (int stretch = 0; stretch <= frame.stretches; stretch++) begin
+      if (stretch > 0) begin
+        $display("scan-frame: case %0d, shift edges 1 to %0d from %0.3f ns", number, frame.shift,
+                 $realtime + SHIFT_HALF);
+        moved = 0;
+      end
+      repeat (frame.shift) begin
+        scan_in = 12'($urandom);
+        taken = 0;
+        if (frame.feed_shift && sent < beats) begin
+          in_valid = 1;
+          in_cfg = 0;
+          in_data = pixel_beat(frame.width, sent);
+          taken = in_ready === 1'b1;
+        end else begin
+          release_input();
+        end
+        @(negedge clk);
+        if (taken) begin
+          sent++;
+          moved++;
+        end
+      end
+      release_input();
+      if (frame.feed_shift)
+        $display("scan-frame: case %0d, %0d pixel beats transferred in the shift", number, moved);
+      if (stretch == frame.stretches)
+        break;
 
-    // capture cycles, then shift again for the reset
-    if (frame.capture > 0) begin
-      scan_en = 0;
-      scan_in = '0;
-      idle(frame.capture);
-      scan_en = 1;
+      // capture cycles, each stretch followed by a shift; the last is followed by the reset, which starts in shift
+      begin
+        int length = frame.capture >> stretch;
+        if (length < 1)
+          length = 1;
+        scan_en = 0;
+        scan_in = '0;
+        if (frame.fast_capture && stretch % 2 == 0)
+          function_clock();
+        $display("scan-frame: case %0d, capture stretch %0d of %0d cycles at %s from %0.3f ns", number, stretch + 1,
+                 length, frame.fast_capture && stretch % 2 == 0 ? "889 ps" : "10 ns", $realtime);
+        repeat (length) begin
+          taken = 0;
+          if (frame.busy_capture) begin
+            out_ready = 1'($urandom);
+            if (sent < beats && $urandom_range(3) != 0) begin
+              in_valid = 1;
+              in_cfg = 0;
+              in_data = pixel_beat(frame.width, sent);
+              taken = in_ready === 1'b1;
+            end else begin
+              release_input();
+            end
+          end
+          @(negedge clk);
+          if (taken)
+            sent++;
+        end
+        release_input();
+        out_ready = 1;
+        shift_clock();
+        scan_en = 1;
+      end
+      if (stretch + 1 == frame.stretches)
+        break;
     end
   endtask
 
@@ -297,9 +369,11 @@ module scan_frame_tb;
   endtask
 
   task automatic run_case(scan_case_t frame, int number);
-    string name = $sformatf("case %0d (%0d x %0d, stop %0d, shift %0d, capture %0d, set %0d, %s)", number,
-                            frame.width, frame.height, frame.stop, frame.shift, frame.capture, frame.wset,
-                            frame.after_reset ? "after reset" : "behind the reference frame");
+    string name = $sformatf("case %0d (%0d x %0d, stop %0d, shift %0d%s, capture %0d%s%s%s, set %0d, %s)", number,
+                            frame.width, frame.height, frame.stop, frame.shift, frame.feed_shift ? " taking pixel beats" : "",
+                            frame.capture, frame.stretches > 1 ? $sformatf(" in %0d stretches", frame.stretches) : "",
+                            frame.fast_capture ? " at 889 ps" : "", frame.busy_capture ? " with random traffic" : "",
+                            frame.wset, frame.after_reset ? "after reset" : "behind the reference frame");
     int faults_before = faults;
 
     configure(frame);
@@ -334,22 +408,30 @@ module scan_frame_tb;
     void'($value$plusargs("case=%d", only));
 
     // the known case with and without capture cycles, after a reset and behind the reference frame, then other
-    // sizes and stop points. a short shift ends while the pipeline still drains, so that the capture cycles check
-    // the look-back assertions over shift cycles that carried work
-    cases.push_back('{16, 8, 22, SHIFT_CYCLES, 0, 1, 1});
-    cases.push_back('{16, 8, 22, SHIFT_CYCLES, CAPTURE_CYCLES, 1, 1});
-    cases.push_back('{16, 8, 22, SHIFT_CYCLES, 0, 1, 0});
-    cases.push_back('{16, 8, 22, SHIFT_CYCLES, CAPTURE_CYCLES, 1, 0});
-    cases.push_back('{16, 8, 22, SHORT_SHIFT_CYCLES, CAPTURE_CYCLES, 1, 1});
+    // sizes and stop points. a short shift ends while the pipeline still drains, so that the capture cycles follow
+    // shift cycles that carried work
+    cases.push_back(plain_case(16, 8, 22, SHIFT_CYCLES, 0, 1, 1));
+    cases.push_back(plain_case(16, 8, 22, SHIFT_CYCLES, CAPTURE_CYCLES, 1, 1));
+    cases.push_back(plain_case(16, 8, 22, SHIFT_CYCLES, 0, 1, 0));
+    cases.push_back(plain_case(16, 8, 22, SHIFT_CYCLES, CAPTURE_CYCLES, 1, 0));
+    cases.push_back(plain_case(16, 8, 22, SHORT_SHIFT_CYCLES, CAPTURE_CYCLES, 1, 1));
     foreach (widths[w])
       foreach (heights[h]) begin
         beats = widths[w] * heights[h] / 4;
-        cases.push_back('{widths[w], heights[h], 1, SHIFT_CYCLES, 0, cases.size() % sets, 1});
-        cases.push_back('{widths[w], heights[h], beats / 2 + 1, SHIFT_CYCLES, CAPTURE_CYCLES, cases.size() % sets, 0});
-        cases.push_back('{widths[w], heights[h], beats - 1, SHIFT_CYCLES, 0, cases.size() % sets, 0});
-        cases.push_back('{widths[w], heights[h], beats, SHIFT_CYCLES, CAPTURE_CYCLES, cases.size() % sets, 1});
-        cases.push_back('{widths[w], heights[h], beats / 2, SHORT_SHIFT_CYCLES, CAPTURE_CYCLES, cases.size() % sets, 0});
+        cases.push_back(plain_case(widths[w], heights[h], 1, SHIFT_CYCLES, 0, cases.size() % sets, 1));
+        cases.push_back(plain_case(widths[w], heights[h], beats / 2 + 1, SHIFT_CYCLES, CAPTURE_CYCLES, cases.size() % sets, 0));
+        cases.push_back(plain_case(widths[w], heights[h], beats - 1, SHIFT_CYCLES, 0, cases.size() % sets, 0));
+        cases.push_back(plain_case(widths[w], heights[h], beats, SHIFT_CYCLES, CAPTURE_CYCLES, cases.size() % sets, 1));
+        cases.push_back(plain_case(widths[w], heights[h], beats / 2, SHORT_SHIFT_CYCLES, CAPTURE_CYCLES, cases.size() % sets, 0));
       end
+
+    // shifts that take pixel beats, then thousands of capture cycles at the functional clock: the capture cycles run
+    // on from a state that no run from reset reaches, until the reset that ends the scan test. Then three capture
+    // stretches with random traffic, alternately at the functional and the shift clock, each followed by a shift
+    cases.push_back('{44, 8, 1, FULL_SHIFT_CYCLES, LONG_CAPTURE_CYCLES, 1, 1, 1, 1, 1, 0});
+    cases.push_back('{44, 8, 4, FULL_SHIFT_CYCLES, LONG_CAPTURE_CYCLES, 1, 1, 1, 1, 1, 0});
+    cases.push_back('{48, 10, 7, FULL_SHIFT_CYCLES, LONG_CAPTURE_CYCLES, 2, 0, 1, 3, 1, 1});
+    cases.push_back('{48, 10, 60, SHORT_SHIFT_CYCLES, LONG_CAPTURE_CYCLES, 3, 1, 1, 3, 1, 1});
 
     function_reset("power-up reset");
     bring_up(cases[0]);
