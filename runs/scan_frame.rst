@@ -168,5 +168,9 @@ functional input. It does not shift the stitched chains of the netlist,
 which ``make own-scan`` does without assertions. No rule is checked from
 the first shift edge of a scan test until its reset, by design: the rules
 state invariants of the states reached from reset, and the function is
-checked again by the frame after the reset and reload. The bench runs at
-one seed, so the random traffic of cases 47 and 48 is one draw.
+checked again by the frame after the reset and reload. ``make
+scan-frame`` runs the bench at seed 1, so the random traffic of cases 47
+and 48 is one draw there. As a probe outside make, the same bench ran on
+the copies of releases 1.5 and 1.6 at seeds 2 to 7 (one thread each,
+beside run R27): all twelve runs passed with 0 failed assertions and 0
+faults.
