@@ -709,3 +709,44 @@ The layout flow still checks SRAM setup at the view's 50 ps, since its
 constraints must stay as they were for the released layouts to rebuild.
 Only sign-off holds a layout to the 55 ps, and the released layouts keep
 at least 160.6 ps of SRAM setup slack.
+
+Sign-off again with assertions off in scan tests
+------------------------------------------------
+
+The design's concurrent assertions are off from the first shift edge of a
+scan test until the reset that ends it, and the per-rule shift conditions
+of run R26's RTL are taken out (run record "Scan test in mid-frame"). The
+change is to assertions alone: synthesis gives the same netlists, so no
+ECO, metal change or new layout was needed, and the seven releases were
+signed off again on their released layouts.
+
+Run R27
+~~~~~~~
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 0c98b68 at
+``/work/rel27``, beside the locked files, with an empty ``HOME`` and build
+folder (only ``PATH``, ``HOME`` and ``TERM`` set). ``.ci/run`` ran beside
+it in a clone of its own with ``THREADS=3``, from 18:39:30 to 18:57:06
+(17 min 36 s, exit 0), and so did a probe of the mid-frame scan test at
+seeds 2 to 7 on one thread. ``--release`` was not run again: no release
+is cut, and the layouts and views are the released ones.
+
+==========================================  ============  ====  ===============================
+Step                                        Time          Exit  Verdict
+==========================================  ============  ====  ===============================
+``make signoff`` (seven releases, from      185 min 21 s  0     ``SIGNOFF PASS`` 30 (1.0), 31
+18:39:25)                                                       (1.1 to 1.6)
+==========================================  ============  ====  ===============================
+
+``make final-def-sums`` found all seven final DEFs equal to the committed
+sums, and the clone's working tree held no change after the run. Every
+sign-off figure equals R26's (setup at SS +45.1, +45.1, +41.8, +30.8,
++30.8, +32.2 and +41.1 ps, hold at FF +9.9, +9.9, +10.5, +10.4, +10.4,
++3.7 and +4.3 ps for releases 1.0 to 1.6; standard-cell power at full load
+16.405 mW in release 1.5 and 15.987 mW in release 1.6), and so do the own
+figures of ``make signoff``: gate checks 53 of 53 (54 of 54 in release
+1.6), the proofs of releases 1.1 and 1.4 (held at 0 proved, held at 1
+without an answer, as before), mutants 11 of 11, 17 of 17 and 29 of 29,
+and the SRAM input margins of R26 (hold at FF at least 21.2 ps, setup at
+SS at least 160.6 ps). Sign-off's mutant runs report the same survivors
+as in R26.

@@ -104,6 +104,10 @@ R25  clean clone of       sign-off,       +41.1    0     +4.3   n/a       0     
 R26  clean clone of       sign-off,       +41.1    0     +4.3   n/a       0       5,291     release.rst; releases 1.0
      commit 5eef347,      --release and                                                     to 1.6 again, same
      SRAM check derate    own scripts                                                       layouts as R25
+R27  clean clone of       sign-off and    +41.1    0     +4.3   n/a       0       5,291     release.rst; releases 1.0
+     commit 0c98b68,      own scripts                                                       to 1.6 again, same
+     assertions off in                                                                      layouts as R25
+     scan tests
 ===  ===================  ==============  =======  ====  =====  ========  ======  ========  =============================
 
 R5 is the same layout as R4, with the bumps of commit 6b6714c, signed off
@@ -259,3 +263,9 @@ R26 signed off all seven releases again (run record "Releases", section
 clone of commit 5eef347, with SRAM setup checked at 55 ps and the
 assertions that skip scan shift, on the final DEFs of R25, then
 ``--release`` on each configuration. The row gives the release 1.6 figures.
+
+R27 signed off all seven releases again (run record "Releases", section
+"Sign-off again with assertions off in scan tests"): ``make signoff`` in a
+fresh clone of commit 0c98b68, whose RTL switches the design's concurrent
+assertions off from the first shift edge of a scan test until its reset,
+on the final DEFs of R25. The row gives the release 1.6 figures.
