@@ -23,8 +23,10 @@ Size and RTL freeze
 
 The RTL is frozen at commit 4a846c2. Every later change of the RTL names its
 reason (a report, a review finding or a failing test) in its commit. The
-only later changes are assertions for review findings F1 and F2 (design
-review), and synthesis of the RTL with them gives the same netlist. The
+only later changes are to assertions (review findings F1 and F2 of the
+design review, mutant survivors and scan tests, the last including the
+immediate assertion ``scan_test`` that turns the concurrent assertions off
+and on), and synthesis of the RTL with them gives the same netlist. The
 RTL of release 1.1 is this RTL with the patch of section "Release 1.1",
 which is applied to a copy, so the frozen files stay as they are.
 
@@ -1060,9 +1062,10 @@ The project's own scripts cover what the sign-off command does not measure.
        block takes, and then run 3,000 capture cycles at the functional
        clock, and cases with three capture stretches (3,000, 1,500 and 750
        cycles, at 889 ps and 10 ns in turn) with random pixel beats and
-       ``out_ready``, each stretch followed by a shift. Every concurrent
-       assertion must hold throughout, and the same frame after the reset
-       and reload must give the output beats that it gave before.
+       ``out_ready``, each stretch followed by a shift. No concurrent
+       assertion may fail (they are off from the first shift edge until
+       the reset), and the same frame after the reset and reload must give
+       the output beats that it gave before.
    * - Power
      - Standard-cell power of the three workloads on the routed design
    * - Gate check (``scripts/gate_selftest.py``)
